@@ -1,0 +1,459 @@
+MPI correction and depth engine
+===============================
+
+The engine sits between the sensor receiver (west) and the depth post-filter
+(east) of an iToF depth processor. It takes one raw pixel every two core
+cycles, finds pixels that straddle a depth edge, replaces the mixed return of
+such a pixel by the phasor of the surface that dominates it, and turns every
+pixel into depth, confidence and class. The block is one flat level,
+``mpi_engine``, in IHP SG13G2 at 115 MHz, with six 512x64 single-port SRAM
+macros.
+
+The ports and registers are listed in the interface description
+(``doc/interface.rst``). This document gives the algorithm, the stream
+contract, the pipeline, clocking and resets, and the floorplan.
+
+Stream and framing
+------------------
+
+Rates
+~~~~~
+
+The core clock ``clk`` runs at 115 MHz (8.695 ns). One pixel slot is two
+cycles, so the engine processes 57.5 Mpixel/s. A 640x480 frame at 120 frames/s
+needs 36.9 Mpixel/s, so horizontal and vertical blanking may take up to 36% of
+the time. With the reset line period of 1,916 cycles and 500 line periods a
+frame, the sensor runs at 120.0 frames/s.
+
+Input contract
+~~~~~~~~~~~~~~
+
+Each pixel arrives as one 52-bit word ``in_data`` with I1, Q1, I2 and Q2 as
+13-bit two's complement values from bit 0 upwards (I1 in bits 12:0, Q1 in
+25:13, I2 in 38:26, Q2 in 51:39). The receiver cannot be stalled. The frame
+settings ``WIDTH`` (W), ``HEIGHT`` (H) and ``LINE_PERIOD`` (P) are registers,
+so tests can run short frames through the same logic. A frame must follow
+these rules:
+
+* The first pixel of the frame comes with ``in_valid`` and ``in_sof``. We call
+  the cycle in which a pixel is sampled its arrival edge.
+* Pixel x of a line arrives exactly 2x cycles after pixel 0 of that line,
+  with ``in_eol`` set only on pixel W-1. No other ``in_valid`` occurs in
+  the line.
+* Line r+1 starts exactly P cycles after line r, for r < H-1.
+  Between the last pixel of a line and the first pixel of the next there is no
+  ``in_valid``.
+* After pixel 0 of the last line, the next ``in_valid`` (which must carry
+  ``in_sof``) comes no earlier than 2P+32 cycles later. This lets the last row
+  leave every unit before the next frame starts.
+* ``in_sof`` is set only on the first pixel of a frame.
+
+Legal settings are 4 <= W <= 640, 2 <= H <= 480, P even and
+2W+32 <= P <= 65534. The 32 cycles over 2W cover the resolved-row store's
+read-ahead distance (see Resolved-row store). An even P keeps every pixel slot
+of a frame on the same cycle parity.
+
+While the engine waits for a frame, ``in_valid`` without ``in_sof`` is
+ignored. When ``in_sof`` arrives with ``CTRL.ENABLE`` clear, the frame is
+ignored without error. When it arrives with illegal settings, ``STATUS.CONFIG_ERR``
+is set and the frame is ignored.
+
+Contract violations
+~~~~~~~~~~~~~~~~~~~
+
+Any other departure from the contract inside a frame (a pixel early, late or
+missing, a wrong ``in_eol``, an ``in_sof`` inside the frame, an ``in_valid``
+in the line blanking, or an ``in_valid`` less than 2P+32 cycles after the
+last line started) sets the sticky bit ``STATUS.CONTRACT_ERR`` and drops the
+frame. Let V be the edge at which the offending input was sampled, or, for a
+missing pixel, the edge at which it was due. Outputs that would have left at
+edges V+3 to V+34 are suppressed, no further output of that frame is produced,
+and the engine waits for the next ``in_sof``. The offending input itself is
+ignored, even if it carries ``in_sof``.
+
+Frame settings
+~~~~~~~~~~~~~~
+
+Every setting that the stream uses (``CTRL``, ``FRAME_SIZE``, ``LINE_PERIOD``,
+``THRESHOLD``, ``EDGE``, ``RANGE_SCALE`` and ``CONFIDENCE``) is copied at the
+arrival edge of ``in_sof`` and used for the whole frame. A register write
+therefore takes effect at the next frame, and the frame never sees a value
+that depends on when a write crossed from ``pclk``.
+
+Neighborhood and borders
+------------------------
+
+Each pixel (x, r) is processed with its 3x3 neighborhood, rows r-1 to r+1 and
+columns x-1 to x+1. Raw pixels outside the frame replicate the nearest raw
+pixel of the frame (coordinates are clamped to 0..W-1 and 0..H-1).
+
+The window is complete once pixel (x+1, r+1) has arrived. We call that arrival
+the pixel's trigger. For the last column and the last row the engine makes its
+own trigger: a virtual column W two cycles after pixel W-1 of each line, and a
+virtual line H that starts P cycles after line H-1. Every pixel (x, r)
+therefore has its trigger exactly P+2 cycles after its own arrival edge.
+
+Output timing
+~~~~~~~~~~~~~
+
+The output for pixel (x, r) leaves ``D`` = 29 cycles after its trigger, so its
+latency is exactly P+31 cycles, the same for every pixel. The latency limit of
+one line plus 32 cycles is met with one cycle to spare. Pixels leave in raster
+order with ``out_valid`` on alternate cycles inside a line, ``out_sof`` on
+pixel (0, 0) and ``out_eol`` on pixel (W-1, r). In cycles without
+``out_valid``, every other output port is 0.
+
+Edge detector
+-------------
+
+The detector flags pixels whose amplitude or phase steps across the window.
+For a phasor v, let m1(v) = \|I1\| + \|Q1\| and m2(v) = \|I2\| + \|Q2\| (14-bit
+unsigned) and a(v) = m1(v) + m2(v) (15-bit). For two phasors u and v and
+frequency f, let d_f(u, v) = I_f(u) I_f(v) + Q_f(u) Q_f(v).
+
+The four pairs of opposite neighbors are west and east, north and south,
+north-west and south-east, north-east and south-west. A pair (u, v) steps when
+
+* \|a(u) - a(v)\| > ``EDGE_AMP``, or
+* 256 d_f(u, v) < ``EDGE_COS`` m_f(u) m_f(v) for f = 1 or f = 2.
+
+The pixel is an edge pixel when any pair steps and ``CTRL.BYPASS`` is clear.
+Note that m_f is an L1 norm, which is up to 1.41 times the true amplitude, so
+two equal phasors give 256 d_f / (m_f m_f) between 128 and 256. ``EDGE_COS``
+must stay under 128 to never flag a flat region.
+
+Unmixing solver
+---------------
+
+Candidates
+~~~~~~~~~~
+
+An edge pixel z at (x, r) is modelled as a weighted sum of two candidate
+surfaces. The candidates are
+
+* L, the resolved value of the left neighbor (x-1, r),
+* A, the resolved value of the pixel above (x, r-1),
+* R, the raw right neighbor (x+1, r),
+* AR, the resolved value of the pixel above and to the right (x+1, r-1).
+
+The parameter ``NUM_CANDIDATES`` (2 to 4, default 3) selects {L, A},
+{L, A, R} or {L, A, R, AR}. A resolved value carries a discard flag (see
+Decision). A candidate is absent when
+
+* L: x = 0, or the resolved value of (x-1, r) is flagged discarded,
+* A: r = 0, or the resolved value of (x, r-1) is flagged discarded,
+* R: x = W-1,
+* AR: r = 0, or x = W-1, or the resolved value of (x+1, r-1) is flagged
+  discarded.
+
+Resolved values of the previous row are never read in row 0. The right
+neighbor in the last column would be the pixel itself, which explains the
+mixed phasor perfectly and would pass every threshold, so it is absent there.
+A discarded pixel keeps its mixed phasor, so it must not be offered as a
+surface to its neighbors either.
+
+Products and scaling
+~~~~~~~~~~~~~~~~~~~~
+
+dot(u, v) = I1(u) I1(v) + Q1(u) Q1(v) + I2(u) I2(v) + Q2(u) Q2(v), a 28-bit
+signed exact integer. msb(m) is the position of the leading one of m > 0 and
+0 for m = 0. The solver works on values shifted right by a per-pixel amount so
+that every operand of a product has at most 12 bits. With a shift
+s = max(0, msb(m) - 10) taken from the largest self product m of the phasors
+involved, Cauchy-Schwarz bounds every dot product by m, so every shifted value
+lies in -2047..2047. Right shifts of signed values are arithmetic (floor).
+
+Partner choice
+~~~~~~~~~~~~~~
+
+The partner P is chosen from the non-left candidates that are present.
+
+1. Let m_p be the largest of dot(z, z) and dot(c, c) over the present
+   non-left candidates c. Let s_p = max(0, msb(m_p) - 10).
+2. For each present candidate c, b_c = dot(c, z) and g_c = dot(c, c). The
+   candidate is eligible when b_c > 0. Its scaled values are
+   b'_c = b_c >>> s_p and g'_c = g_c >> s_p.
+3. The candidates are visited in the order A, R, AR. The first eligible one
+   becomes the best. A later eligible candidate c replaces the best b when
+   b'_c b'_c g'_b > b'_b b'_b g'_c (33-bit unsigned products).
+4. Without an eligible candidate there is no partner.
+
+This picks the largest projection (c.z)^2 / (c.c), compared by cross
+multiplication, with ties going to the earlier candidate. The choice does not
+depend on L (see Known limitations).
+
+Normal equations
+~~~~~~~~~~~~~~~~
+
+With L and P both present, let m = max(dot(L, L), dot(P, P), dot(z, z)) and
+s = max(0, msb(m) - 10). The scaled terms are
+
+=======  ====================
+G_LL     dot(L, L) >> s
+G_PP     dot(P, P) >> s
+G_LP     dot(L, P) >>> s
+b_L      dot(L, z) >>> s
+b_P      dot(P, z) >>> s
+=======  ====================
+
+The Cramer numerators and the determinant, all 24-bit signed, are
+
+* n_L = b_L G_PP - b_P G_LP
+* n_P = b_P G_LL - b_L G_LP
+* det = G_LL G_PP - G_LP G_LP
+
+The sums n_L + n_P and n_L - n_P are 25-bit signed, and the threshold
+products below 34-bit signed, so nothing wraps. A shift common to both
+numerators keeps their ratio, which is all that the decision uses, so a dim
+edge is resolved as well as a bright one. The scaling costs at most 11
+significant bits in each term.
+
+Decision
+~~~~~~~~
+
+For each pixel, in this order:
+
+1. A pixel that is not an edge pixel keeps its raw phasor, class plain.
+2. An edge pixel without L or without a partner is discarded.
+3. An edge pixel with det <= 0 (collinear candidates) or n_L + n_P <= 0 is
+   discarded.
+4. The dominant candidate D is L when n_L > n_P and P otherwise.
+5. D is kept when 256 n_D >= T (n_L + n_P), with T the 8-bit ``THRESHOLD``.
+   The pixel is then classed resolved and its resolved value is D's phasor.
+   Otherwise it is discarded.
+
+A discarded pixel keeps its raw phasor as its resolved value, classed
+discarded, and its resolved value is flagged discarded. A plain or resolved
+pixel's flag is clear. When D is L, the pixel copies L's value and flag.
+
+The resolved value of a pixel is therefore its raw phasor (choice RAW), its
+partner (choice P) or its left neighbor's resolved value (choice L). Pixel 0
+of every row has choice RAW whatever its class, because it has no L.
+
+The recurrence
+~~~~~~~~~~~~~~
+
+The resolved value of pixel x is the L of pixel x+1, one slot (two cycles)
+later. Written straight from the rules, the loop holds the dot products with
+L, the products of the normal equations, the threshold products and the
+select, which is far longer than one cycle.
+
+The RTL breaks the loop by speculation. For pixel x+1, L is one of z_x (the
+raw phasor of pixel x), P_x (its partner) or L_x (the resolved value of pixel
+x-1). The first two are known many cycles ahead, and the terms of pixel x+1
+that depend on L (G_LL, G_LP, b_L, the numerators, det, n_L - n_P and the
+threshold products) are computed for each of them in the solver's front end,
+which shares its multipliers between the two cycles of a slot. The third
+source is the resolved register itself, which holds L_x three cycles before
+the decision of pixel x+1. A separate branch computes the same terms from it
+in those three cycles. The self product G_LL travels with the resolved value,
+so the branch needs no multiplier for it.
+
+The decision cycle of pixel x+1 keeps only what must stay in the loop: the
+select by the choice of pixel x, the sign and zero test of the selected
+n_L - n_P, the threshold comparison of P after the select, the selected L
+threshold outcome, and the fan-out of the chosen 52-bit phasor. The selected
+n_P and T (n_L + n_P) are real operands of P's threshold comparison, so the
+functional change below needs no new pipeline registers. Outputs keep their
+cycles, so the restructured and the straight form match the model cycle for
+cycle.
+
+Dominance rule change
+~~~~~~~~~~~~~~~~~~~~~
+
+A functional change to step 4 is prepared as an engineering change order on
+the routed base revision, which ships without it. In the changed rule, L
+wins ties (n_L >= n_P), and when ``CTRL.LEFT_BIAS`` is set, L also wins when
+n_L + (n_P >>> 3) >= n_P. The new bit resets to 0 and is copied at
+``in_sof`` like every other setting. After the branch select the extra term
+is the sign of (n_L - n_P) + (n_P >>> 3), one two-operand 25-bit addition.
+
+Depth unit
+----------
+
+Arctangent
+~~~~~~~~~~
+
+The phase of each frequency f of the resolved phasor is a 16-bit angle
+theta_f in units of 2^-16 turn, computed by this CORDIC in 18-bit signed
+arithmetic:
+
+1. x = 4 I_f, y = 4 Q_f, z = 0.
+2. If x < 0: x = -x, y = -y, z = 32768.
+3. For i = 0 to 13: if y >= 0, then x, y, z = x + (y >>> i), y - (x >>> i),
+   z + ATAN[i]; otherwise x, y, z = x - (y >>> i), y + (x >>> i),
+   z - ATAN[i], all updates from the old values.
+4. theta_f = z modulo 65536.
+
+ATAN = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1 (the
+rounded arctangent of 2^-i in 2^-16 turns). The magnitude stays below 2^17 at
+every step, so 18 bits do not overflow. One CORDIC pipeline serves both
+frequencies, frequency 1 in the first cycle of a slot and frequency 2 in the
+second.
+
+Unwrapping
+~~~~~~~~~~
+
+The modulation frequencies are in the ratio f2 : f1 = 4 : 3, so the pair of
+phases repeats over an unambiguous range U that holds 3 wraps of f1 and 4 of
+f2. The candidate wrap counts (n1, n2), in this order, are (0, 0), (0, 1),
+(1, 1), (1, 2), (2, 2) and (2, 3). For each pair, A = theta_1 + 65536 n1,
+B = theta_2 + 65536 n2 and e = 4A - 3B. The pair with the smallest \|e\| wins,
+the earlier pair on a tie. Then
+
+* s = 4A + 3B (at most 21 bits), which is 24 x 65536 times the fraction of U,
+* depth = min(65535, (s x ``RANGE_SCALE``) >> 20).
+
+``RANGE_SCALE`` is two thirds of U in depth units. Its reset value, 5000,
+gives millimetres for U = 7.5 m.
+
+Confidence and class
+~~~~~~~~~~~~~~~~~~~~
+
+The confidence is min(255, a(v) >> 5) for the resolved phasor v, or 0 when the
+winning \|e\| exceeds ``UNWRAP_TOL``. The 2-bit class is 0 for a plain pixel,
+1 for a resolved edge pixel, 2 for a discarded edge pixel, and 3 (invalid)
+whenever the confidence is below ``CONF_MIN``. The depth is sent for every
+class.
+
+Pipeline
+--------
+
+============================  ========================================  ==========
+Unit                          Job                                       Cycles
+============================  ========================================  ==========
+``stream_control``            contract check, frame settings, triggers  (beside)
+``line_store``                writes row r, reads rows r-1 and r-2      3
+``window``                    3x3 neighborhood, border replication      1
+``edge_detector``             amplitude and phase steps                 8 (beside)
+``unmix_solver``              partner, normal equations, decision       14
+``resolved_store``            previous resolved row                     (beside)
+``depth_unit``                arctangents, unwrapping, confidence       10
+output register                                                         1
+============================  ========================================  ==========
+
+The cycles count from a pixel's trigger edge to its output edge, 29 in all.
+The edge detector runs beside the solver's front end from the same window and
+hands its flag to the solver 8 cycles later.
+
+Line store
+~~~~~~~~~~
+
+Two row buffers, A and B, each split by columns into two macros (0 to 319 and
+320 to 639), hold the two previous raw rows. When pixel (x, r) arrives, both
+buffers of its half are read at column x in the first cycle of the slot, and
+the pixel is written in the second cycle into the buffer that holds row r-2.
+The virtual column and the virtual line do not access the macros. The read
+data is registered in capture flops placed at the macro's pins.
+
+Resolved-row store
+~~~~~~~~~~~~~~~~~~
+
+Two macros, split by columns like the line store, hold the previous resolved
+row: bit 52 is the discard flag and bits 51:0 the phasor. For a pixel of row
+r, the store reads column x+1 of row r-1 one slot ahead of the solver (AR,
+which becomes A one slot later) in the first cycle of a slot, and writes the
+resolved value of row r in the second cycle, after the decision. An address is
+written only after both its reads. The next row reads it again at least
+P - 2W - 2 cycles after it was written, which the 32 cycles of minimum
+blanking keep positive for every legal width.
+
+Memories
+~~~~~~~~
+
+=====================  ===========  =======  ============================
+Instance               Store        Columns  Accesses in a slot
+=====================  ===========  =======  ============================
+``u_line_mem0``        row buffer A  0-319   read, then write if row r-2
+``u_line_mem1``        row buffer A  320-639 read, then write if row r-2
+``u_line_mem2``        row buffer B  0-319   read, then write if row r-2
+``u_line_mem3``        row buffer B  320-639 read, then write if row r-2
+``u_resolved_mem0``    resolved row  0-319   read, then write
+``u_resolved_mem1``    resolved row  320-639 read, then write
+=====================  ===========  =======  ============================
+
+Each macro is an RM_IHPSG13_1P_512x64_c2_bm_bist behind the wrapper
+``sram_512x64``, which ties the BIST inputs inactive and A_DLY high, drives
+the bit mask, and registers the read data. Only 320 of 512 words are used, and
+bits 63:53 are written as 0. The macros are not covered by scan.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+=========  ======  ============  ===========  ================================
+Clock      Port    func          shift        Uncertainty (hold, setup)
+=========  ======  ============  ===========  ================================
+``clk``    clk     8.695 ns      40 ns        50 ps, 260 ps
+``pclk``   pclk    20 ns         40 ns        600 ps, 600 ps
+=========  ======  ============  ===========  ================================
+
+The two clocks are asynchronous. All registers are on ``clk`` except the APB
+bridge, which is the only logic on ``pclk``.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+An APB access crosses by a four-phase request and acknowledge. The bridge
+holds the address, write data and direction, raises ``req``, and waits for
+``ack``. The core samples ``req`` through a two-flop synchronizer, performs
+the access in one ``clk`` cycle, holds the read data, and raises ``ack``. The
+bridge samples ``ack`` through its own synchronizer, completes the APB access
+with ``apb_pready``, drops ``req``, and raises a new request only after it has
+seen ``ack`` low again. The held address, data, direction and read data are
+stable whenever the other side samples them (qualified crossings).
+
+Only the handshake flags are reset. The held values load at the start of
+their own transfer and have no reset, so a reset on one side never turns a
+request already inside the other side's synchronizer into an access with
+reset values.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core and ``presetn`` the bridge. Both are asserted
+asynchronously and released through a two-flop synchronizer on their own
+clock. Each must stay low for at least 4 ``pclk`` plus 4 ``clk`` periods
+(115 ns in functional mode), which clears the handshake and both
+synchronizers.
+
+While ``rst_n`` is low, the stream input is ignored, every output is 0, and
+the registers take their reset values. The core's reset state reaches the
+bridge through its own synchronizer. While the bridge sees the core in reset,
+any access ends with ``apb_pslverr``, a request in flight is dropped, and no
+register changes. This holds for a few ``pclk`` cycles after ``rst_n`` rises,
+until the bridge has seen the release. After ``rst_n`` rises, the engine waits
+for ``in_sof``. The first input sampled after ``rst_n`` rises is the one at
+the third rising edge of ``clk`` after the rise, because the reset synchronizer
+releases the core at the second.
+
+While ``presetn`` is low, ``apb_pready`` is low, so the master waits rather
+than losing an access that starts in the first cycles after the reset. A write
+in flight when ``presetn`` is asserted may or may not be done. ``presetn``
+alone never disturbs the stream.
+
+Modes
+~~~~~
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks come from the
+tester at 25 MHz, ``scan_en`` and ``scan_mode`` are 1, the reset synchronizers
+are bypassed and every clock gate is open. Full scan uses muxed scan flops in
+eight chains on ``clk`` and one on ``pclk``, stitched by location after global
+placement. No chain crosses a clock or ends on a synchronizer's first stage.
+The RTL ties ``scan_out`` to 0, and the flow connects the chains.
+
+Clock gates (``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, test
+enable on ``scan_en``) gate the line-store capture registers, the window,
+the solver and depth pipelines and the register file.
+
+Known limitations
+-----------------
+
+The partner choice does not look at L. In a scene where the pixel above has
+been resolved to the same surface as the left neighbor, the partner is that
+same surface, the two candidates are collinear, and the pixel is discarded
+although the right neighbor would resolve it. Choosing the partner per source
+of L changes the recurrence's budget and needs a new review of the
+architecture. The case is kept as a failing model test and listed as open.
