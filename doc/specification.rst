@@ -448,6 +448,83 @@ Clock gates (``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, test
 enable on ``scan_en``) gate the line-store capture registers, the window,
 the solver and depth pipelines and the register file.
 
+Floorplan
+---------
+
+The block is a rectangle twice as wide as it is high. Its core is sized so
+that standard cells and macros fill 53% of it after synthesis, which is how
+the flow counts core utilization. The six macros take 0.90 mm2 (each is
+784.5 um by 191.3 um), and about 31,000 cells with scan flops come to 0.61 to
+0.69 mm2, so the core is near 2,390 um by 1,195 um. The outline is settled
+from the trial synthesis area.
+
+Every signal pin of a macro is on one long edge, so the macros sit along the
+north and south edges with their pins facing a west-to-east channel. The
+stream then never crosses a macro, and the capture flops sit in the channel
+next to the pins.
+
+==========================  =======  ===========  =============================
+Macros, west to east        Edge     Orientation  Pins face
+==========================  =======  ===========  =============================
+``u_line_mem0``             north    R0           south
+``u_line_mem1``             north    R0           south
+``u_resolved_mem0``         north    R0           south (upper of the stack)
+``u_resolved_mem1``         north    R0           south (lower of the stack)
+``u_line_mem2``             south    MX           north (under ``u_line_mem0``)
+``u_line_mem3``             south    MX           north (under ``u_line_mem1``)
+==========================  =======  ===========  =============================
+
+The resolved-row macros are stacked at the north-east with a gap of about
+50 um between them, which holds the upper macro's capture flops and its
+wiring. The north edge therefore needs three macro widths, about 2,370 um
+with gaps, which a 53% outline gives from about 0.59 mm2 of cells. With fewer
+cells the floorplan is redesigned before the outline is frozen; the RTL is
+never padded to fit.
+
+The channel is about 810 um high in the west, between the line-store rows,
+and about 760 um in the east, under the resolved stack. The line store and
+window lie in the west, the edge detector and the solver's front end in the
+middle, the solver's decision logic under the resolved stack, and the depth
+unit at the east edge next to the output pins. The south edge east of
+``u_line_mem3`` (about 800 um) carries the 105 APB, scan, clock and reset
+pins, and the register file sits just north of them.
+
+=================  ======  =====================================================
+Pins               Edge    Notes
+=================  ======  =====================================================
+``in_*``           west    next to the line store and input registers
+``out_*``          east    next to the depth unit and output registers
+``apb_*``          south   east of ``u_line_mem3``
+``scan_*``         south   east of ``u_line_mem3``
+clocks, resets     south   east of ``u_line_mem3``
+=================  ======  =====================================================
+
+No pin is on the north edge.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 carries the standard-cell rails, Metal5 and TopMetal1 the straps, and
+the block's power pins are TopMetal1 straps. Over each macro, Metal5 straps
+cross the macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``).
+Over the channel the Metal5 straps are sparse, because Metal5 is the only
+signal layer that can cross the macros. Signals use Metal1 to Metal5, and
+TopMetal2 is left to the chip. Static IR drop must stay within 3% per rail,
+fed where the chip's TopMetal2 straps cross the TopMetal1 pins.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The macro's clock-to-output at the slow corner is 6.50 ns at 0.2 ns clock
+slew and 12 fF, 6.82 ns with the 5% derate. With 260 ps of uncertainty and
+about 0.3 ns of scan flop setup, about 1.3 ns remains for the wire from
+``A_DOUT`` to the capture flop, for skew between the macro's clock pin and
+that flop, and for the clock path's derate. Capture flops therefore sit
+within about 50 um of their pins, and the clock tree balances the macro
+clock pins with the flops. The input budget leaves about 4.2 ns from ``in_*``
+to the first flop and the output budget about 4.9 ns from the last flop to
+``out_*``. The APB ports keep about 9.1 ns inside the block.
+
 Known limitations
 -----------------
 

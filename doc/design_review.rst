@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan of the engine was reviewed before design work by reviewers who had
+only the requirements and the plan, and were asked to break it with concrete
+cases. A second reading of the plan later raised five more cases (R1 to R5).
+Every finding below is fixed in the specification unless the table says
+otherwise. The last column names the test or run that covers it and whether
+that test has run on the design as it stands.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - An edge pixel in column 0 takes its own value as L. If L wins, pixel 1
+       selects the resolved register, which still holds the last pixel of
+       the previous row, and the error runs along the row. Row 0 reads a
+       resolved store that was never written, so X reaches ``out_class``.
+     - serious
+     - Resolved candidates outside the frame are absent, an edge pixel
+       without L or a partner is discarded, pixel 0 always has choice RAW,
+       and row 0 never reads the resolved store.
+     - bench run ``borders``; four-state simulation after reset (not yet
+       written)
+   * - DR2
+     - ``presetn`` is asserted while the core's first synchronizer stage
+       holds ``req``. The bridge resets its held address and data, and the
+       core writes the reset values to the wrong register. The same happens
+       to read data on ``rst_n``.
+     - serious
+     - Only handshake flags are reset. Held address, data, direction and
+       read data load at the start of their own transfer.
+     - bench run ``reset_crossing``
+   * - DR3
+     - With ``rst_n`` low alone, a host write stalls for the whole reset and
+       is then carried out stale while the bridge reports success.
+     - serious
+     - The core's reset state crosses to the bridge on its own
+       synchronizer, and the bridge ends accesses with ``apb_pslverr``
+       while it is set.
+     - bench run ``core_reset``
+   * - DR4
+     - With one line of vertical blanking, the last decisions of a frame
+       fall after the next ``in_sof`` and use the next frame's threshold.
+     - serious
+     - The next ``in_sof`` comes at least 2P+32 cycles after the last line
+       started, and the contract check enforces it.
+     - bench run ``settings``
+   * - DR5
+     - Frame size, range scale or thresholds written in mid-frame change a
+       frame in progress, at a pixel that depends on synchronizer phase.
+     - serious
+     - Every setting that the stream reads is copied at ``in_sof``.
+     - bench run ``settings``
+   * - DR6
+     - Short lines or an odd line period put a read and a write on one port
+       in one cycle, or read the resolved store before it is written, and a
+       changing line period changes the latency.
+     - serious
+     - ``LINE_PERIOD`` register, even and at least 2W+32, lines exactly that
+       far apart, checked by the contract check.
+     - bench runs ``short_frames`` and ``contract``
+   * - DR7
+     - The macro rows and the south pins do not fit the 53% outline.
+     - serious
+     - Resolved-store macros stacked at the north-east, the south edge
+       holds two macros, its eastern part the pins and the register file.
+     - trial placement and the floorplan check script
+   * - DR8
+     - The dominance-rule change adds a flop to a clock leaf that is
+       already at the fanout limit of eight in a frozen tree.
+     - serious
+     - The control register and its frame copy have clock gates of their
+       own, so their leaves keep at most seven sinks.
+     - leaf fanout check after the clock tree (not yet run)
+   * - DR9
+     - The changed dominance rule cannot meet both 150 cells and the
+       decision-cycle reserve.
+     - serious
+     - Each branch precomputes n_L - n_P, P's threshold comparison follows
+       the select, and the change is one two-operand 25-bit addition.
+     - trial synthesis of the changed rule against the base; decision-cycle
+       slack after routing (not yet run)
+   * - DR10
+     - Budgets taken from the macro's best case leave less wire and skew
+       margin than planned.
+     - minor
+     - Capture flops sit within about 50 um of the macro pins, and the
+       clock tree balances macro clock pins with flops.
+     - placed timing report of the macro read paths
+   * - DR11
+     - With n_L = n_P = 5,000,000 a 24-bit sum wraps and the pixel is
+       discarded.
+     - minor
+     - 25-bit sums and differences and 34-bit threshold products.
+     - model test and bench run ``solver_corners``
+   * - DR12
+     - A read whose access phase follows a write at once ends on the
+       write's acknowledge.
+     - minor
+     - A new request is raised only after the previous acknowledge has been
+       seen low.
+     - bench run ``registers``
+   * - DR13
+     - The master starts an access before the bridge leaves reset, and the
+       access is lost.
+     - minor
+     - ``apb_pready`` is held low during reset and the access is taken in its
+       access phase.
+     - bench run ``registers``
+   * - R1
+     - The partner choice ignores L. When A was resolved to the same surface
+       as L, A is chosen as partner, L and P are collinear, and the pixel is
+       discarded although R would resolve it (vertical edge, z = 0.6F + 0.4B,
+       T = 128, row 1).
+     - serious
+     - Open. Choosing the partner for each source of L changes the budget
+       of the recurrence and needs a new review of the architecture.
+     - model test, kept failing on purpose and listed as open
+   * - R2
+     - A discarded pixel's mixed phasor is stored as resolved, becomes A of
+       the pixel below, fits z exactly, and is accepted as a surface in
+       every later row.
+     - serious
+     - The resolved word carries a discard flag (bit 52), and a flagged A,
+       AR or L is absent.
+     - model test and bench runs ``borders`` and ``scenes``
+   * - R3
+     - In the last column R replicates the pixel itself, so every mixed
+       pixel there passes as resolved.
+     - serious
+     - R is absent in the last column.
+     - model test and bench run ``borders``
+   * - R4
+     - A fixed scale of the numerators to 24 bits discards every weak edge
+       pixel, and a per-pixel scale was not defined.
+     - serious
+     - One per-pixel shift s = max(0, msb(m) - 10) from the largest self
+       product, common to both numerators, inside the resolved branch.
+     - model test and bench run ``solver_corners``
+   * - R5
+     - The selected n_P that the dominance-rule change needs has no load in
+       the base and is removed by synthesis, so the change would need about
+       200 cells.
+     - serious
+     - P's threshold comparison is done after the select, on the selected
+       n_P and T (n_L + n_P), so both are real operands in the base.
+     - trial synthesis of the changed rule (not yet run)
