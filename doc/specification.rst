@@ -161,7 +161,8 @@ signed exact integer. msb(m) is the position of the leading one of m > 0 and
 that every operand of a product has at most 12 bits. With a shift
 s = max(0, msb(m) - 10) taken from the largest self product m of the phasors
 involved, Cauchy-Schwarz bounds every dot product by m, so every shifted value
-lies in -2047..2047. Right shifts of signed values are arithmetic (floor).
+lies in -2048..2047. Right shifts of signed values are arithmetic (floor),
+which is why a negative value can reach -2048.
 
 Partner choice
 ~~~~~~~~~~~~~~

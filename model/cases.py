@@ -1,0 +1,757 @@
+"""Generates tests/cases/NAME.stim, NAME.exp and NAME.evt for every bench case from the reference model."""
+
+import argparse
+import math
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from mpi_model import (  # noqa: E402
+    CONFIDENCE, CTRL, DISCARDED, EDGE, FRAME_SIZE, ID, LINE_PERIOD, PLAIN, RANGE_SCALE, RESOLVED,
+    SETTING_REGISTERS, STATUS, THRESHOLD, Engine, pack,
+)
+
+CASE_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+APB_WRITE = 1
+APB_READ = 2
+RST_PULSE = 3
+PRESET_PULSE = 4
+RST_RELEASE = 5
+PRESET_RELEASE = 6
+FRAME_INFO = 7
+END = 15
+
+FULL_MASK = 0xFFFFFFFF
+IDLE_INPUT = (0, 0, 0, 0)
+
+# An access needs about 2 clk plus 3 pclk cycles, so a spacing of 24 edges keeps the
+# bench's accesses from queueing behind each other.
+ACCESS_SPACING = 24
+SETTLE = 64
+RESET_EDGES = 14
+FIRST_RELEASE = 16
+FIRST_ACCESS = 40
+
+# Guard bands around reset edges, in clk edges. Inside them the outcome of an access
+# depends on the phase of pclk, so no case places an access there.
+BEFORE_FALL = 24
+AFTER_FALL = 7
+BEFORE_RISE = 7
+AFTER_RISE = 16
+
+RANGE_MM = 7500.0
+
+
+# Scene rendering
+
+def surface(distance, strength):
+    turn1 = 3.0 * distance / RANGE_MM
+    turn2 = 4.0 * distance / RANGE_MM
+    return (strength * math.cos(2 * math.pi * turn1), strength * math.sin(2 * math.pi * turn1),
+            strength * math.cos(2 * math.pi * turn2), strength * math.sin(2 * math.pi * turn2))
+
+
+def clip(value):
+    return max(-4096, min(4095, int(round(value))))
+
+
+def mix(first, second, weight):
+    return tuple(clip(weight * a + (1.0 - weight) * b) for a, b in zip(first, second))
+
+
+def phasor(distance, strength):
+    return tuple(clip(v) for v in surface(distance, strength))
+
+
+class Layer:
+    def __init__(self, inside, distance, strength):
+        self.inside = inside
+        self.distance = distance
+        self.strength = strength
+
+    def value(self, x, y):
+        distance = self.distance(x, y) if callable(self.distance) else self.distance
+        strength = self.strength(x, y) if callable(self.strength) else self.strength
+        return surface(distance, strength)
+
+
+def everywhere(x, y):
+    return True
+
+
+def rectangle(x0, y0, x1, y1):
+    return lambda x, y: x0 <= x < x1 and y0 <= y < y1
+
+
+def disk(cx, cy, radius):
+    return lambda x, y: (x - cx) ** 2 + (y - cy) ** 2 < radius * radius
+
+
+def half_plane(px, py, nx, ny):
+    return lambda x, y: (x - px) * nx + (y - py) * ny > 0
+
+
+def plane(d0, dx, dy):
+    return lambda x, y: d0 + dx * x + dy * y
+
+
+def render(width, height, layers, rng=None, noise=0.0, samples=4):
+    """Layers are ordered front to back; each pixel averages samples x samples points."""
+    image = []
+    for r in range(height):
+        row = []
+        for x in range(width):
+            counts = {}
+            for sy in range(samples):
+                for sx in range(samples):
+                    px = x + (sx + 0.5) / samples
+                    py = r + (sy + 0.5) / samples
+                    for index, layer in enumerate(layers):
+                        if layer.inside(px, py):
+                            counts[index] = counts.get(index, 0) + 1
+                            break
+            total = [0.0] * 4
+            for index, count in counts.items():
+                value = layers[index].value(x + 0.5, r + 0.5)
+                total = [t + count * v for t, v in zip(total, value)]
+            scale = samples * samples
+            if noise and rng is not None:
+                row.append(tuple(clip(t / scale + rng.gauss(0.0, noise)) for t in total))
+            else:
+                row.append(tuple(clip(t / scale) for t in total))
+        image.append(row)
+    return image
+
+
+def random_scene(rng, width, height, dim=False, noise=4.0):
+    top = 400 if dim else 3000
+    low = 40 if dim else 300
+    layers = []
+    for _ in range(rng.randint(2, 5)):
+        shape = rng.choice(("rectangle", "disk", "half_plane"))
+        if shape == "rectangle":
+            x0 = rng.uniform(-2, width - 2)
+            y0 = rng.uniform(-2, height - 1)
+            inside = rectangle(x0, y0, x0 + rng.uniform(1.5, width / 3), y0 + rng.uniform(1.5, height))
+        elif shape == "disk":
+            inside = disk(rng.uniform(0, width), rng.uniform(0, height), rng.uniform(1.2, max(2.0, height / 2)))
+        else:
+            angle = rng.uniform(0, 2 * math.pi)
+            inside = half_plane(rng.uniform(0, width), rng.uniform(0, height), math.cos(angle), math.sin(angle))
+        distance = plane(rng.uniform(500, 3500), rng.uniform(-8, 8), rng.uniform(-8, 8))
+        layers.append(Layer(inside, distance, rng.uniform(low, top)))
+    background = plane(rng.uniform(3500, 7000), rng.uniform(-4, 4), rng.uniform(-4, 4))
+    layers.append(Layer(everywhere, background, rng.uniform(low, top)))
+    return render(width, height, layers, rng, noise)
+
+
+def uniform_image(width, height, value):
+    return [[value] * width for _ in range(height)]
+
+
+def column_image(height, columns):
+    return [list(columns) for _ in range(height)]
+
+
+# Case construction
+
+class Placement:
+    def __init__(self, start, width, height, period):
+        self.start = start
+        self.width = width
+        self.height = height
+        self.period = period
+        self.last_line = start + (height - 1) * period
+        self.next_start = self.last_line + 2 * period + 32
+
+    def edge(self, x, r):
+        return self.start + r * self.period + 2 * x
+
+
+class Case:
+    def __init__(self, name, num_candidates=3):
+        self.name = name
+        self.num_candidates = num_candidates
+        self.inputs = {}
+        self.accesses = []
+        self.pulses = []
+        self.end = 0
+        self.pulses.append((FIRST_RELEASE, RST_RELEASE, 0))
+        self.pulses.append((FIRST_RELEASE, PRESET_RELEASE, 0))
+
+    def _extend(self, edge):
+        self.end = max(self.end, edge)
+
+    def write(self, cycle, addr, data):
+        self.accesses.append([cycle, APB_WRITE, addr, data, 0])
+        self._extend(cycle + SETTLE + 8)
+        return cycle + ACCESS_SPACING
+
+    def read(self, cycle, addr, mask=FULL_MASK):
+        self.accesses.append([cycle, APB_READ, addr, 0, mask])
+        self._extend(cycle + SETTLE + 8)
+        return cycle + SETTLE + 1
+
+    def core_reset(self, cycle, length=RESET_EDGES):
+        self.pulses.append((cycle, RST_PULSE, length))
+        self._extend(cycle + length + 8)
+
+    def bridge_reset(self, cycle, length=RESET_EDGES):
+        self.pulses.append((cycle, PRESET_PULSE, length))
+        self._extend(cycle + length + 8)
+
+    def drive(self, edge, data, sof=0, eol=0, valid=1):
+        self.inputs[edge] = (valid, sof, eol, data)
+        self._extend(edge + 1)
+
+    def frame(self, start, image, period):
+        height = len(image)
+        width = len(image[0])
+        for r, row in enumerate(image):
+            for x, value in enumerate(row):
+                edge = start + r * period + 2 * x
+                self.drive(edge, pack(*value), sof=int(x == 0 and r == 0), eol=int(x == width - 1))
+        placement = Placement(start, width, height, period)
+        self._extend(placement.next_start)
+        return placement
+
+    def configure(self, cycle, width=None, height=None, period=None, **fields):
+        """Write the given settings from cycle on; return the earliest in_sof that sees them."""
+        if width is not None or height is not None:
+            cycle = self.write(cycle, FRAME_SIZE, (height << 16) | width)
+        if period is not None:
+            cycle = self.write(cycle, LINE_PERIOD, period)
+        for name, value in fields.items():
+            cycle = self.write(cycle, REGISTER_NAMES[name], value)
+        return cycle - ACCESS_SPACING + SETTLE + 1
+
+    # Checks of the bench's timing rules
+
+    def _check_timing(self):
+        cycles = sorted(access[0] for access in self.accesses)
+        for first, second in zip(cycles, cycles[1:]):
+            if second - first < ACCESS_SPACING:
+                raise ValueError(f"{self.name}: accesses at {first} and {second} are too close")
+
+        core_low = [(0, FIRST_RELEASE)]
+        bridge_low = [(0, FIRST_RELEASE)]
+        for cycle, kind, length in self.pulses:
+            if kind == RST_PULSE:
+                core_low.append((cycle, cycle + length))
+            elif kind == PRESET_PULSE:
+                bridge_low.append((cycle, cycle + length))
+        for cycle, kind, addr, data, mask in self.accesses:
+            for fall, rise in bridge_low:
+                if fall - BEFORE_FALL <= cycle < rise + AFTER_RISE:
+                    raise ValueError(f"{self.name}: access at {cycle} near a presetn pulse")
+            for fall, rise in core_low:
+                if fall == 0:
+                    if cycle < rise + AFTER_RISE:
+                        raise ValueError(f"{self.name}: access at {cycle} before the bridge sees rst_n")
+                    continue
+                near_fall = fall - BEFORE_FALL <= cycle < fall + AFTER_FALL
+                near_rise = rise - BEFORE_RISE < cycle < rise + AFTER_RISE
+                if near_fall or near_rise:
+                    raise ValueError(f"{self.name}: access at {cycle} near a rst_n edge")
+
+    # Simulation
+
+    def run(self):
+        self._check_timing()
+        actions = {}
+        for cycle, kind, length in self.pulses:
+            if kind == RST_PULSE:
+                actions.setdefault(cycle, []).append(("rst_n", 0))
+                actions.setdefault(cycle + length, []).append(("rst_n", 1))
+            elif kind == PRESET_PULSE:
+                actions.setdefault(cycle, []).append(("presetn", 0))
+                actions.setdefault(cycle + length, []).append(("presetn", 1))
+            elif kind == RST_RELEASE:
+                actions.setdefault(cycle, []).append(("rst_n", 1))
+            elif kind == PRESET_RELEASE:
+                actions.setdefault(cycle, []).append(("presetn", 1))
+        for access in self.accesses:
+            actions.setdefault(access[0], []).append(("apb", access))
+
+        engine = Engine(self.num_candidates)
+        last = self.end
+        stim = []
+        expected = []
+        records = []
+        watches = []
+        for edge in range(last + 1):
+            inputs = self.inputs.get(edge, IDLE_INPUT)
+            engine.clock(*inputs)
+            for action, argument in actions.get(edge, []):
+                if action == "rst_n":
+                    engine.set_rst_n(argument)
+                elif action == "presetn":
+                    engine.set_presetn(argument)
+                else:
+                    records.append(self._access(engine, argument, watches))
+            for watch in watches:
+                self._watch(engine, watch, edge)
+            watches = [watch for watch in watches if watch[0] + SETTLE > edge]
+            stim.append(inputs)
+            expected.append(engine.outputs)
+
+        self._check_writes(engine, records)
+        for cycle, kind, length in self.pulses:
+            records.append((cycle, kind, 0, 0, length, 0))
+        for start, width, height, period in engine.frame_log:
+            records.append((start, FRAME_INFO, 0, width, (height << 16) | period, 0))
+        records.sort(key=lambda record: (record[0], record[1]))
+        records.append((last, END, 0, 0, 0, 0))
+        return stim, expected, records, engine
+
+    def _access(self, engine, access, watches):
+        cycle, kind, addr, data, mask = access
+        if kind == APB_WRITE:
+            error = engine.write(addr, data)
+            return (cycle, kind, int(error), addr, data, 0)
+        value, error = engine.read(addr)
+        if error and engine.bridge_blocked():
+            mask = 0
+        watches.append((cycle, addr, value & mask, mask, error))
+        return (cycle, kind, int(error), addr, value, mask)
+
+    def _watch(self, engine, watch, edge):
+        cycle, addr, value, mask, error = watch
+        if (engine.peek(addr) & mask) != value or engine.bridge_blocked() != (error and mask == 0):
+            raise ValueError(f"{self.name}: read at {cycle} of 0x{addr:03x} changes at edge {edge}")
+
+    def _check_writes(self, engine, records):
+        for cycle, kind, error, addr, data, mask in records:
+            if kind != APB_WRITE or error:
+                continue
+            window = range(cycle, cycle + SETTLE + 1)
+            if (addr & 0xFFC) in SETTING_REGISTERS:
+                hits = [edge for edge in engine.sof_edges if edge in window]
+            elif (addr & 0xFFC) == STATUS:
+                hits = [edge for edge in engine.status_set_edges if edge in window]
+            else:
+                hits = []
+            if hits:
+                raise ValueError(f"{self.name}: write at {cycle} of 0x{addr:03x} races edge {hits[0]}")
+
+    def save(self, directory):
+        stim, expected, records, engine = self.run()
+        directory.mkdir(parents=True, exist_ok=True)
+        with open(directory / f"{self.name}.stim", "w") as handle:
+            for valid, sof, eol, data in stim:
+                handle.write(f"{(valid << 54) | (sof << 53) | (eol << 52) | data:014x}\n")
+        with open(directory / f"{self.name}.exp", "w") as handle:
+            for valid, sof, eol, distance, conf, cls in expected:
+                word = (valid << 28) | (sof << 27) | (eol << 26) | (distance << 10) | (conf << 2) | cls
+                handle.write(f"{word:08x}\n")
+        with open(directory / f"{self.name}.evt", "w") as handle:
+            for cycle, kind, flags, addr, data, mask in records:
+                handle.write(f"{cycle:08x}{kind:02x}{flags:02x}{addr:04x}{data:08x}{mask:08x}\n")
+        return len(stim), engine.stats
+
+
+REGISTER_NAMES = {
+    "ctrl": CTRL, "threshold": THRESHOLD, "edge": EDGE,
+    "range_scale": RANGE_SCALE, "confidence": CONFIDENCE,
+}
+
+
+def edge_setting(cosine, amp):
+    return (cosine << 16) | amp
+
+
+def confidence_setting(tolerance, minimum):
+    return (tolerance << 16) | minimum
+
+
+# Surfaces used by the directed cases
+
+NEAR = phasor(1200, 1000)
+FAR = phasor(4800, 1000)
+DARK = (0, 0, 0, 0)
+
+
+def sequence(case, start, frames, anchor=FIRST_ACCESS):
+    """Run frames back to back at the minimum vertical blanking.
+
+    Each item is (image, period, settings). The settings are written from anchor on, or
+    right after the previous in_sof, and the frame waits until they have settled.
+    """
+    placements = []
+    for image, period, settings in frames:
+        if settings:
+            start = max(start, case.configure(anchor, **settings))
+        placement = case.frame(start, image, period)
+        placements.append(placement)
+        anchor = placement.start + 8
+        start = placement.next_start
+    return placements
+
+
+# Cases
+
+def workload():
+    case = Case("workload")
+    rng = random.Random(7001)
+    width, height, period = 640, 8, 2 * 640 + 32
+    start = case.configure(FIRST_ACCESS, width=width, height=height, period=period)
+
+    bars = [Layer(rectangle(x0, -1, x0 + w, height + 1), plane(d, 0.5, 0), a)
+            for x0, w, d, a in ((20.4, 30.3, 1200, 1800), (130.7, 12.5, 2200, 900),
+                                (300.2, 80.6, 900, 2500), (455.5, 3.4, 1600, 1400),
+                                (600.25, 40.0, 2500, 600))]
+    first = render(width, height, bars + [Layer(everywhere, plane(5200, 1.5, 0), 1500)], rng, 3.0)
+
+    shapes = [Layer(disk(80.3, 3.7, 3.2), 1400, 2000), Layer(disk(250.6, 5.1, 4.6), 900, 2600),
+              Layer(half_plane(400, 4, 0.8, 0.6), plane(2600, 0.2, 30), 1200),
+              Layer(rectangle(520.5, 1.5, 560.5, 6.5), 1800, 700)]
+    second = render(width, height, shapes + [Layer(everywhere, plane(4500, -1.0, 20), 1700)], rng, 3.0)
+
+    third = random_scene(rng, width, height)
+    fourth = random_scene(rng, width, height, dim=True, noise=1.0)
+
+    placements = sequence(case, start, [(first, period, {}), (second, period, {}),
+                                        (third, period, {}), (fourth, period, {})])
+    case.read(placements[1].start + 3000, STATUS)
+    case.read(placements[-1].next_start + 8, STATUS)
+    return case
+
+
+def core_reset():
+    case = Case("core_reset")
+    rng = random.Random(7002)
+    width, height, period = 32, 6, 96
+    start = case.configure(FIRST_ACCESS, width=width, height=height, period=period, threshold=120)
+    scene = render(width, height, [Layer(rectangle(9.6, -1, 21.3, 4.4), 1100, 2200),
+                                   Layer(everywhere, plane(5000, 3, 10), 1500)], rng, 3.0)
+    first, second = sequence(case, start, [(scene, period, {}), (scene, period, {})])
+
+    fall = second.start + 2 * period + 37
+    case.core_reset(fall)
+    cycle = case.write(fall + AFTER_FALL, THRESHOLD, 50)
+    cycle = max(cycle, fall + RESET_EDGES + AFTER_RISE)
+    cycle = case.read(cycle, THRESHOLD)
+    cycle = case.read(cycle, CTRL)
+    cycle = case.read(cycle, FRAME_SIZE)
+    cycle = case.read(cycle, STATUS)
+    ready = case.configure(cycle, width=width, height=height, period=period, threshold=120)
+    third = case.frame(max(ready, second.next_start), scene, period)
+
+    # Long reset with a read inside it
+    fall = third.next_start + 40
+    case.core_reset(fall, 120)
+    case.read(fall + 20, ID)
+    cycle = case.read(fall + 120 + AFTER_RISE, ID)
+    ready = case.configure(cycle, width=width, height=height, period=period)
+    case.frame(ready, scene, period)
+    return case
+
+
+def apb_reset():
+    case = Case("apb_reset")
+    rng = random.Random(7003)
+    width, height, period = 48, 8, 128
+    start = case.configure(FIRST_ACCESS, width=width, height=height, period=period, threshold=120)
+    scenes = [random_scene(rng, width, height) for _ in range(3)]
+    placements = sequence(case, start, [(scene, period, {}) for scene in scenes])
+
+    first, second, third = placements
+    fall = first.start + 300
+    case.bridge_reset(fall)
+    cycle = case.read(fall + RESET_EDGES + AFTER_RISE, THRESHOLD)
+    cycle = case.write(cycle, THRESHOLD, 180)
+    case.read(cycle, THRESHOLD)
+
+    fall = second.start + period + 40
+    case.bridge_reset(fall, 60)
+    cycle = case.read(fall + 60 + AFTER_RISE, STATUS)
+    case.write(cycle, EDGE, edge_setting(100, 400))
+    case.read(third.next_start + 8, EDGE)
+    return case
+
+
+def borders():
+    case = Case("borders")
+    rng = random.Random(7004)
+    width, height, period = 12, 6, 56
+    start = case.configure(FIRST_ACCESS, width=width, height=height, period=period)
+    mixed = mix(NEAR, FAR, 0.75)
+    half = mix(NEAR, FAR, 0.5)
+    images = [
+        column_image(height, [mixed] + [FAR] * (width - 1)),
+        column_image(height, [NEAR, mixed] + [FAR] * (width - 2)),
+        column_image(height, [NEAR, NEAR, mixed] + [FAR] * (width - 3)),
+        column_image(height, [NEAR] * (width - 1) + [mix(NEAR, FAR, 0.3)]),
+        column_image(height, [NEAR] * (width - 2) + [mixed, FAR]),
+        [[NEAR] * width] + [[mixed] * width] + [[FAR] * width for _ in range(height - 2)],
+        [[mixed] * width] + [[FAR] * width for _ in range(height - 1)],
+        column_image(height, [NEAR] * 5 + [half] + [FAR] * (width - 6)),
+        render(width, height, [Layer(half_plane(0, 0, -0.6, -0.8), 1300, 2000),
+                               Layer(everywhere, 5200, 1800)], rng, 2.0),
+        render(width, height, [Layer(disk(width, height, 4.5), 1500, 1600),
+                               Layer(everywhere, 4800, 1200)], rng, 2.0),
+    ]
+    placements = sequence(case, start, [(image, period, {}) for image in images])
+
+    # Full width, across the column split of the stores
+    wide, lines = 640, 3
+    wide_period = 2 * wide + 32
+    row = [NEAR] * wide
+    for x, weight in ((0, 0.7), (1, 0.6), (319, 0.65), (320, 0.35), (638, 0.8), (639, 0.4)):
+        row[x] = mix(NEAR, FAR, weight)
+    for x in (2, 321, 322):
+        row[x] = FAR
+    wide_image = [list(row) for _ in range(lines)]
+    sequence(case, placements[-1].next_start,
+             [(wide_image, wide_period, {"width": wide, "height": lines, "period": wide_period})],
+             anchor=placements[-1].start + 8)
+    return case
+
+
+def short_frames():
+    case = Case("short_frames")
+    rng = random.Random(7005)
+    start = case.configure(FIRST_ACCESS, width=4, height=2, period=40)
+    tiny = [[NEAR, mix(NEAR, FAR, 0.7), FAR, FAR], [NEAR, mix(NEAR, FAR, 0.6), FAR, FAR]]
+    frames = [(tiny, 40, {}), (tiny, 40, {}), ([list(reversed(row)) for row in tiny], 40, {})]
+    for width, height, period in ((4, 3, 40), (5, 2, 42), (6, 4, 44), (4, 2, 64), (8, 2, 48), (7, 5, 46)):
+        image = render(width, height, [Layer(disk(width * 0.4, height * 0.5, 1.6), 1300, 2100),
+                                       Layer(everywhere, 5600, 1300)], rng, 2.0)
+        frames.append((image, period, {"width": width, "height": height, "period": period}))
+    sequence(case, start, frames)
+    return case
+
+
+def contract():
+    case = Case("contract")
+    rng = random.Random(7006)
+    width, height, period = 16, 4, 64
+    start = case.configure(FIRST_ACCESS, width=width, height=height, period=period)
+    scene = render(width, height, [Layer(rectangle(5.3, -1, 10.6, 3.3), 1200, 2000),
+                                   Layer(everywhere, plane(5000, 5, 0), 1600)], rng, 2.0)
+
+    def move(placement, x, r, shift):
+        edge = placement.edge(x, r)
+        case.inputs[edge + shift] = case.inputs.pop(edge)
+
+    def early(placement):
+        move(placement, 5, 1, -1)
+
+    def late(placement):
+        move(placement, 9, 2, 1)
+
+    def missing(placement):
+        del case.inputs[placement.edge(3, 2)]
+
+    def eol_extra(placement):
+        valid, sof, eol, data = case.inputs[placement.edge(7, 1)]
+        case.inputs[placement.edge(7, 1)] = (valid, sof, 1, data)
+
+    def eol_missing(placement):
+        valid, sof, eol, data = case.inputs[placement.edge(width - 1, 2)]
+        case.inputs[placement.edge(width - 1, 2)] = (valid, sof, 0, data)
+
+    def sof_inside(placement):
+        valid, sof, eol, data = case.inputs[placement.edge(4, 2)]
+        case.inputs[placement.edge(4, 2)] = (valid, 1, eol, data)
+
+    def sof_line(placement):
+        valid, sof, eol, data = case.inputs[placement.edge(0, 1)]
+        case.inputs[placement.edge(0, 1)] = (valid, 1, eol, data)
+
+    def line_blanking(placement):
+        case.drive(placement.edge(width - 1, 1) + 10, pack(*NEAR))
+
+    def line_period(placement):
+        for r in (2, 3):
+            for x in reversed(range(width)):
+                move(placement, x, r, 2)
+
+    def frame_blanking(placement):
+        case.drive(placement.last_line + period + 40, pack(*FAR))
+
+    def early_sof(placement):
+        follower = case.frame(placement.next_start - 2, scene, period)
+        return follower.next_start
+
+    defects = [early, late, missing, eol_extra, eol_missing, sof_inside, sof_line,
+               line_blanking, line_period, frame_blanking, early_sof]
+
+    for defect in defects:
+        placement = case.frame(start, scene, period)
+        resume = defect(placement) or placement.next_start
+        cycle = case.read(resume + 8, STATUS)
+        cycle = case.write(cycle, STATUS, 1)
+        cycle = case.read(cycle, STATUS)
+        good = case.frame(cycle, scene, period)
+        start = good.next_start + 8
+
+    # Illegal settings
+    illegal = [{"width": 3, "height": height}, {"width": 641, "height": height},
+               {"width": width, "height": 1}, {"width": width, "height": 481},
+               {"period": period + 1}, {"period": 2 * width + 30}, {"period": 0}]
+    for settings in illegal:
+        full = {"width": width, "height": height, "period": period}
+        full.update(settings)
+        ready = case.configure(start, **full)
+        ignored = case.frame(ready, scene, period)
+        cycle = case.read(ignored.next_start + 8, STATUS)
+        cycle = case.write(cycle, STATUS, 2)
+        cycle = case.read(cycle, STATUS)
+        ready = case.configure(cycle, width=width, height=height, period=period)
+        good = case.frame(ready, scene, period)
+        start = good.next_start + 8
+
+    # Both bits set, cleared one at a time
+    ready = case.configure(start, width=width, height=1)
+    ignored = case.frame(ready, scene, period)
+    ready = case.configure(ignored.next_start + 8, width=width, height=height)
+    broken = case.frame(ready, scene, period)
+    early(broken)
+    cycle = case.read(broken.next_start + 8, STATUS)
+    cycle = case.write(cycle, STATUS, 1)
+    cycle = case.read(cycle, STATUS)
+    cycle = case.write(cycle, STATUS, 2)
+    cycle = case.read(cycle, STATUS)
+
+    # Stray pixels while waiting
+    for k in range(5):
+        case.drive(cycle + 4 * k, pack(*NEAR), eol=k % 2)
+    cycle = case.read(cycle + 40, STATUS)
+    case.frame(cycle, scene, period)
+    return case
+
+
+def settings():
+    case = Case("settings")
+    rng = random.Random(7007)
+    width, height, period = 32, 6, 96
+    start = case.configure(FIRST_ACCESS, width=width, height=height, period=period)
+    scene = render(width, height, [Layer(disk(10.3, 2.6, 2.9), 1300, 2400),
+                                   Layer(rectangle(18.5, 1.4, 26.2, 9), plane(2200, 10, 0), 1200),
+                                   Layer(everywhere, plane(5400, 4, 12), 1500)], rng, 3.0)
+
+    first = case.frame(start, scene, period)
+    blank = first.last_line + 2 * width + 8
+    case.write(blank, THRESHOLD, 40)
+    second = case.frame(first.next_start, scene, period)
+    case.write(second.last_line + 2 * width + 8, THRESHOLD, 230)
+    third = case.frame(second.next_start, scene, period)
+
+    narrow, short, narrow_period = 24, 5, 80
+    cycle = third.start + 2 * period + 10
+    cycle = case.write(cycle, FRAME_SIZE, (short << 16) | narrow)
+    cycle = case.write(cycle, LINE_PERIOD, narrow_period)
+    cycle = case.write(cycle, RANGE_SCALE, 7000)
+    cycle = case.write(cycle, CONFIDENCE, confidence_setting(3000, 40))
+    cycle = case.write(cycle, EDGE, edge_setting(110, 300))
+    case.read(cycle, FRAME_SIZE)
+    small = [row[4:4 + narrow] for row in scene[:short]]
+    fourth = case.frame(third.next_start, small, narrow_period)
+    case.read(fourth.start + 2 * narrow_period, STATUS)
+
+    case.write(fourth.start + 8, CTRL, 3)
+    bypass = case.frame(fourth.next_start, small, narrow_period)
+    case.write(bypass.start + 8, CTRL, 0)
+    ignored = case.frame(bypass.next_start, small, narrow_period)
+    cycle = case.read(ignored.start + 100, STATUS)
+    cycle = case.write(cycle, CTRL, 1)
+    case.frame(max(ignored.next_start, cycle - ACCESS_SPACING + SETTLE + 1), small, narrow_period)
+    return case
+
+
+def solver_corners():
+    case = Case("solver_corners")
+    width, height, period = 10, 4, 52
+    frame_size = {"width": width, "height": height, "period": period,
+                  "confidence": confidence_setting(0xFFFF, 0)}
+
+    mixes = column_image(height, [NEAR, NEAR, mix(NEAR, FAR, 0.8), mix(NEAR, FAR, 0.55), FAR,
+                                  mix(FAR, NEAR, 0.9), NEAR, mix(NEAR, FAR, 0.45), FAR, FAR])
+    exact = column_image(height, [NEAR, NEAR, NEAR, FAR, FAR, NEAR, (2000, 0, 2000, 0), FAR, FAR, FAR])
+
+    dark = column_image(height, [NEAR, DARK, mix(NEAR, FAR, 0.6), FAR, DARK, DARK,
+                                 mix(NEAR, FAR, 0.5), DARK, FAR, FAR])
+    scaled = tuple(2 * v for v in NEAR)
+    opposite = tuple(-v for v in NEAR)
+    collinear = column_image(height, [NEAR, NEAR, (800, 600, 800, 600), scaled, scaled, NEAR,
+                                      (900, -300, 900, -300), opposite, opposite, opposite])
+
+    left = (2896, 0, 2896, 0)
+    right = (-965, 2730, -965, 2730)
+    middle = (1672, 2364, 1672, 2364)
+    tie_left = (3000, -1000, 3000, -1000)
+    tie_right = (-1000, 3000, -1000, 3000)
+    tie_middle = (2236, 2236, 2236, 2236)
+    full_scale = column_image(height, [left, left, middle, right, right,
+                                       tie_left, tie_left, tie_middle, tie_right, tie_right])
+
+    above = [[NEAR] * width] + column_image(height - 1, [NEAR] * 4 + [mix(NEAR, FAR, 0.6)] + [FAR] * 5)
+    negative = column_image(height, [NEAR, NEAR, (-600, 300, -600, 300), (-1000, 0, -1000, 0),
+                                     FAR, FAR, (4095, 4095, 4095, 4095), (-4096, -4096, -4096, -4096),
+                                     (4095, -4096, 4095, -4096), (-4096, 4095, -4096, 4095)])
+
+    frames = []
+    for threshold in (0, 255, 154):
+        for image in (mixes, exact):
+            frames.append((image, period, dict(frame_size, threshold=threshold) if not frames else
+                           {"threshold": threshold}))
+    for threshold in (128, 129):
+        frames.append((full_scale, period, {"threshold": threshold}))
+    for image in (dark, collinear, above, negative):
+        frames.append((image, period, {"threshold": 154}))
+    sequence(case, 0, frames)
+    return case
+
+
+def scenes():
+    case = Case("scenes")
+    rng = random.Random(7008)
+    frames = []
+    plans = [
+        (160, 16, 352, 154, edge_setting(96, 512), False),
+        (160, 16, 360, 100, edge_setting(96, 512), False),
+        (96, 20, 224, 200, edge_setting(110, 300), False),
+        (96, 20, 224, 154, edge_setting(96, 512), True),
+        (200, 10, 432, 154, edge_setting(64, 900), False),
+        (64, 24, 160, 128, edge_setting(120, 200), True),
+        (120, 12, 272, 180, edge_setting(96, 512), False),
+    ]
+    for width, height, period, threshold, edge, dim in plans:
+        image = random_scene(rng, width, height, dim=dim, noise=1.5 if dim else 5.0)
+        frames.append((image, period, {"width": width, "height": height, "period": period,
+                                       "threshold": threshold, "edge": edge}))
+    sequence(case, 0, frames)
+    return case
+
+
+BUILDERS = (workload, core_reset, apb_reset, borders, short_frames, contract, settings,
+            solver_corners, scenes)
+
+
+def generate(directory=CASE_DIR, report=True):
+    total = 0
+    for builder in BUILDERS:
+        case = builder()
+        edges, stats = case.save(directory)
+        total += edges
+        if report:
+            print(f"{case.name:15s} {edges:7d} edges  plain {stats[PLAIN]:6d}  resolved {stats[RESOLVED]:5d}"
+                  f"  discarded {stats[DISCARDED]:5d}  invalid {stats['invalid']:4d}")
+    if report:
+        print(f"{'total':15s} {total:7d} edges")
+    return total
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("directory", nargs="?", type=Path, default=CASE_DIR)
+    arguments = parser.parse_args()
+    generate(arguments.directory)
+
+
+if __name__ == "__main__":
+    main()

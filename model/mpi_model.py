@@ -1,0 +1,484 @@
+"""Bit- and cycle-accurate reference model of mpi_engine."""
+
+from collections import Counter
+
+FIELD_BITS = 13
+FIELD_MASK = (1 << FIELD_BITS) - 1
+FIELD_MIN = -(1 << (FIELD_BITS - 1))
+FIELD_MAX = (1 << (FIELD_BITS - 1)) - 1
+
+PLAIN = 0
+RESOLVED = 1
+DISCARDED = 2
+INVALID = 3
+
+
+# Pixel word
+
+def _signed(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        return value - (1 << bits)
+    return value
+
+
+def unpack(word52):
+    return tuple(_signed(word52 >> (FIELD_BITS * k), FIELD_BITS) for k in range(4))
+
+
+def pack(i1, q1, i2, q2):
+    word = 0
+    for k, value in enumerate((i1, q1, i2, q2)):
+        if not FIELD_MIN <= value <= FIELD_MAX:
+            raise ValueError(f"field {k} out of range: {value}")
+        word |= (value & FIELD_MASK) << (FIELD_BITS * k)
+    return word
+
+
+# Edge detector
+
+OPPOSITE_PAIRS = ((3, 5), (1, 7), (0, 8), (2, 6))
+
+
+def norm1(v, f):
+    return abs(v[2 * f]) + abs(v[2 * f + 1])
+
+
+def amplitude(v):
+    return abs(v[0]) + abs(v[1]) + abs(v[2]) + abs(v[3])
+
+
+def pair_steps(u, v, edge_amp, edge_cos):
+    if abs(amplitude(u) - amplitude(v)) > edge_amp:
+        return True
+    for f in (0, 1):
+        inner = u[2 * f] * v[2 * f] + u[2 * f + 1] * v[2 * f + 1]
+        if 256 * inner < edge_cos * norm1(u, f) * norm1(v, f):
+            return True
+    return False
+
+
+def edge_flag(window, edge_amp, edge_cos, bypass):
+    if bypass:
+        return False
+    return any(pair_steps(window[a], window[b], edge_amp, edge_cos) for a, b in OPPOSITE_PAIRS)
+
+
+# Unmixing solver
+
+CANDIDATE_SETS = {2: ("L", "A"), 3: ("L", "A", "R"), 4: ("L", "A", "R", "AR")}
+PARTNER_ORDER = ("A", "R", "AR")
+
+
+def dot(u, v):
+    return u[0] * v[0] + u[1] * v[1] + u[2] * v[2] + u[3] * v[3]
+
+
+def msb(m):
+    return m.bit_length() - 1 if m > 0 else 0
+
+
+def scale_shift(m):
+    return max(0, msb(m) - 10)
+
+
+def choose_partner(z, present):
+    others = [name for name in PARTNER_ORDER if name in present]
+    m_p = max([dot(z, z)] + [dot(present[name], present[name]) for name in others])
+    s_p = scale_shift(m_p)
+    best = None
+    best_b = best_g = 0
+    for name in others:
+        c = present[name]
+        b = dot(c, z)
+        if b <= 0:
+            continue
+        b_scaled = b >> s_p
+        g_scaled = dot(c, c) >> s_p
+        if best is None or b_scaled * b_scaled * best_g > best_b * best_b * g_scaled:
+            best, best_b, best_g = name, b_scaled, g_scaled
+    return best, s_p
+
+
+def normal_equations(z, left, partner):
+    m = max(dot(left, left), dot(partner, partner), dot(z, z))
+    s = scale_shift(m)
+    terms = {
+        "s": s,
+        "G_LL": dot(left, left) >> s,
+        "G_PP": dot(partner, partner) >> s,
+        "G_LP": dot(left, partner) >> s,
+        "b_L": dot(left, z) >> s,
+        "b_P": dot(partner, z) >> s,
+    }
+    terms["n_L"] = terms["b_L"] * terms["G_PP"] - terms["b_P"] * terms["G_LP"]
+    terms["n_P"] = terms["b_P"] * terms["G_LL"] - terms["b_L"] * terms["G_LP"]
+    terms["det"] = terms["G_LL"] * terms["G_PP"] - terms["G_LP"] * terms["G_LP"]
+    return terms
+
+
+def decide(n_L, n_P, det, threshold):
+    """Return 'L' or 'P' for the kept candidate, or None for a discard."""
+    total = n_L + n_P
+    if det <= 0 or total <= 0:
+        return None
+    winner = "L" if n_L > n_P else "P"
+    n_D = n_L if winner == "L" else n_P
+    if 256 * n_D >= threshold * total:
+        return winner
+    return None
+
+
+def solve_pixel(z, cands, threshold, num_candidates=3):
+    present = {}
+    for name in CANDIDATE_SETS[num_candidates]:
+        entry = cands.get(name)
+        if entry is not None and not entry[1]:
+            present[name] = tuple(entry[0])
+
+    partner, s_p = choose_partner(z, present)
+    result = {
+        "class": DISCARDED, "value": tuple(z), "flag": True, "choice": "RAW",
+        "partner": partner, "s_p": s_p,
+        "s": None, "G_LL": None, "G_PP": None, "G_LP": None,
+        "b_L": None, "b_P": None, "n_L": None, "n_P": None, "det": None,
+    }
+    if "L" not in present or partner is None:
+        return result
+
+    terms = normal_equations(z, present["L"], present[partner])
+    result.update(terms)
+    winner = decide(terms["n_L"], terms["n_P"], terms["det"], threshold)
+    if winner is not None:
+        result["class"] = RESOLVED
+        result["flag"] = False
+        result["choice"] = winner
+        result["value"] = present["L"] if winner == "L" else present[partner]
+    return result
+
+
+# Depth unit
+
+ATAN = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1)
+WRAP_PAIRS = ((0, 0), (0, 1), (1, 1), (1, 2), (2, 2), (2, 3))
+CORDIC_LIMIT = 1 << 17
+
+
+def cordic(i, q):
+    x, y, z = 4 * i, 4 * q, 0
+    if x < 0:
+        x, y, z = -x, -y, 32768
+    for k, step in enumerate(ATAN):
+        if y >= 0:
+            x, y, z = x + (y >> k), y - (x >> k), z + step
+        else:
+            x, y, z = x - (y >> k), y + (x >> k), z - step
+        if not (-CORDIC_LIMIT <= x < CORDIC_LIMIT and -CORDIC_LIMIT <= y < CORDIC_LIMIT):
+            raise OverflowError(f"CORDIC leaves 18 bits for ({i}, {q})")
+    return z % 65536
+
+
+def unwrap(theta1, theta2):
+    best_s = best_e = None
+    for n1, n2 in WRAP_PAIRS:
+        a = theta1 + 65536 * n1
+        b = theta2 + 65536 * n2
+        e = 4 * a - 3 * b
+        if best_e is None or abs(e) < abs(best_e):
+            best_s, best_e = 4 * a + 3 * b, e
+    return best_s, best_e
+
+
+def depth(phasor, cls, range_scale, conf_min, unwrap_tol):
+    i1, q1, i2, q2 = phasor
+    s, e = unwrap(cordic(i1, q1), cordic(i2, q2))
+    distance = min(65535, (s * range_scale) >> 20)
+    conf = 0 if abs(e) > unwrap_tol else min(255, amplitude(phasor) >> 5)
+    if conf < conf_min:
+        cls = INVALID
+    return distance, conf, cls
+
+
+# Registers
+
+ID = 0x000
+CTRL = 0x004
+STATUS = 0x008
+FRAME_SIZE = 0x00C
+LINE_PERIOD = 0x010
+THRESHOLD = 0x014
+EDGE = 0x018
+RANGE_SCALE = 0x01C
+CONFIDENCE = 0x020
+
+RESET_VALUES = {
+    ID: 0x4D504931,
+    CTRL: 0x00000001,
+    STATUS: 0x00000000,
+    FRAME_SIZE: 0x01E00280,
+    LINE_PERIOD: 0x0000077C,
+    THRESHOLD: 0x0000009A,
+    EDGE: 0x00600200,
+    RANGE_SCALE: 0x00001388,
+    CONFIDENCE: 0x20000004,
+}
+
+WRITE_MASKS = {
+    CTRL: 0x00000003,
+    FRAME_SIZE: 0x01FF03FF,
+    LINE_PERIOD: 0x0000FFFF,
+    THRESHOLD: 0x000000FF,
+    EDGE: 0x00FF7FFF,
+    RANGE_SCALE: 0x0000FFFF,
+    CONFIDENCE: 0xFFFF00FF,
+}
+
+STATUS_CONTRACT_ERR = 1 << 0
+STATUS_CONFIG_ERR = 1 << 1
+STATUS_BUSY = 1 << 2
+
+SETTING_REGISTERS = (CTRL, FRAME_SIZE, LINE_PERIOD, THRESHOLD, EDGE, RANGE_SCALE, CONFIDENCE)
+
+
+class FrameSettings:
+    def __init__(self, registers):
+        ctrl = registers[CTRL]
+        self.enable = bool(ctrl & 1)
+        self.bypass = bool(ctrl & 2)
+        self.width = registers[FRAME_SIZE] & 0x3FF
+        self.height = (registers[FRAME_SIZE] >> 16) & 0x1FF
+        self.period = registers[LINE_PERIOD] & 0xFFFF
+        self.threshold = registers[THRESHOLD] & 0xFF
+        self.edge_amp = registers[EDGE] & 0x7FFF
+        self.edge_cos = (registers[EDGE] >> 16) & 0xFF
+        self.range_scale = registers[RANGE_SCALE] & 0xFFFF
+        self.conf_min = registers[CONFIDENCE] & 0xFF
+        self.unwrap_tol = (registers[CONFIDENCE] >> 16) & 0xFFFF
+
+    def legal(self):
+        return (4 <= self.width <= 640 and 2 <= self.height <= 480 and self.period % 2 == 0
+                and 2 * self.width + 32 <= self.period <= 65534)
+
+
+# Cycle-level engine
+
+IDLE_OUTPUT = (0, 0, 0, 0, 0, 0)
+OUTPUT_DELAY = 29
+SUPPRESS_FROM = 3
+FIRST_SAMPLE_AFTER_RISE = 3
+
+# The bridge sees rst_n rise only a few pclk cycles later. The model takes 12 clk edges,
+# and the cases keep every access well clear of that window.
+BRIDGE_SEES_RELEASE = 12
+
+
+class Frame:
+    def __init__(self, start, settings):
+        self.start = start
+        self.settings = settings
+        self.width = settings.width
+        self.height = settings.height
+        self.period = settings.period
+        self.end = start + (self.height + 1) * self.period + 32
+        self.raw = [[None] * self.width for _ in range(self.height)]
+        self.resolved = [[None] * self.width for _ in range(self.height)]
+
+    def position(self, edge, offset=0):
+        """Pixel (x, r) whose slot is at edge - offset, or None."""
+        k = edge - self.start - offset
+        if k < 0:
+            return None
+        r, rest = divmod(k, self.period)
+        if r >= self.height or rest % 2 or rest // 2 >= self.width:
+            return None
+        return rest // 2, r
+
+
+class Engine:
+    def __init__(self, num_candidates=3):
+        if num_candidates not in CANDIDATE_SETS:
+            raise ValueError("NUM_CANDIDATES is 2, 3 or 4")
+        self.num_candidates = num_candidates
+        self.now = -1
+        self.rst_n = False
+        self.presetn = False
+        self.sample_from = 0
+        self.bridge_from = 0
+        self.stats = Counter()
+        self.frame_log = []
+        self.sof_edges = []
+        self.status_set_edges = []
+        self.violation_edges = []
+        self.contract_set_edge = self.config_set_edge = None
+        self._reset_core()
+
+    def _reset_core(self):
+        self.registers = dict(RESET_VALUES)
+        self.contract_err = False
+        self.config_err = False
+        self.frame = None
+        self.schedule = {}
+        self.outputs = IDLE_OUTPUT
+
+    # Resets and clocks
+
+    def set_rst_n(self, level):
+        """Drive rst_n a quarter period after the last clock edge."""
+        if level and not self.rst_n:
+            self.sample_from = self.now + FIRST_SAMPLE_AFTER_RISE
+            self.bridge_from = self.now + BRIDGE_SEES_RELEASE
+        if not level:
+            self._reset_core()
+        self.rst_n = bool(level)
+
+    def set_presetn(self, level):
+        self.presetn = bool(level)
+
+    def clock(self, in_valid=0, in_sof=0, in_eol=0, in_data=0):
+        self.now += 1
+        edge = self.now
+        if not self.rst_n or edge < self.sample_from:
+            self.outputs = IDLE_OUTPUT
+            return self.outputs
+
+        entry = self.schedule.pop(edge, None)
+        if entry is None:
+            self.outputs = IDLE_OUTPUT
+        else:
+            self.outputs = entry[0]
+            self.stats[entry[1]] += 1
+            if entry[0][5] == INVALID:
+                self.stats["invalid"] += 1
+
+        frame = self.frame
+        if frame is not None and edge >= frame.end:
+            self.frame = frame = None
+
+        if frame is None:
+            if in_valid and in_sof:
+                self._start(edge, in_eol, in_data)
+        else:
+            self._check(frame, edge, in_valid, in_sof, in_eol, in_data)
+
+        if self.frame is not None:
+            position = self.frame.position(edge, self.frame.period + 2)
+            if position is not None:
+                self._process(self.frame, *position, edge)
+        return self.outputs
+
+    # Stream control
+
+    def _start(self, edge, in_eol, in_data):
+        self.sof_edges.append(edge)
+        settings = FrameSettings(self.registers)
+        if not settings.enable:
+            return
+        if not settings.legal():
+            self.config_err = True
+            self.config_set_edge = edge
+            self.status_set_edges.append(edge)
+            return
+        frame = Frame(edge, settings)
+        self.frame = frame
+        self.frame_log.append((edge, frame.width, frame.height, frame.period))
+        if in_eol:
+            self._violation(edge)
+            return
+        frame.raw[0][0] = unpack(in_data)
+
+    def _check(self, frame, edge, in_valid, in_sof, in_eol, in_data):
+        position = frame.position(edge)
+        if position is None:
+            if in_valid:
+                self._violation(edge)
+            return
+        x, r = position
+        if not in_valid or in_sof or bool(in_eol) != (x == frame.width - 1):
+            self._violation(edge)
+            return
+        frame.raw[r][x] = unpack(in_data)
+
+    def _violation(self, edge):
+        self.contract_err = True
+        self.contract_set_edge = edge
+        self.status_set_edges.append(edge)
+        self.violation_edges.append(edge)
+        self.frame = None
+        for due in [due for due in self.schedule if due >= edge + SUPPRESS_FROM]:
+            del self.schedule[due]
+
+    # Pixel pipeline
+
+    def _process(self, frame, x, r, trigger):
+        settings = frame.settings
+        width, height = frame.width, frame.height
+        raw = frame.raw
+        window = [raw[min(max(r + dy, 0), height - 1)][min(max(x + dx, 0), width - 1)]
+                  for dy in (-1, 0, 1) for dx in (-1, 0, 1)]
+        z = raw[r][x]
+
+        if edge_flag(window, settings.edge_amp, settings.edge_cos, settings.bypass):
+            above = frame.resolved[r - 1] if r > 0 else None
+            cands = {
+                "L": frame.resolved[r][x - 1] if x > 0 else None,
+                "A": above[x] if above else None,
+                "R": (raw[r][x + 1], False) if x < width - 1 else None,
+                "AR": above[x + 1] if above and x < width - 1 else None,
+            }
+            result = solve_pixel(z, cands, settings.threshold, self.num_candidates)
+            cls, value, flag = result["class"], result["value"], result["flag"]
+        else:
+            cls, value, flag = PLAIN, z, False
+        frame.resolved[r][x] = (value, flag)
+
+        distance, conf, out_class = depth(value, cls, settings.range_scale,
+                                          settings.conf_min, settings.unwrap_tol)
+        word = (1, int(x == 0 and r == 0), int(x == width - 1), distance, conf, out_class)
+        self.schedule[trigger + OUTPUT_DELAY] = (word, cls)
+
+    # Register file
+
+    def bridge_blocked(self):
+        return not self.rst_n or self.now < self.bridge_from
+
+    def _check_bridge(self):
+        if not self.presetn:
+            raise RuntimeError("APB access while presetn is low")
+
+    def status(self):
+        value = 0
+        if self.contract_err:
+            value |= STATUS_CONTRACT_ERR
+        if self.config_err:
+            value |= STATUS_CONFIG_ERR
+        if self.frame is not None:
+            value |= STATUS_BUSY
+        return value
+
+    def peek(self, addr):
+        offset = addr & 0xFFC
+        if offset == STATUS:
+            return self.status()
+        return self.registers.get(offset, 0)
+
+    def read(self, addr):
+        """Return (prdata, pslverr) of a read performed after the last clock edge."""
+        self._check_bridge()
+        if self.bridge_blocked() or (addr & 0xFFC) not in RESET_VALUES:
+            return 0, True
+        return self.peek(addr), False
+
+    def write(self, addr, data):
+        """Perform a write after the last clock edge and return pslverr."""
+        self._check_bridge()
+        offset = addr & 0xFFC
+        if self.bridge_blocked() or offset not in RESET_VALUES:
+            return True
+        if offset == STATUS:
+            if data & STATUS_CONTRACT_ERR and self.contract_set_edge != self.now:
+                self.contract_err = False
+            if data & STATUS_CONFIG_ERR and self.config_set_edge != self.now:
+                self.config_err = False
+        elif offset in WRITE_MASKS:
+            self.registers[offset] = data & WRITE_MASKS[offset]
+        return False

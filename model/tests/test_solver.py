@@ -1,0 +1,254 @@
+import random
+
+import pytest
+
+from bench import StreamBench, classes, column_image
+from mpi_model import (
+    DISCARDED, RESOLVED, THRESHOLD, decide, depth, dot, normal_equations, solve_pixel,
+)
+
+F = (1000, 0, 1000, 0)
+B = (0, 1000, 0, 1000)
+
+
+def blend(first, second, weight):
+    return tuple(round(weight * a + (1 - weight) * b) for a, b in zip(first, second))
+
+
+def run_columns(columns, height, threshold):
+    width = len(columns)
+    period = 2 * width + 32
+    bench = StreamBench()
+    bench.configure(width, height, period, registers=[(THRESHOLD, threshold)])
+    bench.idle(64)
+    start = bench.frame(column_image(height, columns), period)
+    return bench.results(start, width, height, period)
+
+
+def shown(phasor, cls):
+    return depth(phasor, cls, 5000, 0, 0xFFFF)
+
+
+# Vertical edge with the pixel above already resolved
+
+VERTICAL = [F, F, F, blend(F, B, 0.6), B, B, B]
+
+
+def test_vertical_edge_row0_resolves_to_foreground():
+    results = run_columns(VERTICAL, 4, 128)
+    assert results[(3, 0)][3:] == shown(F, RESOLVED)
+
+
+def test_vertical_edge_row1_partner_is_above():
+    result = solve_pixel(blend(F, B, 0.6), {"L": (F, False), "A": (F, False), "R": (B, False)}, 128)
+    assert result["partner"] == "A"
+    assert result["det"] == 0
+    assert result["class"] == DISCARDED
+
+
+@pytest.mark.xfail(strict=True, reason="the specification, section Known limitations: "
+                                       "the partner choice does not look at L")
+def test_vertical_edge_row1_resolves_to_foreground():
+    results = run_columns(VERTICAL, 4, 128)
+    assert results[(3, 1)][3:] == shown(F, RESOLVED)
+
+
+# Equal mix: the discard flag hides A from the rows below
+
+def test_equal_mix_discarded_in_every_row():
+    height = 5
+    results = run_columns([F, F, blend(F, B, 0.5), B, B], height, 154)
+    column = [results[(2, r)][5] for r in range(height)]
+    assert column == [DISCARDED] * height
+
+
+def test_equal_mix_sees_no_above_candidate():
+    z = blend(F, B, 0.5)
+    result = solve_pixel(z, {"L": (F, False), "A": (z, True), "R": (B, False)}, 154)
+    assert result["partner"] == "R"
+    assert result["n_L"] == result["n_P"]
+    assert result["class"] == DISCARDED
+
+
+# Last column
+
+@pytest.mark.parametrize("weight", [0.1, 0.2, 0.3])
+def test_last_column_never_resolved_to_itself(weight):
+    height = 4
+    z = blend(F, B, weight)
+    results = run_columns([F, F, F, z], height, 154)
+    assert [results[(3, r)][5] for r in range(height)] == [DISCARDED] * height
+
+
+def test_last_column_offers_no_right_candidate():
+    z = blend(F, B, 0.3)
+    absent = solve_pixel(z, {"L": (F, False), "A": None, "R": None}, 154)
+    assert absent["partner"] is None and absent["class"] == DISCARDED
+    itself = solve_pixel(z, {"L": (F, False), "A": None, "R": (z, False)}, 154)
+    assert itself["class"] == RESOLVED and itself["value"] == z
+
+
+# Per-pixel scaling keeps dim edges
+
+def test_dim_edge_resolved_by_per_pixel_shift():
+    f, b = (100, 0, 100, 0), (0, 100, 0, 100)
+    z = blend(f, b, 0.7)
+    result = solve_pixel(z, {"L": (f, False), "A": None, "R": (b, False)}, 154)
+    assert result["s"] == 4
+    assert result["class"] == RESOLVED and result["value"] == f and result["choice"] == "L"
+
+    fixed = 16
+    g_ll, g_pp, g_lp = dot(f, f) >> fixed, dot(b, b) >> fixed, dot(f, b) >> fixed
+    assert decide(0, 0, g_ll * g_pp - g_lp * g_lp, 154) is None
+
+
+# Wide sums
+
+def wrap(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def test_full_scale_numerators_do_not_wrap():
+    n = 5_000_000
+    assert wrap(n + n, 24) < 0
+    assert decide(n, n, 1, 128) == "P"
+    assert decide(n, n, 1, 129) is None
+    assert decide(n + 1, n, 1, 128) == "L"
+
+
+def test_full_scale_phasors_reach_large_numerators():
+    left, right, z = (2896, 0, 2896, 0), (-965, 2730, -965, 2730), (1672, 2364, 1672, 2364)
+    result = solve_pixel(z, {"L": (left, False), "A": None, "R": (right, False)}, 128)
+    assert result["n_L"] > 3_000_000 and result["n_P"] > 3_000_000
+    assert result["n_L"] + result["n_P"] > 1 << 22
+    assert result["class"] == RESOLVED
+
+
+def test_operand_widths_hold_for_random_phasors():
+    rng = random.Random(11)
+
+    def vector():
+        scale = rng.choice((4095, 600, 40))
+        return tuple(rng.randint(-scale - 1, scale) for _ in range(4))
+
+    for _ in range(3000):
+        z, left, partner = vector(), vector(), vector()
+        terms = normal_equations(z, left, partner)
+        for name in ("G_LL", "G_PP", "G_LP", "b_L", "b_P"):
+            assert -2048 <= terms[name] <= 2047
+        for name in ("n_L", "n_P", "det"):
+            assert -(1 << 23) <= terms[name] < 1 << 23
+        assert -(1 << 24) <= terms["n_L"] + terms["n_P"] < 1 << 24
+        assert -(1 << 24) <= terms["n_L"] - terms["n_P"] < 1 << 24
+        assert abs(255 * (terms["n_L"] + terms["n_P"])) < 1 << 33
+        result = solve_pixel(z, {"L": (left, False), "A": (partner, False), "R": (vector(), False)}, 154)
+        assert 0 <= result["s_p"] <= 16
+
+
+# Decision rules
+
+def test_threshold_boundary_keeps_dominant():
+    assert decide(3, 1, 1, 192) == "L"
+    assert decide(3, 1, 1, 193) is None
+    assert decide(1, 3, 1, 192) == "P"
+
+
+def test_ties_and_degenerate_terms():
+    assert decide(5, 5, 1, 0) == "P"
+    assert decide(5, 5, 0, 0) is None
+    assert decide(5, -5, 1, 0) is None
+    assert decide(-7, 5, 1, 0) is None
+
+
+def test_threshold_zero_keeps_and_full_threshold_discards():
+    z = blend(F, B, 0.55)
+    cands = {"L": (F, False), "A": None, "R": (B, False)}
+    assert solve_pixel(z, cands, 0)["class"] == RESOLVED
+    assert solve_pixel(z, cands, 255)["class"] == DISCARDED
+    assert solve_pixel(B, {"L": (F, False), "A": None, "R": (B, False)}, 255)["value"] == B
+
+
+def test_collinear_and_zero_candidates_discard():
+    z = (800, 600, 800, 600)
+    same = solve_pixel(z, {"L": (F, False), "A": None, "R": (F, False)}, 0)
+    assert same["det"] == 0 and same["class"] == DISCARDED
+    opposite = solve_pixel((-900, 300, -900, 300), {"L": (F, False), "A": None, "R": ((-1000, 0, -1000, 0), False)}, 0)
+    assert opposite["partner"] == "R" and opposite["det"] < 0 and opposite["class"] == DISCARDED
+    zero = solve_pixel(z, {"L": ((0, 0, 0, 0), False), "A": None, "R": (B, False)}, 0)
+    assert zero["det"] == 0 and zero["class"] == DISCARDED
+    assert solve_pixel((0, 0, 0, 0), {"L": (F, False), "A": None, "R": (B, False)}, 0)["partner"] is None
+
+
+def test_scaled_collinear_candidates_keep_small_det():
+    z = (800, 600, 800, 600)
+    result = solve_pixel(z, {"L": (F, False), "A": None, "R": ((2000, 0, 2000, 0), False)}, 0)
+    assert (result["s"], result["G_LL"], result["G_PP"], result["G_LP"]) == (12, 488, 1953, 976)
+    assert result["det"] == 488
+
+
+def test_left_choice_copies_left_value():
+    left = (990, 10, 1000, -5)
+    result = solve_pixel(blend(left, B, 0.8), {"L": (left, False), "A": None, "R": (B, False)}, 154)
+    assert result["choice"] == "L" and result["value"] == left and not result["flag"]
+
+
+def test_discard_keeps_raw_and_sets_flag():
+    z = blend(F, B, 0.5)
+    result = solve_pixel(z, {"L": None, "A": None, "R": (B, False)}, 154)
+    assert result["value"] == z and result["flag"] and result["choice"] == "RAW"
+
+
+# Partner choice
+
+def test_partner_needs_positive_projection():
+    z = (500, 500, 500, 500)
+    result = solve_pixel(z, {"L": (F, False), "A": ((-300, 0, -300, 0), False), "R": (B, False)}, 154)
+    assert result["partner"] == "R"
+    result = solve_pixel(z, {"L": (F, False), "A": ((-300, 0, -300, 0), False), "R": ((0, -9, 0, -9), False)}, 154)
+    assert result["partner"] is None and result["class"] == DISCARDED
+
+
+def test_partner_tie_goes_to_earlier_candidate():
+    z = (500, 500, 500, 500)
+    result = solve_pixel(z, {"L": (F, False), "A": (B, False), "R": (B, False), "AR": (B, False)}, 154, 4)
+    assert result["partner"] == "A"
+
+
+def test_partner_largest_projection_wins():
+    z = (100, 900, 100, 900)
+    cands = {"L": (F, False), "A": ((700, 700, 700, 700), False), "R": (B, False)}
+    assert solve_pixel(z, cands, 154)["partner"] == "R"
+
+
+def test_partner_choice_ignores_left():
+    z = (100, 900, 100, 900)
+    base = {"A": ((700, 700, 700, 700), False), "R": (B, False)}
+    partners = {solve_pixel(z, dict(base, L=(left, False)), 154)["partner"]
+                for left in (F, B, (0, 0, 0, 0), (-4096, 4095, 17, 3))}
+    assert partners == {"R"}
+
+
+def test_flagged_candidates_are_absent():
+    z = blend(F, B, 0.6)
+    result = solve_pixel(z, {"L": (F, True), "A": None, "R": (B, False)}, 154)
+    assert result["n_L"] is None and result["class"] == DISCARDED
+    result = solve_pixel(z, {"L": (F, False), "A": (B, True), "R": None}, 154)
+    assert result["partner"] is None
+
+
+def test_candidate_sets_follow_num_candidates():
+    z = blend(F, B, 0.6)
+    cands = {"L": (F, False), "A": None, "R": (B, False), "AR": (B, False)}
+    assert solve_pixel(z, cands, 154, 2)["partner"] is None
+    assert solve_pixel(z, cands, 154, 3)["partner"] == "R"
+    only_diagonal = dict(cands, R=None)
+    assert solve_pixel(z, only_diagonal, 154, 3)["partner"] is None
+    assert solve_pixel(z, only_diagonal, 154, 4)["partner"] == "AR"
+
+
+def test_row0_and_column0_edges():
+    height = 4
+    results = run_columns([blend(F, B, 0.8), B, B, B, B, B], height, 154)
+    assert [results[(0, r)][5] for r in range(height)] == [DISCARDED] * height
+    assert classes(results, 6, height)[0][1] == DISCARDED
