@@ -1,0 +1,65 @@
+# ORFS design configuration of mpi_engine
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_ROOT)/flow
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = mpi_engine
+export DESIGN_NICKNAME = mpi_engine
+
+# Sources and views
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+
+# The SRAM views are run-time copies from flow.mk with the output load limit in pF.
+SRAM = $(WORK_HOME)/views/RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM)_typ_1p20V_25C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(SRAM)_slow_1p08V_125C.lib
+
+# Run
+export NUM_CORES = 8
+export OR_SEED = 1151
+
+# Synthesis
+# The SystemVerilog goes through the slang frontend: Yosys's own parser stops at
+# function return statements with size casts.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_HIER_SEPARATOR = .
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+# floorplan.py sizes the outline from these, counting cells and macros without the ABC
+# buffers, and flow.mk hands ORFS the result as DIE_AREA and CORE_AREA.
+export CORE_UTILIZATION ?= 53
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 10
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export IO_PLACER_V = Metal2
+export IO_PLACER_H = Metal3
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.03
+
+# Finishing
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,0 +1,71 @@
+# Stage targets for mpi_engine: make -f flow/flow.mk synth floorplan place early check
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_ROOT)/flow
+FLOW_HOME ?= /opt/orfs/flow
+WORK_HOME ?= $(PROJECT_ROOT)/build/flow
+RESULTS = $(WORK_HOME)/results/ihp-sg13g2/mpi_engine/base
+LOGS = $(WORK_HOME)/logs/ihp-sg13g2/mpi_engine/base
+OPENROAD_PYTHON = openroad -no_splash -exit -threads 8 -python
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECK_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(WORK_HOME)/views/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+MODES = func shift
+
+define check_constraints
+	for mode in $(MODES); do \
+	  SDC_FILE=$(PROJECT_ROOT)/constraints/func.sdc CHECK_LIBS="$(CHECK_LIBS)" CHECK_ODB=$(RESULTS)/$(1) CHECK_SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc \
+	    openroad -no_splash -exit $(FLOW_DIR)/check_constraints.tcl > $(LOGS)/$(basename $(1))_$$mode.sdc.log 2>&1 \
+	    || { tail -40 $(LOGS)/$(basename $(1))_$$mode.sdc.log; exit 1; }; \
+	done
+endef
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(WORK_HOME)
+
+export TMPDIR = /tmp
+
+.PHONY: synth floorplan place early check picture congestion timing
+
+# SRAM views
+# The kit's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF, which stops the
+# resizer (RSZ-0169). Its load tables end at 0.064 pF, so the copies use that.
+VIEWS = $(WORK_HOME)/views
+SRAM_VIEWS = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(VIEWS)/RM_IHPSG13_1P_512x64_c2_bm_bist_$(corner).lib)
+
+$(VIEWS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
+	mkdir -p $(VIEWS)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+
+synth: $(SRAM_VIEWS)
+	$(ORFS) synth
+
+floorplan:
+	$(call check_constraints,1_synth.odb)
+	$(OPENROAD_PYTHON) $(FLOW_DIR)/floorplan.py outline $(FLOW_DIR)/config.mk $(RESULTS)/1_synth.odb $(WORK_HOME)/outline.txt
+	$(ORFS) do-2_1_floorplan CORE_UTILIZATION= DIE_AREA="$$(sed -n 1p $(WORK_HOME)/outline.txt)" CORE_AREA="$$(sed -n 2p $(WORK_HOME)/outline.txt)"
+	$(OPENROAD_PYTHON) $(FLOW_DIR)/floorplan.py place $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_2_floorplan_macro.odb > $(LOGS)/2_2_floorplan_macro.log 2>&1 || (tail -20 $(LOGS)/2_2_floorplan_macro.log; exit 1)
+	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+place:
+	$(ORFS) do-place
+	$(call check_constraints,3_place.odb)
+
+early:
+	cd $(PROJECT_ROOT) && signoff run signoff/mpi_engine.toml --early $(RESULTS)/3_place.odb --out $(WORK_HOME)/early
+
+check:
+	cd $(PROJECT_ROOT) && $(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --synth $(RESULTS)/1_synth.odb --config $(FLOW_DIR)/config.mk
+
+picture:
+	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_DEF=$(WORK_HOME)/placed.def openroad -no_splash -exit $(FLOW_DIR)/picture.tcl > /dev/null
+	klayout -b -rd layout=$(WORK_HOME)/placed.def -rd picture=$(WORK_HOME)/placed.png \
+	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef" \
+	  -r $(FLOW_DIR)/picture.py
+
+congestion:
+	CONGESTION_ODB=$(RESULTS)/3_place.odb CONGESTION_REPORT=$(WORK_HOME)/congestion.rpt FLOW_DIR=$(FLOW_DIR) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  openroad -no_splash -exit -threads 8 $(FLOW_DIR)/congestion.tcl > $(WORK_HOME)/congestion.log 2>&1
+	grep -A14 "Final congestion report" $(WORK_HOME)/congestion.log
+
+timing:
+	CHECK_LIBS="$(CHECK_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) TIMING_ODB=$(RESULTS)/3_place.odb TIMING_SDC=$(RESULTS)/3_place.sdc \
+	  openroad -no_splash -exit -threads 8 $(FLOW_DIR)/timing.tcl > $(WORK_HOME)/timing.rpt 2>&1
+	grep -m3 "^worst slack\|^tns" $(WORK_HOME)/timing.rpt

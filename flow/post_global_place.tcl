@@ -1,0 +1,13 @@
+source [file join [file dirname [info script]] scan.tcl]
+
+# Scan chains
+stitch_scan_chains
+
+# Constraint check
+utl::redirectStringBegin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set findings [string trim [utl::redirectStringEnd]]
+if {$findings ne ""} {
+    puts $findings
+    utl::error FLW 810 "check_setup is not clean after scan stitching."
+}

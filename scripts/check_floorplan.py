@@ -1,0 +1,286 @@
+# Floorplan, pin, scan and layer targets of mpi_engine, checked on a placed database
+import argparse
+import re
+import sys
+
+import odb
+
+SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+UTILIZATION = 53.0
+ASPECT = 2.0
+STACK_GAP = (40.0, 60.0)
+MIN_HALO = 5.0
+CHAINS = {**{index: "clk" for index in range(8)}, 8: "pclk"}
+SOUTH_PORTS = ("apb_", "scan_", "clk", "pclk", "rst_n", "presetn")
+SETTINGS = {"CORE_UTILIZATION": "53", "CORE_ASPECT_RATIO": "0.5", "MAX_ROUTING_LAYER": "Metal5",
+            "MIN_ROUTING_LAYER": "Metal2", "IO_PLACER_V": "Metal2", "IO_PLACER_H": "Metal3"}
+PIN_LAYERS = {"Metal2", "Metal3"}
+ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+
+misses = []
+
+
+def expect(condition, message):
+    if not condition:
+        misses.append(message)
+    return condition
+
+
+def read_block(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    if db.getChip() is None:
+        sys.exit(f"check_floorplan: {path} holds no design")
+    return db, db.getChip().getBlock()
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if found:
+            settings[found.group(1)] = found.group(2)
+    return settings
+
+
+def planned_area(block):
+    """Cells and macros as synthesized, without the ABC buffers that the floorplan step removes."""
+    return sum(inst.getMaster().getArea() for inst in block.getInsts()
+               if not inst.getMaster().getName().startswith("sg13g2_buf_"))
+
+
+def macro_role(name):
+    parts = re.split(r"[./]", name)
+    for part in parts:
+        if re.fullmatch(r"u_line_mem[0-3]|u_resolved_mem[01]", part):
+            return part
+    return None
+
+
+def inside(outer, inner):
+    return (outer.xMin() <= inner.xMin() and outer.yMin() <= inner.yMin()
+            and inner.xMax() <= outer.xMax() and inner.yMax() <= outer.yMax())
+
+
+def overlap(first, second):
+    return (min(first.xMax(), second.xMax()) > max(first.xMin(), second.xMin())
+            and min(first.yMax(), second.yMax()) > max(first.yMin(), second.yMin()))
+
+
+def microns(value, dbu):
+    return value / dbu
+
+
+def is_buffer(inst):
+    return re.match(r"sg13g2_(buf|dlygate)", inst.getMaster().getName()) is not None
+
+
+def loads_through_buffers(net):
+    """Input pins and ports reached from a net, looking through buffers."""
+    pins, ports, seen, queue = [], [], set(), [net]
+    while queue:
+        current = queue.pop()
+        if current is None or current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        ports += [bterm.getName() for bterm in current.getBTerms() if bterm.getIoType() == "OUTPUT"]
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if is_buffer(inst):
+                queue += [out.getNet() for out in inst.getITerms() if out.isOutputSignal()]
+            else:
+                pins.append(iterm)
+    return pins, ports
+
+
+def clock_root(inst):
+    net = inst.findITerm("CLK").getNet()
+    while net is not None:
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is None:
+            return None
+        cell = driver.getInst()
+        master = cell.getMaster().getName()
+        if "gcp" in master:
+            net = cell.findITerm("CLK").getNet()
+        elif re.match(r"sg13g2_(buf|inv)_", master):
+            net = cell.findITerm("A").getNet()
+        else:
+            return None
+    return None
+
+
+def check_outline(block, synth_block, settings):
+    dbu = block.getDbUnitsPerMicron()
+    for key, value in SETTINGS.items():
+        expect(settings.get(key) == value, f"setting {key} is {settings.get(key)}, not {value}")
+    core = block.getCoreArea()
+    width, height = microns(core.dx(), dbu), microns(core.dy(), dbu)
+    ratio = width / height
+    expect(abs(ratio - ASPECT) < 0.02 * ASPECT, f"core is {width:.1f} x {height:.1f} um, not 2:1")
+    planned = 100.0 * planned_area(synth_block) / (core.dx() * core.dy())
+    expect(abs(planned - UTILIZATION) < 0.5, f"floorplan utilization {planned:.2f}%, not {UTILIZATION}%")
+    print(f"core {width:.2f} x {height:.2f} um, floorplan utilization {planned:.2f}%")
+
+
+def check_macros(block):
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    macros = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName() == SRAM:
+            role = macro_role(inst.getName())
+            if expect(role is not None and role not in macros, f"SRAM {inst.getName()} has no planned place"):
+                macros[role] = inst
+    if not expect(len(macros) == 6, f"{len(macros)} of 6 SRAMs found"):
+        return macros
+    box = {role: inst.getBBox() for role, inst in macros.items()}
+    north = ["u_line_mem0", "u_line_mem1", "u_resolved_mem0", "u_resolved_mem1"]
+    south = ["u_line_mem2", "u_line_mem3"]
+    expect(box["u_line_mem0"].xMin() == core.xMin() and box["u_line_mem0"].yMax() == core.yMax(),
+           "u_line_mem0 is not in the north-west corner of the core")
+    expect(box["u_line_mem1"].yMax() == core.yMax() and box["u_line_mem1"].xMin() >= box["u_line_mem0"].xMax(),
+           "u_line_mem1 is not on the north edge east of u_line_mem0")
+    expect(box["u_resolved_mem0"].xMax() == core.xMax() and box["u_resolved_mem0"].yMax() == core.yMax(),
+           "u_resolved_mem0 is not in the north-east corner of the core")
+    expect(box["u_resolved_mem1"].xMax() == core.xMax(), "u_resolved_mem1 is not on the east edge")
+    gap = microns(box["u_resolved_mem0"].yMin() - box["u_resolved_mem1"].yMax(), dbu)
+    expect(STACK_GAP[0] <= gap <= STACK_GAP[1], f"resolved-row stack gap is {gap:.1f} um")
+    expect(box["u_resolved_mem0"].xMin() >= box["u_line_mem1"].xMax(), "the stack overlaps u_line_mem1")
+    expect(box["u_line_mem2"].xMin() == core.xMin() and box["u_line_mem2"].yMin() == core.yMin(),
+           "u_line_mem2 is not in the south-west corner of the core")
+    expect(box["u_line_mem3"].yMin() == core.yMin() and box["u_line_mem3"].xMin() == box["u_line_mem1"].xMin(),
+           "u_line_mem3 is not on the south edge under u_line_mem1")
+    for role, inst in macros.items():
+        orient = "R0" if role in north else "MX"
+        expect(inst.getOrient() == orient, f"{role} is {inst.getOrient()}, not {orient}")
+        expect(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"), f"{role} is not fixed")
+        expect(inside(core, box[role]), f"{role} leaves the core")
+        edge = box[role].yMin() if role in north else box[role].yMax()
+        far = [iterm.getMTerm().getName() for iterm in inst.getITerms()
+               if iterm.getMTerm().getSigType() not in ("POWER", "GROUND")
+               and abs((iterm.getBBox().yMin() + iterm.getBBox().yMax()) // 2 - edge) > um(1.0, dbu)]
+        expect(not far, f"{role}: {len(far)} signal pins do not face the channel")
+        halo = inst.getHalo()
+        expect(halo is not None and min(halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()) >= um(MIN_HALO, dbu),
+               f"{role} has no halo of {MIN_HALO} um")
+    roles = sorted(macros)
+    for i, first in enumerate(roles):
+        for second in roles[i + 1:]:
+            expect(not overlap(box[first], box[second]), f"{first} overlaps {second}")
+    keepouts = []
+    for role, inst in macros.items():
+        halo = inst.getHalo()
+        if halo is not None:
+            keepouts.append(odb.Rect(box[role].xMin() - halo.xMin(), box[role].yMin() - halo.yMin(),
+                                     box[role].xMax() + halo.xMax(), box[role].yMax() + halo.yMax()))
+    intruders = [inst.getName() for inst in block.getInsts()
+                 if inst.getMaster().getName() != SRAM and inst.isPlaced()
+                 and any(overlap(zone, inst.getBBox()) for zone in keepouts)]
+    expect(not intruders, f"{len(intruders)} cells inside an SRAM keep-out, such as {intruders[:3]}")
+    return macros
+
+
+def um(value, dbu):
+    return int(round(value * dbu))
+
+
+def check_pins(block, macros):
+    die = block.getDieArea()
+    south_start = macros["u_line_mem3"].getBBox().xMax() if "u_line_mem3" in macros else die.xMin()
+    counts = {"west": 0, "east": 0, "south": 0, "north": 0}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        pins = bterm.getBPins()
+        if not expect(len(pins) == 1 and pins[0].getBoxes(), f"port {name} has no single placed pin"):
+            continue
+        shape = pins[0].getBoxes()[0]
+        expect(shape.getTechLayer().getName() in PIN_LAYERS, f"port {name} is on {shape.getTechLayer().getName()}")
+        box = pins[0].getBBox()
+        side = ("west" if box.xMin() <= die.xMin() else "east" if box.xMax() >= die.xMax()
+                else "south" if box.yMin() <= die.yMin() else "north" if box.yMax() >= die.yMax() else "inside")
+        counts[side] = counts.get(side, 0) + 1
+        if name.startswith("in_"):
+            expect(side == "west", f"port {name} is on the {side} side")
+        elif name.startswith("out_"):
+            expect(side == "east", f"port {name} is on the {side} side")
+        elif name.startswith(SOUTH_PORTS):
+            expect(side == "south" and box.xMin() >= south_start,
+                   f"port {name} is not on the south edge east of u_line_mem3")
+        else:
+            expect(False, f"port {name} has no planned side")
+    expect(counts["north"] == 0, f"{counts['north']} ports on the north edge")
+    print(f"ports: {counts['west']} west, {counts['east']} east, {counts['south']} south, {counts['north']} north")
+
+
+def check_layers(settings):
+    lowest, highest = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
+    expect(lowest in ROUTING_LAYERS and highest in ROUTING_LAYERS,
+           f"signal routing runs from {lowest} to {highest}, outside Metal1 to Metal5")
+
+
+def check_chains(block):
+    scan = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdfrbp")]
+    by_scan_in = {}
+    for index, clock in CHAINS.items():
+        bterm = block.findBTerm(f"scan_in[{index}]")
+        if not expect(bterm is not None and bterm.getNet() is not None, f"scan_in[{index}] is not connected"):
+            continue
+        net, flops, seen = bterm.getNet(), [], set()
+        end = None
+        while True:
+            pins, ports = loads_through_buffers(net)
+            following = [pin for pin in pins if pin.getMTerm().getName() == "SCD"]
+            if f"scan_out[{index}]" in ports:
+                end = f"scan_out[{index}]"
+            if end or len(following) != 1 or following[0].getInst().getName() in seen:
+                break
+            flop = following[0].getInst()
+            seen.add(flop.getName())
+            flops.append(flop)
+            net = flop.findITerm("Q").getNet()
+        if not expect(end is not None and flops, f"chain {index} does not run from scan_in[{index}] to scan_out[{index}]"):
+            continue
+        clocks = {clock_root(flop) for flop in flops}
+        expect(clocks == {clock}, f"chain {index} is on {sorted(map(str, clocks))}, not {clock} alone")
+        last = flops[-1].getName()
+        expect(not re.search(r"(^|[./])stage1([.$\[]|$)", last), f"chain {index} ends on the first stage {last}")
+        by_scan_in[index] = flops
+        print(f"chain {index}: {len(flops)} flops on {clock}")
+    stitched = {flop.getName() for flops in by_scan_in.values() for flop in flops}
+    loose = [inst.getName() for inst in scan if inst.getName() not in stitched]
+    expect(not loose, f"{len(loose)} scan flops in no chain, such as {loose[:3]}")
+    expect(len(by_scan_in) == 9, f"{len(by_scan_in)} of 9 chains traced")
+    for inst in scan:
+        if re.search(r"(^|[./])stage1([.$\[]|$)", inst.getName()):
+            pins, _ = loads_through_buffers(inst.findITerm("Q").getNet())
+            followers = {pin.getInst().getName() for pin in pins}
+            expect(len(followers) == 1, f"first stage {inst.getName()} feeds {len(followers)} cells")
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--odb", required=True)
+parser.add_argument("--synth", required=True)
+parser.add_argument("--config", required=True)
+arguments = parser.parse_args()
+
+db, block = read_block(arguments.odb)
+synth_db, synth_block = read_block(arguments.synth)
+settings = read_settings(arguments.config)
+
+check_outline(block, synth_block, settings)
+macros = check_macros(block)
+check_pins(block, macros)
+check_layers(settings)
+check_chains(block)
+
+for miss in misses:
+    print(f"MISS {miss}")
+print(f"check_floorplan: {'FAIL' if misses else 'PASS'}, {len(misses)} misses")
+sys.exit(1 if misses else 0)
