@@ -344,8 +344,9 @@ Two row buffers, A and B, each split by columns into two macros (0 to 319 and
 320 to 639), hold the two previous raw rows. When pixel (x, r) arrives, both
 buffers of its half are read at column x in the first cycle of the slot, and
 the pixel is written in the second cycle into the buffer that holds row r-2.
-The virtual column and the virtual line do not access the macros. The read
-data is registered in capture flops placed at the macro's pins.
+The virtual column does not access the macros. The virtual line reads rows
+H-2 and H-1 like a real line but writes nothing. The read data is registered
+in capture flops placed at the macro's pins.
 
 Resolved-row store
 ~~~~~~~~~~~~~~~~~~
