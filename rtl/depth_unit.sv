@@ -1,8 +1,8 @@
-// Turns a resolved phasor into depth, confidence and class. A CORDIC of seven
-// two-iteration stages finds the phase of frequency 1 in the first cycle of
-// the slot and of frequency 2 in the second. The wrap counts are then picked
-// from the pair of phases, the unwrapped sum is scaled to depth units, and
-// confidence and class travel beside the CORDIC in a pipeline clocked once a
+// Turns a resolved phasor into depth, confidence and class. A six-stage
+// CORDIC finds the phase of frequency 1 in the first cycle of the slot and of
+// frequency 2 in the second. The wrap counts are then picked from the pair of
+// phases, and the unwrapped sum is scaled to depth units over two stages.
+// Confidence and class travel beside the CORDIC in a pipeline clocked once a
 // slot.
 module depth_unit (
   input  logic        clk,
@@ -25,17 +25,16 @@ module depth_unit (
 );
 
   typedef struct packed {
-    logic signed [17:0] x;
-    logic signed [17:0] y;
-    logic        [15:0] z;
-  } vector_t;
-
-  typedef struct packed {
     logic [7:0] conf;
     logic [1:0] class_code;
     logic       sof;
     logic       eol;
   } side_t;
+
+  typedef struct packed {
+    logic        [15:0] x;
+    logic signed [15:0] y;
+  } vector_t;
 
   function automatic logic [15:0] atan_step(input int i);
     case (i)
@@ -56,18 +55,56 @@ module depth_unit (
     endcase
   endfunction
 
-  function automatic vector_t rotate(input vector_t v, input int i);
-    vector_t r;
-    if (!v.y[17]) begin
-      r.x = v.x + (v.y >>> i);
-      r.y = v.y - (v.x >>> i);
-      r.z = v.z + atan_step(i);
-    end else begin
-      r.x = v.x - (v.y >>> i);
-      r.y = v.y + (v.x >>> i);
-      r.z = v.z - atan_step(i);
+  // Width of y ahead of iteration i. Over every 13-bit (I, Q), y stays within
+  // these widths and x within 0..38157, so x is held unsigned in 16 bits and
+  // y narrows as the CORDIC converges. The results equal those of the 18-bit
+  // arithmetic.
+  function automatic int y_width(input int i);
+    case (i)
+      0, 1:    return 16;
+      2:       return 15;
+      3:       return 14;
+      4, 5:    return 13;
+      6:       return 12;
+      7:       return 11;
+      8:       return 10;
+      9:       return 9;
+      10:      return 8;
+      11:      return 7;
+      12:      return 6;
+      default: return 5;
+    endcase
+  endfunction
+
+  function automatic logic signed [15:0] clip(input logic signed [15:0] value, input int width);
+    logic signed [15:0] result;
+    for (int b = 0; b < 16; b++) begin
+      result[b] = (b < width) ? value[b] : value[width - 1];
     end
+    return result;
+  endfunction
+
+  // One iteration with its direction given; negative means y < 0
+  function automatic vector_t rotate(input vector_t v, input int i, input logic negative);
+    logic [15:0]        y_shift;
+    logic [15:0]        x_shift;
+    logic signed [15:0] y_next;
+    vector_t            r;
+    y_shift = 16'(v.y >>> i);
+    x_shift = v.x >> i;
+    r.x     = v.x + (y_shift ^ {16{negative}}) + 16'(negative);
+    y_next  = v.y + (x_shift ^ {16{!negative}}) + 16'(!negative);
+    r.y     = clip(y_next, y_width(i + 1));
     return r;
+  endfunction
+
+  // Bitwise select between two precomputed results. Written as AND-OR rather
+  // than a mux so that synthesis keeps both adders instead of sharing one
+  // adder behind a mux on its operand, which would put the late sign back in
+  // front of the carry chain.
+  function automatic logic [15:0] pick(input logic negative, input logic [15:0] if_positive,
+                                       input logic [15:0] if_negative);
+    return (if_positive & {16{!negative}}) | (if_negative & {16{negative}});
   endfunction
 
   function automatic logic [12:0] magnitude(input logic [12:0] value);
@@ -89,30 +126,46 @@ module depth_unit (
   assign valid_at  = {valid_pipe[9:1], sol_valid};
   assign dep_valid = valid_pipe[10];
 
-  // Frequency select and fold
+  // Frequency select, fold and first iteration
+  // After the fold, x = 4 |I| and the first iteration gives x = 4 (|I| + |Q|)
+  // and y = 4 (+-I +-Q), with the signs taken from I and the direction. Both
+  // sums are formed straight from I and Q, so the fold costs no adder of its
+  // own.
   logic signed [12:0] phase_i;
   logic signed [12:0] phase_q;
-  vector_t            folded;
+  logic               fold;
+  logic               first_negative;
+  logic               flip_i;
+  logic [13:0]        sum_abs;
+  logic [12:0]        sum_signed;
+  vector_t            first;
+  logic [15:0]        first_z;
 
   assign phase_i = sol_valid ? sol_data[12:0]  : sol_data[38:26];
   assign phase_q = sol_valid ? sol_data[25:13] : sol_data[51:39];
 
-  always_comb begin
-    folded.x = {{3{phase_i[12]}}, phase_i, 2'b0};
-    folded.y = {{3{phase_q[12]}}, phase_q, 2'b0};
-    folded.z = '0;
-    if (phase_i[12]) begin
-      folded.x = -folded.x;
-      folded.y = -folded.y;
-      folded.z = 16'd32768;
-    end
-  end
+  assign fold           = phase_i[12];
+  assign first_negative = fold ? (phase_q > 0) : phase_q[12];
+  assign flip_i         = !(first_negative ^ fold);
+
+  assign sum_abs    = 14'(phase_i ^ {13{fold}}) + 14'(phase_q ^ {13{phase_q[12]}})
+                    + 14'(fold) + 14'(phase_q[12]);
+  assign sum_signed = (phase_i ^ {13{flip_i}}) + (phase_q ^ {13{fold}}) + 13'(flip_i) + 13'(fold);
+
+  assign first.x = {sum_abs, 2'b0};
+  assign first.y = clip({1'b0, sum_signed, 2'b0}, 15);
+  assign first_z = (fold ? 16'd32768 : 16'd0) + (first_negative ? -atan_step(0) : atan_step(0));
 
   // CORDIC stages
-  vector_t stage [1:6];
-  logic    stage_clk [1:7];
+  // Each stage runs two iterations. The first takes its direction from the
+  // registered sign of y. The second is computed for both directions at
+  // once and picked by the sign of the first result, so that sign only drives
+  // the final select.
+  vector_t     stage_v [1:5];
+  logic [15:0] stage_z [1:5];
+  logic        stage_clk [1:6];
 
-  for (genvar k = 1; k <= 7; k++) begin : g_cordic
+  for (genvar k = 1; k <= 6; k++) begin : g_cordic
     clock_gate u_gate (
       .clk        (clk),
       .enable     (valid_at[k-1] | valid_at[k]),
@@ -121,32 +174,90 @@ module depth_unit (
     );
   end
 
-  for (genvar k = 1; k <= 6; k++) begin : g_stage
-    vector_t source;
-    vector_t value;
+  for (genvar k = 1; k <= 5; k++) begin : g_stage
+    localparam int FIRST  = 2*k - 2;
+    localparam int SECOND = 2*k - 1;
+    localparam int WIDTH  = y_width(2*k);
+
+    vector_t                  middle;
+    logic [15:0]              middle_z;
+    vector_t                  ahead;
+    vector_t                  behind;
+    logic                     middle_negative;
+    logic        [15:0]       x_q;
+    logic signed [WIDTH-1:0]  y_q;
+    logic        [15:0]       z_q;
 
     if (k == 1) begin : g_first
-      assign source = folded;
+      assign middle   = first;
+      assign middle_z = first_z;
     end else begin : g_next
-      assign source = stage[k-1];
+      vector_t     source;
+      logic [15:0] source_z;
+
+      assign source   = stage_v[k-1];
+      assign source_z = stage_z[k-1];
+      assign middle   = rotate(source, FIRST, source.y[15]);
+      assign middle_z = source_z + (source.y[15] ? -atan_step(FIRST) : atan_step(FIRST));
     end
+
+    assign middle_negative = middle.y[15];
+    assign ahead           = rotate(middle, SECOND, 1'b0);
+    assign behind          = rotate(middle, SECOND, 1'b1);
 
     always_ff @(posedge stage_clk[k]) begin
-      value <= rotate(rotate(source, 2*k - 2), 2*k - 1);
+      x_q <= pick(middle_negative, ahead.x, behind.x);
+      y_q <= WIDTH'(pick(middle_negative, ahead.y, behind.y));
+      z_q <= pick(middle_negative, middle_z + atan_step(SECOND), middle_z - atan_step(SECOND));
     end
 
-    assign stage[k] = value;
+    assign stage_v[k].x = x_q;
+    assign stage_v[k].y = 16'(y_q);
+    assign stage_z[k]   = z_q;
   end
 
-  // Phases of both frequencies
-  vector_t     last_rotation;
-  logic [15:0] theta;
-  logic [15:0] theta_first;
+  // Last four iterations and the phases of both frequencies
+  // With |y| below 2^i here, y >>> i is 0 or -1, so each x update is an
+  // increment by the sign. The angle adds +-10, +-5, +-3 and +-1 in one sum.
+  vector_t            late_11;
+  vector_t            late_12;
+  vector_t            late_13;
+  logic               negative_10;
+  logic               negative_11;
+  logic               negative_12;
+  logic               negative_13;
+  logic signed [6:0]  late_turn;
+  logic        [15:0] theta;
+  logic        [15:0] theta_first;
 
-  assign last_rotation = rotate(rotate(stage[6], 12), 13);
+  assign negative_10 = stage_v[5].y[15];
+  assign late_11     = rotate(stage_v[5], 10, negative_10);
+  assign negative_11 = late_11.y[15];
+  assign late_12     = rotate(late_11, 11, negative_11);
+  assign negative_12 = late_12.y[15];
+  assign late_13     = rotate(late_12, 12, negative_12);
+  assign negative_13 = late_13.y[15];
 
-  always_ff @(posedge stage_clk[7]) begin
-    theta       <= last_rotation.z;
+  assign late_turn = 7'sd19 - (negative_10 ? 7'sd20 : 7'sd0) - (negative_11 ? 7'sd10 : 7'sd0)
+                   - (negative_12 ? 7'sd6 : 7'sd0) - (negative_13 ? 7'sd2 : 7'sd0);
+
+  // The angle sum is a carry-select add. The upper ten bits are prepared for
+  // a carry of -1, 0 and +1 out of the low six bits, which take the late
+  // signs.
+  logic signed [7:0]  theta_low;
+  logic        [15:0] theta_same;
+  logic        [15:0] theta_up;
+  logic        [15:0] theta_down;
+  logic        [15:0] theta_high;
+
+  assign theta_low  = $signed({2'b0, stage_z[5][5:0]}) + 8'(late_turn);
+  assign theta_same = 16'(stage_z[5][15:6]);
+  assign theta_up   = 16'(stage_z[5][15:6] + 10'd1);
+  assign theta_down = 16'(stage_z[5][15:6] - 10'd1);
+  assign theta_high = pick(theta_low[7], pick(theta_low[6], theta_same, theta_up), theta_down);
+
+  always_ff @(posedge stage_clk[6]) begin
+    theta       <= {theta_high[9:0], theta_low[5:0]};
     theta_first <= theta;
   end
 
@@ -233,7 +344,7 @@ module depth_unit (
 
   clock_gate u_gate_unwrap (
     .clk        (clk),
-    .enable     (valid_at[8]),
+    .enable     (valid_at[7]),
     .test_enable(scan_en),
     .gated_clk  (unwrap_clk)
   );
@@ -241,16 +352,46 @@ module depth_unit (
   always_ff @(posedge unwrap_clk) begin
     unwrapped_q  <= unwrapped;
     out_of_tol_q <= wrap_error > frm_unwrap_tol;
-    side_last    <= side[3];
+  end
+
+  // Range products
+  // The scale is split into two bytes, and the partial products are added
+  // in the output stage. Bits 7:0 of the low product cannot carry into the
+  // depth, so they are dropped.
+  logic [28:0] scaled_high;
+  logic [28:0] scaled_low;
+  logic [20:0] scaled_low_q;
+  logic        product_clk;
+
+  side_t       side_checked;
+
+  assign scaled_low = unwrapped_q * frm_range_scale[7:0];
+
+  always_comb begin
+    side_checked = side[3];
+    if (out_of_tol_q) begin
+      side_checked.conf = '0;
+    end
+  end
+
+  clock_gate u_gate_product (
+    .clk        (clk),
+    .enable     (valid_at[8]),
+    .test_enable(scan_en),
+    .gated_clk  (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    scaled_high       <= unwrapped_q * frm_range_scale[15:8];
+    scaled_low_q      <= scaled_low[28:8];
+    side_last         <= side_checked;
   end
 
   // Depth, confidence and class
-  logic [36:0] scaled;
-  logic [7:0]  conf;
+  logic [28:0] scaled;
   logic        out_clk;
 
-  assign scaled = unwrapped_q * frm_range_scale;
-  assign conf   = out_of_tol_q ? 8'd0 : side_last.conf;
+  assign scaled = scaled_high + 29'(scaled_low_q);
 
   clock_gate u_gate_out (
     .clk        (clk),
@@ -260,9 +401,9 @@ module depth_unit (
   );
 
   always_ff @(posedge out_clk) begin
-    dep_depth <= (scaled[36] != 1'b0) ? 16'hFFFF : scaled[35:20];
-    dep_conf  <= conf;
-    dep_class <= (conf < frm_conf_min) ? 2'd3 : side_last.class_code;
+    dep_depth <= scaled[28] ? 16'hFFFF : scaled[27:12];
+    dep_conf  <= side_last.conf;
+    dep_class <= (side_last.conf < frm_conf_min) ? 2'd3 : side_last.class_code;
     dep_sof   <= side_last.sof;
     dep_eol   <= side_last.eol;
   end

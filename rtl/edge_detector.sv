@@ -62,7 +62,8 @@ module edge_detector (
   logic               gated_clk_norms;
   logic               gated_clk_bounds;
   logic               gated_clk_steps;
-  logic signed [26:0] dot       [4];
+  logic signed [20:0] dot_high  [4];
+  logic signed [19:0] dot_low   [4];
   logic        [13:0] norm_u    [4];
   logic        [13:0] norm_v    [4];
 
@@ -73,27 +74,36 @@ module edge_detector (
     .gated_clk  (gated_clk_products)
   );
 
+  // The dot product is split at bit 6 of the v operand, and the two halves
+  // are added a stage later, so no stage holds a whole multiply and its carry
+  // chain.
   for (genvar p = 0; p < 4; p++) begin : g_pair
     localparam int U = (p == 0) ? 3 : (p == 1) ? 1 : (p == 2) ? 0 : 2;
     localparam int V = (p == 0) ? 5 : (p == 1) ? 7 : (p == 2) ? 8 : 6;
 
-    logic signed [25:0] product_i;
-    logic signed [25:0] product_q;
+    logic signed [6:0] i_high;
+    logic signed [6:0] q_high;
+    logic signed [6:0] i_low;
+    logic signed [6:0] q_low;
 
-    assign product_i = sel_i[U] * sel_i[V];
-    assign product_q = sel_q[U] * sel_q[V];
+    assign i_high = sel_i[V][12:6];
+    assign q_high = sel_q[V][12:6];
+    assign i_low  = {1'b0, sel_i[V][5:0]};
+    assign q_low  = {1'b0, sel_q[V][5:0]};
 
     always_ff @(posedge gated_clk_products) begin
-      dot[p]    <= 27'(product_i) + 27'(product_q);
-      norm_u[p] <= norm[U];
-      norm_v[p] <= norm[V];
+      dot_high[p] <= 21'(sel_i[U] * i_high) + 21'(sel_q[U] * q_high);
+      dot_low[p]  <= 20'(sel_i[U] * i_low) + 20'(sel_q[U] * q_low);
+      norm_u[p]   <= norm[U];
+      norm_v[p]   <= norm[V];
     end
   end
 
-  // Norm products and differences
-  logic signed [26:0] dot_delayed [4];
-  logic        [26:0] norm_prod   [4];
-  logic signed [14:0] norm_diff   [4];
+  // Norm products, dot sums and norm differences
+  logic signed [26:0] dot            [4];
+  logic        [19:0] norm_prod_high [4];
+  logic        [19:0] norm_prod_low  [4];
+  logic signed [14:0] norm_diff      [4];
 
   clock_gate u_gate_norms (
     .clk        (clk),
@@ -104,15 +114,17 @@ module edge_detector (
 
   for (genvar p = 0; p < 4; p++) begin : g_norm_pair
     always_ff @(posedge gated_clk_norms) begin
-      dot_delayed[p] <= dot[p];
-      norm_prod[p]   <= norm_u[p] * norm_v[p];
-      norm_diff[p]   <= 15'(norm_u[p]) - 15'(norm_v[p]);
+      dot[p]            <= {dot_high[p], 6'b0} + 27'(dot_low[p]);
+      norm_prod_high[p] <= norm_u[p] * norm_v[p][13:7];
+      norm_prod_low[p]  <= norm_u[p] * norm_v[p][6:0];
+      norm_diff[p]      <= 15'(norm_u[p]) - 15'(norm_v[p]);
     end
   end
 
   // Cosine bounds and amplitude steps
   logic signed [26:0] dot_aligned     [4];
-  logic        [33:0] cos_bound       [4];
+  logic        [26:0] cos_bound_high  [4];
+  logic        [27:0] cos_bound_low   [4];
   logic signed [14:0] norm_diff_first [4];
   logic [3:0]         amp_pair;
   logic               amp_step;
@@ -124,17 +136,20 @@ module edge_detector (
     .gated_clk  (gated_clk_bounds)
   );
 
+  // Both signs of the summed norm differences are tested against EDGE_AMP,
+  // which avoids a negation ahead of the compare.
   for (genvar p = 0; p < 4; p++) begin : g_bound
-    logic signed [15:0] amp_diff;
-    logic        [15:0] amp_abs;
+    logic signed [17:0] above;
+    logic signed [17:0] below;
 
-    assign amp_diff    = 16'(norm_diff_first[p]) + 16'(norm_diff[p]);
-    assign amp_abs     = amp_diff[15] ? 16'(-amp_diff) : amp_diff;
-    assign amp_pair[p] = amp_abs > {1'b0, frm_edge_amp};
+    assign above       = 18'({3'b0, frm_edge_amp}) - 18'(norm_diff_first[p]) - 18'(norm_diff[p]);
+    assign below       = 18'({3'b0, frm_edge_amp}) + 18'(norm_diff_first[p]) + 18'(norm_diff[p]);
+    assign amp_pair[p] = above[17] | below[17];
 
     always_ff @(posedge gated_clk_bounds) begin
-      dot_aligned[p]     <= dot_delayed[p];
-      cos_bound[p]       <= frm_edge_cos * norm_prod[p];
+      dot_aligned[p]     <= dot[p];
+      cos_bound_high[p]  <= frm_edge_cos * norm_prod_high[p];
+      cos_bound_low[p]   <= frm_edge_cos * norm_prod_low[p];
       norm_diff_first[p] <= norm_diff[p];
     end
   end
@@ -155,7 +170,11 @@ module edge_detector (
   );
 
   for (genvar p = 0; p < 4; p++) begin : g_step
-    assign phase_pair[p] = $signed({dot_aligned[p][26], dot_aligned[p], 8'b0}) < $signed({2'b0, cos_bound[p]});
+    logic signed [35:0] margin;
+
+    assign margin        = {dot_aligned[p][26], dot_aligned[p], 8'b0} - {2'b0, cos_bound_high[p], 7'b0}
+                         - 36'(cos_bound_low[p]);
+    assign phase_pair[p] = margin[35];
   end
 
   always_ff @(posedge gated_clk_steps) begin
