@@ -66,6 +66,15 @@ def phasor(distance, strength):
     return tuple(clip(v) for v in surface(distance, strength))
 
 
+def amplitude_phasor(direction, total):
+    """Phasor along direction whose amplitude |I1| + |Q1| + |I2| + |Q2| is exactly total."""
+    weights = [abs(v) for v in direction]
+    scale = total / sum(weights)
+    magnitudes = [int(round(w * scale)) for w in weights[:3]]
+    magnitudes.append(total - sum(magnitudes))
+    return tuple(m if v >= 0 else -m for m, v in zip(magnitudes, direction))
+
+
 class Layer:
     def __init__(self, inside, distance, strength):
         self.inside = inside
@@ -446,7 +455,20 @@ def core_reset():
     case.read(fall + 20, ID)
     cycle = case.read(fall + 120 + AFTER_RISE, ID)
     ready = case.configure(cycle, width=width, height=height, period=period)
-    case.frame(ready, scene, period)
+    fourth = case.frame(ready, scene, period)
+
+    # Reset one and two edges after a violation
+    start = fourth.next_start
+    for delay in (1, 2):
+        broken = case.frame(start, scene, period)
+        arrival = broken.edge(5, 1)
+        case.inputs[arrival - 1] = case.inputs.pop(arrival)
+        fall = arrival - 1 + delay
+        case.core_reset(fall)
+        cycle = case.read(fall + RESET_EDGES + AFTER_RISE, STATUS)
+        ready = case.configure(cycle, width=width, height=height, period=period)
+        start = max(ready, broken.next_start)
+    case.frame(start, scene, period)
     return case
 
 
@@ -577,8 +599,16 @@ def contract():
         follower = case.frame(placement.next_start - 2, scene, period)
         return follower.next_start
 
+    # Breaks in the first two slots of a frame
+    def eol_on_sof(placement):
+        valid, sof, eol, data = case.inputs[placement.start]
+        case.inputs[placement.start] = (valid, sof, 1, data)
+
+    def early_second(placement):
+        move(placement, 1, 0, -1)
+
     defects = [early, late, missing, eol_extra, eol_missing, sof_inside, sof_line,
-               line_blanking, line_period, frame_blanking, early_sof]
+               line_blanking, line_period, frame_blanking, early_sof, eol_on_sof, early_second]
 
     for defect in defects:
         placement = case.frame(start, scene, period)
@@ -659,7 +689,24 @@ def settings():
     ignored = case.frame(bypass.next_start, small, narrow_period)
     cycle = case.read(ignored.start + 100, STATUS)
     cycle = case.write(cycle, CTRL, 1)
-    case.frame(max(ignored.next_start, cycle - ACCESS_SPACING + SETTLE + 1), small, narrow_period)
+    enabled = case.frame(max(ignored.next_start, cycle - ACCESS_SPACING + SETTLE + 1), small, narrow_period)
+
+    # Amplitude steps of 1000 to 3001 around an EDGE_AMP of 3000, all at one phase
+    direction = surface(300, 1.0)
+    levels = [1500, 4501, 1502, 4502, 1501, 4500, 1500, 2500, 1500, 2900, 1500, 1500]
+    steps = column_image(short, [amplitude_phasor(direction, level) for level in levels for _ in range(2)])
+
+    # Saturated depth and confidence
+    surfaces = [phasor(4000, 3000), phasor(4990, 2600), phasor(5010, 2600), phasor(7400, 4000),
+                amplitude_phasor(direction, 8191), amplitude_phasor(direction, 8192 + 32 * 77),
+                (-4096, -4096, -4096, -4096), phasor(6000, 1500)]
+    far = column_image(short, [value for value in surfaces for _ in range(3)])
+
+    sequence(case, enabled.next_start,
+             [(steps, narrow_period, {"edge": edge_setting(96, 3000),
+                                      "confidence": confidence_setting(0xFFFF, 0)}),
+              (far, narrow_period, {"range_scale": 0xFFFF})],
+             anchor=enabled.start + 8)
     return case
 
 
@@ -703,6 +750,19 @@ def solver_corners():
         frames.append((full_scale, period, {"threshold": threshold}))
     for image in (dark, collinear, above, negative):
         frames.append((image, period, {"threshold": 154}))
+
+    # Decision boundaries
+    # Each middle pixel was searched with solve_pixel. The first two give n_L - n_P of 1 and 0,
+    # the last two n_L + n_P of 1 and 0, from a bright and a dim surface of nearly equal phase.
+    bright = phasor(2000, 2000)
+    dim = phasor(2150, 900)
+    boundaries = [(phasor(1200, 1040), (-72, -186, -826, -601), phasor(4800, 1020)),
+                  (NEAR, (-58, -179, -784, -570), FAR),
+                  (bright, (35, -933, 988, 76), dim),
+                  (bright, (45, -1210, 1281, 98), dim)]
+    for index, (left, middle, right) in enumerate(boundaries):
+        image = column_image(height, [left, left, middle] + [right] * (width - 3))
+        frames.append((image, period, {} if index else {"threshold": 128}))
     sequence(case, 0, frames)
     return case
 

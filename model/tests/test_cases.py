@@ -3,6 +3,8 @@ import filecmp
 import pytest
 
 import cases
+import mpi_model
+from mpi_model import RESOLVED, STATUS
 
 NAMES = [builder.__name__ for builder in cases.BUILDERS]
 
@@ -77,3 +79,104 @@ def test_reset_guard_bands_are_enforced():
     case.write(200 + cases.RESET_EDGES + 4, cases.THRESHOLD, 1)
     with pytest.raises(ValueError, match="rst_n edge"):
         case.run()
+
+
+# Directed stimulus that the bench relies on
+
+def recorded(monkeypatch, builder, name):
+    """Run a case, keeping the arguments and result of every call of the model function name."""
+    calls = []
+    original = getattr(mpi_model, name)
+
+    def recording(*arguments):
+        result = original(*arguments)
+        calls.append((arguments, result))
+        return result
+
+    monkeypatch.setattr(mpi_model, name, recording)
+    builder().run()
+    return calls
+
+
+def amplitude_differences(window):
+    return [abs(mpi_model.amplitude(window[a]) - mpi_model.amplitude(window[b]))
+            for a, b in mpi_model.OPPOSITE_PAIRS]
+
+
+def phase_step(window, edge_cos):
+    return any(mpi_model.pair_steps(window[a], window[b], 0x7FFF, edge_cos)
+               for a, b in mpi_model.OPPOSITE_PAIRS)
+
+
+def test_settings_steps_around_edge_amp_bit_11(monkeypatch):
+    calls = recorded(monkeypatch, cases.settings, "edge_flag")
+    amplitude_only = [(max(amplitude_differences(window)), edge_amp, flag)
+                      for (window, edge_amp, edge_cos, bypass), flag in calls
+                      if 2048 <= edge_amp < 4096 and not bypass and not phase_step(window, edge_cos)]
+    above = {difference - edge_amp for difference, edge_amp, flag in amplitude_only if difference >> 11 & 1}
+    assert {-1, 1} <= above
+    cleared = [flag for difference, edge_amp, flag in amplitude_only
+               if flag != ((difference & ~0x800) > edge_amp)]
+    forced = [flag for difference, edge_amp, flag in amplitude_only
+              if flag != ((difference | 0x800) > edge_amp)]
+    assert True in cleared and False in forced
+
+
+def decision(terms, threshold, lead=0, floor=0):
+    n_L, n_P = terms["n_L"], terms["n_P"]
+    if terms["det"] <= 0 or n_L + n_P <= floor:
+        return None
+    winner = "L" if n_L - n_P > lead else "P"
+    n_D = n_L if winner == "L" else n_P
+    return winner if 256 * n_D >= threshold * (n_L + n_P) else None
+
+
+def test_solver_corners_reach_decision_boundaries(monkeypatch):
+    calls = recorded(monkeypatch, cases.solver_corners, "solve_pixel")
+    solved = [(result, arguments[2]) for arguments, result in calls if result["det"] is not None]
+    seen = set()
+    for result, threshold in solved:
+        n_L, n_P = result["n_L"], result["n_P"]
+        assert decision(result, threshold) == (result["choice"] if result["class"] == RESOLVED else None)
+        for label, value, change in (("lead", n_L - n_P, {"lead": 1}), ("tie", n_L - n_P, {"lead": -1}),
+                                     ("sum", n_L + n_P, {"floor": 1}), ("zero", n_L + n_P, {"floor": -1})):
+            target = 0 if label in ("tie", "zero") else 1
+            if value == target and decision(result, threshold, **change) != decision(result, threshold):
+                seen.add(label)
+    assert seen == {"lead", "tie", "sum", "zero"}
+
+
+def test_settings_saturate_depth_and_confidence(monkeypatch):
+    calls = recorded(monkeypatch, cases.settings, "depth")
+    wrapped_depths = set()
+    high_bits = set()
+    for (value, cls, range_scale, conf_min, unwrap_tol), result in calls:
+        total, error = mpi_model.unwrap(mpi_model.cordic(*value[:2]), mpi_model.cordic(*value[2:]))
+        product = total * range_scale
+        if product >> 36 and (product >> 20) & 0xFFFF != 0xFFFF:
+            assert result[0] == 0xFFFF
+            wrapped_depths.add(range_scale)
+        amplitude = mpi_model.amplitude(value)
+        if amplitude >> 13 and (amplitude >> 5) & 0xFF != 0xFF and abs(error) <= unwrap_tol:
+            assert result[1] == 255
+            high_bits.add(amplitude >> 13)
+    assert wrapped_depths and high_bits == {1, 2}
+
+
+def test_contract_breaks_the_first_slots_of_a_frame():
+    *_, engine = cases.contract().run()
+    offsets = {violation - start for violation in engine.violation_edges for start in engine.sof_edges}
+    assert {0, 1} <= offsets
+
+
+def test_core_reset_follows_a_violation():
+    case = cases.core_reset()
+    _, _, records, engine = case.run()
+    falls = {cycle - violation for cycle, kind, length in case.pulses if kind == cases.RST_PULSE
+             for violation in engine.violation_edges}
+    assert {1, 2} <= falls
+    for violation in engine.violation_edges:
+        fall = min(cycle for cycle, kind, length in case.pulses if kind == cases.RST_PULSE and cycle > violation)
+        status = [record for record in records if record[1] == cases.APB_READ and record[3] == STATUS
+                  and fall < record[0] < fall + 200]
+        assert status and all(data == 0 and mask & 1 for cycle, kind, error, addr, data, mask in status)
