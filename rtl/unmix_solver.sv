@@ -1,8 +1,8 @@
-// Unmixing solver. The front end forms the dot products of z with its candidates
-// A, R and AR, picks the partner P and carries z and P to the loop. The loop
-// closes the recurrence through the resolved register: the L-dependent dot
-// products, the shift and the products of the normal equations in its first
-// cycle, the numerators, threshold products and decision in its second.
+// Unmixing solver. The front end forms the dot products of z with A, R and AR,
+// picks the partner P by T+13 and evaluates the normal equations of the next
+// pixel for both early sources of L (z and P of this pixel). A branch does the
+// same for the third source, the resolved register, in the three cycles before
+// the decision, which then only selects by the left neighbor's choice.
 module unmix_solver #(
   parameter int NUM_CANDIDATES = 3
 ) (
@@ -71,12 +71,14 @@ module unmix_solver #(
     end
   end
 
-  // Clock gates, one per stage register group
+  // Stage clock gates
   logic stage6_clk;
   logic stage8_clk;
+  logic stage9_clk;
   logic stage10_clk;
   logic stage11_clk;
   logic stage12_clk;
+  logic stage13_clk;
   logic stage14_clk;
   logic stage15_clk;
   logic stage16_clk;
@@ -86,9 +88,11 @@ module unmix_solver #(
 
   clock_gate u_stage6_gate  (.clk(clk), .enable(valid[5]),   .test_enable(scan_en), .gated_clk(stage6_clk));
   clock_gate u_stage8_gate  (.clk(clk), .enable(valid[7]),   .test_enable(scan_en), .gated_clk(stage8_clk));
+  clock_gate u_stage9_gate  (.clk(clk), .enable(valid[8]),   .test_enable(scan_en), .gated_clk(stage9_clk));
   clock_gate u_stage10_gate (.clk(clk), .enable(valid[9]),   .test_enable(scan_en), .gated_clk(stage10_clk));
   clock_gate u_stage11_gate (.clk(clk), .enable(valid[10]),  .test_enable(scan_en), .gated_clk(stage11_clk));
   clock_gate u_stage12_gate (.clk(clk), .enable(valid[11]),  .test_enable(scan_en), .gated_clk(stage12_clk));
+  clock_gate u_stage13_gate (.clk(clk), .enable(valid[12]),  .test_enable(scan_en), .gated_clk(stage13_clk));
   clock_gate u_stage14_gate (.clk(clk), .enable(valid[13]),  .test_enable(scan_en), .gated_clk(stage14_clk));
   clock_gate u_stage15_gate (.clk(clk), .enable(valid[14]),  .test_enable(scan_en), .gated_clk(stage15_clk));
   clock_gate u_stage16_gate (.clk(clk), .enable(valid[15]),  .test_enable(scan_en), .gated_clk(stage16_clk));
@@ -97,7 +101,7 @@ module unmix_solver #(
   clock_gate u_edge_gate    (.clk(clk), .enable(edge_valid), .test_enable(scan_en), .gated_clk(edge_clk));
 
   // Pixel and position chain
-  logic [51:0] z6, z8, z10, z12, z14, z16;
+  logic [51:0] z6, z8, z10, z12, z13, z15, z17;
   logic        first_col6, first_col8, first_col10, first_col12, first_col14, first_col16;
   logic        last_col6, last_col8, last_col10, last_col12, last_col14, last_col16;
   logic        first_row6, first_row8, first_row10, first_row12, first_row14, first_row16;
@@ -130,18 +134,28 @@ module unmix_solver #(
     first_row12 <= first_row10;
   end
 
+  always_ff @(posedge stage13_clk) begin
+    z13 <= z12;
+  end
+
   always_ff @(posedge stage14_clk) begin
-    z14 <= z12;
     first_col14 <= first_col12;
     last_col14 <= last_col12;
     first_row14 <= first_row12;
   end
 
+  always_ff @(posedge stage15_clk) begin
+    z15 <= z13;
+  end
+
   always_ff @(posedge stage16_clk) begin
-    z16 <= z14;
     first_col16 <= first_col14;
     last_col16 <= last_col14;
     first_row16 <= first_row14;
+  end
+
+  always_ff @(posedge stage17_clk) begin
+    z17 <= z15;
   end
 
   // Resolved-row store. Column 0 is read one slot ahead of the row's first AR
@@ -150,6 +164,7 @@ module unmix_solver #(
   logic        res_first_col;
   logic [51:0] res_value;
   logic        res_flag;
+  logic [27:0] res_self;
 
   resolved_store u_resolved (
     .clk         (clk),
@@ -163,51 +178,33 @@ module unmix_solver #(
     .write_data  ({res_flag, res_value})
   );
 
-  // Inside a row the next pixel follows exactly one slot later, so R of pixel x
-  // is z of pixel x+1 and AR is its A. Their phasors and self products are taken
-  // from the stage that pixel x+1 occupies rather than carried twice.
+  // Inside a row the next pixel follows exactly one slot later, so the self
+  // products of R and AR are those of z and A of pixel x+1, and the phasors of R
+  // and AR are taken from the stages that pixel x+1 occupies.
 
-  // Front-end dot products. Each unit multiplies in both cycles of the slot
-  // and adds the two pair sums in the following cycle.
-  logic [27:0] zz8, zz10, zz12, zz14, zz16;
-  logic [27:0] aa10, aa12, aa14;
-  logic [27:0] az11, az12, az14;
-  logic [27:0] rz14;
-  logic [27:0] arz14;
-  logic [52:0] a8, a10;
-  logic [51:0] a12, a14;
+  // Self products of z, then products of R with z
   logic [51:0] self_operand;
   logic [26:0] self_low, self_high;
   logic [27:0] self_dot;
   logic        self_clk;
+  logic [27:0] zz6, zz8, zz10, zz12, zz13, zz15, zz17;
 
   generate
-    if (NUM_CANDIDATES >= 3) begin : g_right
-      logic operand_clk;
-
-      clock_gate u_self_operand_gate (
-        .clk         (clk),
-        .enable      (valid[5] | valid[8]),
-        .test_enable (scan_en),
-        .gated_clk   (operand_clk)
-      );
-
-      always_ff @(posedge operand_clk) begin
-        self_operand <= valid[5] ? win_data[4*52 +: 52] : z8;
-      end
+    if (NUM_CANDIDATES >= 3) begin : g_self_right
+      assign self_operand = win_valid ? win_data[4*52 +: 52] : win_data[5*52 +: 52];
 
       clock_gate u_self_gate (
         .clk         (clk),
-        .enable      (valid[6] | valid[9]),
+        .enable      (win_valid | valid[5]),
         .test_enable (scan_en),
         .gated_clk   (self_clk)
       );
-    end else begin : g_no_right
-      assign self_operand = z6;
+    end else begin : g_self
+      assign self_operand = win_data[4*52 +: 52];
 
       clock_gate u_self_gate (
         .clk         (clk),
-        .enable      (valid[6]),
+        .enable      (win_valid),
         .test_enable (scan_en),
         .gated_clk   (self_clk)
       );
@@ -215,389 +212,289 @@ module unmix_solver #(
   endgenerate
 
   always_ff @(posedge self_clk) begin
-    self_low <= pair_dot(self_operand[25:0], z6[25:0]);
-    self_high <= pair_dot(self_operand[51:26], z6[51:26]);
+    self_low <= pair_dot(self_operand[25:0], win_data[4*52 +: 26]);
+    self_high <= pair_dot(self_operand[51:26], win_data[4*52+26 +: 26]);
   end
 
   assign self_dot = 28'($signed(self_low)) + 28'($signed(self_high));
 
+  always_ff @(posedge stage6_clk) begin
+    zz6 <= self_dot;
+  end
+
   always_ff @(posedge stage8_clk) begin
-    zz8 <= self_dot;
-    a8 <= above_data;
+    zz8 <= zz6;
   end
 
   always_ff @(posedge stage10_clk) begin
     zz10 <= zz8;
-    a10 <= a8;
   end
 
   always_ff @(posedge stage12_clk) begin
     zz12 <= zz10;
+  end
+
+  always_ff @(posedge stage13_clk) begin
+    zz13 <= zz12;
+  end
+
+  always_ff @(posedge stage15_clk) begin
+    zz15 <= zz13;
+  end
+
+  always_ff @(posedge stage17_clk) begin
+    zz17 <= zz15;
+  end
+
+  // Products of A with itself, then with z
+  logic [51:0] above_operand;
+  logic [26:0] above_low, above_high;
+  logic [27:0] above_dot;
+  logic        above_clk;
+  logic [52:0] a8;
+  logic [51:0] a10, a12;
+  logic [27:0] aa8, aa10, aa12;
+  logic [27:0] az9, az11;
+
+  clock_gate u_above_gate (
+    .clk         (clk),
+    .enable      (valid[6] | valid[7]),
+    .test_enable (scan_en),
+    .gated_clk   (above_clk)
+  );
+
+  assign above_operand = valid[6] ? above_data[51:0] : z6;
+
+  always_ff @(posedge above_clk) begin
+    above_low <= pair_dot(above_data[25:0], above_operand[25:0]);
+    above_high <= pair_dot(above_data[51:26], above_operand[51:26]);
+  end
+
+  assign above_dot = 28'($signed(above_low)) + 28'($signed(above_high));
+
+  always_ff @(posedge stage8_clk) begin
+    a8 <= above_data;
+    aa8 <= above_dot;
+  end
+
+  always_ff @(posedge stage9_clk) begin
+    az9 <= above_dot;
+  end
+
+  always_ff @(posedge stage10_clk) begin
+    a10 <= a8[51:0];
+    aa10 <= aa8;
+  end
+
+  always_ff @(posedge stage11_clk) begin
+    az11 <= az9;
+  end
+
+  always_ff @(posedge stage12_clk) begin
+    a12 <= a10;
     aa12 <= aa10;
-    az12 <= az11;
-    a12 <= a10[51:0];
   end
 
-  always_ff @(posedge stage14_clk) begin
-    zz14 <= zz12;
-    aa14 <= aa12;
-    az14 <= az12;
-    a14 <= a12;
-  end
+  // Partner choice, selected into the stage 13 registers
+  logic [51:0] p13, p15, p17;
+  logic [27:0] pp13, pp15, pp17;
+  logic [27:0] pz13;
+  logic [27:0] pz_or13;
+  logic        partner13, partner15, partner17;
+  logic        present_a;
 
-  // Products with A. Without AR the unit works from registered copies of the
-  // read data, which keeps the store's output select out of the multiplier path.
-  generate
-    if (NUM_CANDIDATES <= 3) begin : g_above_late
-      logic [51:0] above_operand;
-      logic [26:0] above_low, above_high;
-      logic [27:0] above_dot;
-      logic        above_clk;
-
-      logic        operand_clk;
-
-      clock_gate u_above_operand_gate (
-        .clk         (clk),
-        .enable      (valid[7] | valid[8]),
-        .test_enable (scan_en),
-        .gated_clk   (operand_clk)
-      );
-
-      clock_gate u_above_gate (
-        .clk         (clk),
-        .enable      (valid[8] | valid[9]),
-        .test_enable (scan_en),
-        .gated_clk   (above_clk)
-      );
-
-      always_ff @(posedge operand_clk) begin
-        above_operand <= valid[7] ? above_data[51:0] : z8;
-      end
-
-      always_ff @(posedge above_clk) begin
-        above_low <= pair_dot(a8[25:0], above_operand[25:0]);
-        above_high <= pair_dot(a8[51:26], above_operand[51:26]);
-      end
-
-      assign above_dot = 28'($signed(above_low)) + 28'($signed(above_high));
-
-      always_ff @(posedge stage10_clk) begin
-        aa10 <= above_dot;
-      end
-
-      always_ff @(posedge stage11_clk) begin
-        az11 <= above_dot;
-      end
-    end
-  endgenerate
-
-  // Partner choice. Candidate presence and the scale shift come from the self
-  // products alone, so the shift is registered a cycle before it is applied.
-  logic present_a;
-  logic eligible_a;
-  logic partner_is_a;
-  logic partner_is_r;
-  logic partner_is_ar;
-
-  assign present_a = ~first_row10 & ~a10[52];
-  assign eligible_a = present_a & ($signed(az11) > 0);
+  assign present_a = ~first_row8 & ~a8[52];
 
   generate
     if (NUM_CANDIDATES == 2) begin : g_choice_a
+      logic eligible_a10;
       logic eligible_a12;
-      logic eligible_a14;
+
+      always_ff @(posedge stage10_clk) begin
+        eligible_a10 <= present_a & ($signed(az9) > 0);
+      end
 
       always_ff @(posedge stage12_clk) begin
-        eligible_a12 <= eligible_a;
+        eligible_a12 <= eligible_a10;
       end
 
-      always_ff @(posedge stage14_clk) begin
-        eligible_a14 <= eligible_a12;
+      always_ff @(posedge stage13_clk) begin
+        p13 <= a12;
+        pp13 <= aa12;
+        pz13 <= az11;
+        pz_or13 <= aa12 | zz12;
+        partner13 <= eligible_a12;
       end
-
-      assign partner_is_a = eligible_a14;
-      assign partner_is_r = 1'b0;
-      assign partner_is_ar = 1'b0;
-      assign rz14 = '0;
-      assign arz14 = '0;
-    end else if (NUM_CANDIDATES == 3) begin : g_choice_ar
-      // One squarer and one product multiplier, each used in both cycles of the
-      // slot. Operands are selected ahead of their registers, so no select sits
-      // in front of a multiplier.
-      logic [27:0] rz11, rz12;
+    end else begin : g_choice
+      // Every candidate is scaled by the shift of stage 10, squared in stage 11
+      // and cross multiplied in stage 12. With AR the comparisons against A and
+      // against R are both formed, and the first comparison picks one, which
+      // keeps the visiting order without a second round.
+      logic        stage7_clk;
+      logic [27:0] rz7, rz9, rz11;
+      logic [27:0] shift_bits;
       logic [4:0]  shift_p;
+      logic [4:0]  shift_p10;
       logic        present_r;
-      logic        eligible_r;
-      logic [10:0] b_a, b_r, g_a, g_r;
-      logic [10:0] b_r12, g_a12, g_r12;
-      logic        eligible_a12, eligible_r12, eligible_a14, eligible_r14;
-      logic [10:0] square_operand;
-      logic [21:0] product_square;
-      logic [10:0] product_scale;
-      logic [32:0] product;
-      logic [32:0] cross14, product15;
+      logic [10:0] b_a10, b_r10, g_a10, g_r10;
+      logic        eligible_a10, eligible_r10;
+      logic        eligible_a12, eligible_r12;
+      logic [21:0] square_a11, square_r11;
+      logic [32:0] cross_r12, cross_a12;
       logic        replace;
-      logic        square_clk;
-      logic        product_clk;
+      logic        partner_is_r;
+      logic        partner_is_ar;
+      logic [51:0] p_selected;
+      logic [27:0] pp_selected;
+      logic [27:0] pz_selected;
 
-      clock_gate u_square_gate (
+      clock_gate u_stage7_gate (
         .clk         (clk),
-        .enable      (valid[11] | valid[12]),
+        .enable      (valid[6]),
         .test_enable (scan_en),
-        .gated_clk   (square_clk)
+        .gated_clk   (stage7_clk)
       );
 
-      clock_gate u_product_gate (
-        .clk         (clk),
-        .enable      (valid[12] | valid[13]),
-        .test_enable (scan_en),
-        .gated_clk   (product_clk)
-      );
-
-      always_ff @(posedge stage11_clk) begin
-        rz11 <= self_dot;
-        shift_p <= scale_shift(zz10 | (present_a ? aa10 : '0) | (present_r ? zz8 : '0));
-      end
-
-      always_ff @(posedge stage12_clk) begin
-        rz12 <= rz11;
-      end
-
-      always_ff @(posedge stage14_clk) begin
-        rz14 <= rz12;
-      end
-
-      assign arz14 = '0;
-
-      assign present_r = ~last_col10;
-      assign eligible_r = present_r & ($signed(rz11) > 0);
-      assign b_a = 11'($signed(az11) >>> shift_p);
-      assign b_r = 11'($signed(rz11) >>> shift_p);
-      assign g_a = 11'(aa10 >> shift_p);
-      assign g_r = 11'(zz8 >> shift_p);
-
-      always_ff @(posedge square_clk) begin
-        square_operand <= valid[11] ? b_a : b_r12;
-      end
-
-      always_ff @(posedge stage12_clk) begin
-        b_r12 <= b_r;
-        g_a12 <= g_a;
-        g_r12 <= g_r;
-        eligible_a12 <= eligible_a;
-        eligible_r12 <= eligible_r;
-      end
-
-      always_ff @(posedge product_clk) begin
-        product_square <= square_operand * square_operand;
-        product_scale <= valid[12] ? g_r12 : g_a12;
-      end
-
-      assign product = product_square * product_scale;
-
-      always_ff @(posedge stage14_clk) begin
-        cross14 <= product;
-        eligible_a14 <= eligible_a12;
-        eligible_r14 <= eligible_r12;
-      end
-
-      always_ff @(posedge stage15_clk) begin
-        product15 <= product;
-      end
-
-      assign replace = eligible_r14 & (~eligible_a14 | (product15 > cross14));
-      assign partner_is_a = eligible_a14 & ~replace;
-      assign partner_is_r = replace;
-      assign partner_is_ar = 1'b0;
-    end else begin : g_choice_arar
-      // The second comparison depends on the first and falls on the same cycle
-      // parity, so its two multipliers cannot be shared with the first two.
-      logic        stage13_clk;
-      logic [27:0] rz11, rz12;
-      logic [27:0] arz11, arz12;
-      logic [26:0] above_right_low, above_right_high;
-      logic        above_right_clk;
-      logic [4:0]  shift_p;
-      logic        present_r, present_ar;
-      logic        eligible_r, eligible_ar;
-      logic [10:0] b_a, b_r, b_ar, g_a, g_r, g_ar;
-      logic [21:0] square_a12, square_r12, square_ar13, square_best14;
-      logic [10:0] b_ar12, g_a12, g_r12, g_ar12, g_ar14, g_best14;
-      logic        eligible_a12, eligible_r12, eligible_ar12, eligible_ar14;
-      logic        eligible_best14, best_r14, best_a14;
-      logic [32:0] candidate13, best13, candidate15, best15;
-      logic [10:0] square_operand;
-      logic [21:0] square;
-      logic        replace;
-      logic        wins;
-
-      // AR is needed a cycle earlier than with fewer candidates, so this unit
-      // takes A straight from the store.
-      logic [27:0] aa8;
-      logic [27:0] az9;
-      logic [51:0] above_operand;
-      logic [26:0] above_low, above_high;
-      logic [27:0] above_dot;
-      logic        above_clk;
-      logic        stage9_clk;
-
-      clock_gate u_above_gate (
-        .clk         (clk),
-        .enable      (valid[6] | valid[7]),
-        .test_enable (scan_en),
-        .gated_clk   (above_clk)
-      );
-
-      clock_gate u_stage9_gate (
-        .clk         (clk),
-        .enable      (valid[8]),
-        .test_enable (scan_en),
-        .gated_clk   (stage9_clk)
-      );
-
-      assign above_operand = valid[6] ? above_data[51:0] : z6;
-
-      always_ff @(posedge above_clk) begin
-        above_low <= pair_dot(above_data[25:0], above_operand[25:0]);
-        above_high <= pair_dot(above_data[51:26], above_operand[51:26]);
-      end
-
-      assign above_dot = 28'($signed(above_low)) + 28'($signed(above_high));
-
-      always_ff @(posedge stage8_clk) begin
-        aa8 <= above_dot;
+      always_ff @(posedge stage7_clk) begin
+        rz7 <= self_dot;
       end
 
       always_ff @(posedge stage9_clk) begin
-        az9 <= above_dot;
+        rz9 <= rz7;
       end
+
+      always_ff @(posedge stage11_clk) begin
+        rz11 <= rz9;
+      end
+
+      assign present_r = ~last_col8;
+      assign shift_p = scale_shift(shift_bits);
 
       always_ff @(posedge stage10_clk) begin
-        aa10 <= aa8;
+        shift_p10 <= shift_p;
+        b_a10 <= 11'($signed(az9) >>> shift_p);
+        b_r10 <= 11'($signed(rz9) >>> shift_p);
+        g_a10 <= 11'(aa8 >> shift_p);
+        g_r10 <= 11'(zz6 >> shift_p);
+        eligible_a10 <= present_a & ($signed(az9) > 0);
+        eligible_r10 <= present_r & ($signed(rz9) > 0);
       end
 
       always_ff @(posedge stage11_clk) begin
-        az11 <= az9;
-      end
-
-      clock_gate u_above_right_gate (
-        .clk         (clk),
-        .enable      (valid[9]),
-        .test_enable (scan_en),
-        .gated_clk   (above_right_clk)
-      );
-
-      clock_gate u_stage13_gate (
-        .clk         (clk),
-        .enable      (valid[12]),
-        .test_enable (scan_en),
-        .gated_clk   (stage13_clk)
-      );
-
-      always_ff @(posedge above_right_clk) begin
-        above_right_low <= pair_dot(above_data[25:0], z8[25:0]);
-        above_right_high <= pair_dot(above_data[51:26], z8[51:26]);
-      end
-
-      always_ff @(posedge stage11_clk) begin
-        rz11 <= self_dot;
-        arz11 <= 28'($signed(above_right_low)) + 28'($signed(above_right_high));
-        shift_p <= scale_shift(zz10
-                               | (present_a ? aa10 : '0)
-                               | (present_r ? zz8 : '0)
-                               | (present_ar ? aa8 : '0));
+        square_a11 <= b_a10 * b_a10;
+        square_r11 <= b_r10 * b_r10;
       end
 
       always_ff @(posedge stage12_clk) begin
-        rz12 <= rz11;
-        arz12 <= arz11;
+        cross_r12 <= square_r11 * g_a10;
+        cross_a12 <= square_a11 * g_r10;
+        eligible_a12 <= eligible_a10;
+        eligible_r12 <= eligible_r10;
       end
 
-      always_ff @(posedge stage14_clk) begin
-        rz14 <= rz12;
-        arz14 <= arz12;
+      assign replace = eligible_r12 & (~eligible_a12 | (cross_r12 > cross_a12));
+
+      if (NUM_CANDIDATES == 3) begin : g_three
+        assign shift_bits = zz8 | (present_a ? aa8 : '0) | (present_r ? zz6 : '0);
+        assign partner_is_ar = 1'b0;
+        assign partner_is_r = replace;
+        assign p_selected = a12;
+        assign pp_selected = aa12;
+        assign pz_selected = az11;
+      end else begin : g_four
+        logic        above_right_clk;
+        logic [26:0] above_right_low, above_right_high;
+        logic [27:0] arz10, arz12;
+        logic        present_ar;
+        logic        present_ar10;
+        logic [10:0] g_ar10;
+        logic [10:0] b_ar;
+        logic [21:0] square_ar11;
+        logic        eligible_ar11, eligible_ar12;
+        logic [32:0] cross_ar_a12, cross_a_ar12, cross_ar_r12, cross_r_ar12;
+        logic        eligible_best;
+        logic        wins;
+
+        clock_gate u_above_right_gate (
+          .clk         (clk),
+          .enable      (valid[8]),
+          .test_enable (scan_en),
+          .gated_clk   (above_right_clk)
+        );
+
+        always_ff @(posedge above_right_clk) begin
+          above_right_low <= pair_dot(above_data[25:0], z8[25:0]);
+          above_right_high <= pair_dot(above_data[51:26], z8[51:26]);
+        end
+
+        // In stage 10 the A unit holds the self product of A of pixel x+1,
+        // which is AR of this pixel.
+        assign present_ar = ~first_row8 & ~last_col8 & ~above_data[52];
+        assign shift_bits = zz8
+                            | (present_a ? aa8 : '0)
+                            | (present_r ? zz6 : '0)
+                            | (present_ar ? above_dot : '0);
+
+        always_ff @(posedge stage10_clk) begin
+          arz10 <= 28'($signed(above_right_low)) + 28'($signed(above_right_high));
+          g_ar10 <= 11'(above_dot >> shift_p);
+          present_ar10 <= present_ar;
+        end
+
+        assign b_ar = 11'($signed(arz10) >>> shift_p10);
+
+        always_ff @(posedge stage11_clk) begin
+          square_ar11 <= b_ar * b_ar;
+          eligible_ar11 <= present_ar10 & ($signed(arz10) > 0);
+        end
+
+        always_ff @(posedge stage12_clk) begin
+          arz12 <= arz10;
+          cross_ar_a12 <= square_ar11 * g_a10;
+          cross_a_ar12 <= square_a11 * g_ar10;
+          cross_ar_r12 <= square_ar11 * g_r10;
+          cross_r_ar12 <= square_r11 * g_ar10;
+          eligible_ar12 <= eligible_ar11;
+        end
+
+        assign eligible_best = eligible_a12 | eligible_r12;
+        assign wins = eligible_ar12
+                      & (~eligible_best
+                         | (replace ? (cross_ar_r12 > cross_r_ar12) : (cross_ar_a12 > cross_a_ar12)));
+        assign partner_is_ar = wins;
+        assign partner_is_r = replace & ~wins;
+        assign p_selected = wins ? a10 : a12;
+        assign pp_selected = wins ? aa10 : aa12;
+        assign pz_selected = wins ? arz12 : az11;
       end
 
-      assign present_r = ~last_col10;
-      assign present_ar = ~first_row10 & ~last_col10 & ~a8[52];
-      assign eligible_r = present_r & ($signed(rz11) > 0);
-      assign eligible_ar = present_ar & ($signed(arz11) > 0);
-      assign b_a = 11'($signed(az11) >>> shift_p);
-      assign b_r = 11'($signed(rz11) >>> shift_p);
-      assign b_ar = 11'($signed(arz11) >>> shift_p);
-      assign g_a = 11'(aa10 >> shift_p);
-      assign g_r = 11'(zz8 >> shift_p);
-      assign g_ar = 11'(aa8 >> shift_p);
-
-      assign square_operand = valid[11] ? b_a : b_ar12;
-      assign square = square_operand * square_operand;
-
-      always_ff @(posedge stage12_clk) begin
-        square_a12 <= square;
-        square_r12 <= b_r * b_r;
-        b_ar12 <= b_ar;
-        g_a12 <= g_a;
-        g_r12 <= g_r;
-        g_ar12 <= g_ar;
-        eligible_a12 <= eligible_a;
-        eligible_r12 <= eligible_r;
-        eligible_ar12 <= eligible_ar;
-      end
-
-      // R against A
       always_ff @(posedge stage13_clk) begin
-        square_ar13 <= square;
-        candidate13 <= square_r12 * g_a12;
-        best13 <= square_a12 * g_r12;
+        if (partner_is_r) begin
+          p13 <= z10;
+          pp13 <= zz10;
+          pz13 <= rz11;
+          pz_or13 <= zz10 | zz12;
+        end else begin
+          p13 <= p_selected;
+          pp13 <= pp_selected;
+          pz13 <= pz_selected;
+          pz_or13 <= pp_selected | zz12;
+        end
+        partner13 <= eligible_a12 | eligible_r12 | partner_is_ar;
       end
-
-      assign replace = eligible_r12 & (~eligible_a12 | (candidate13 > best13));
-
-      always_ff @(posedge stage14_clk) begin
-        square_best14 <= replace ? square_r12 : square_a12;
-        g_best14 <= replace ? g_r12 : g_a12;
-        g_ar14 <= g_ar12;
-        best_r14 <= replace;
-        best_a14 <= eligible_a12 & ~replace;
-        eligible_best14 <= eligible_a12 | eligible_r12;
-        eligible_ar14 <= eligible_ar12;
-      end
-
-      // AR against the better of the two
-      always_ff @(posedge stage15_clk) begin
-        candidate15 <= square_ar13 * g_best14;
-        best15 <= square_best14 * g_ar14;
-      end
-
-      assign wins = eligible_ar14 & (~eligible_best14 | (candidate15 > best15));
-      assign partner_is_ar = wins;
-      assign partner_is_r = best_r14 & ~wins;
-      assign partner_is_a = best_a14 & ~wins;
     end
   endgenerate
 
-  // Partner select
-  logic [51:0] p16;
-  logic [27:0] pp16;
-  logic [27:0] pz16;
-  logic        partner16;
+  always_ff @(posedge stage15_clk) begin
+    p15 <= p13;
+    pp15 <= pp13;
+    partner15 <= partner13;
+  end
 
-  always_ff @(posedge stage16_clk) begin
-    zz16 <= zz14;
-    partner16 <= partner_is_a | partner_is_r | partner_is_ar;
-    if (partner_is_ar) begin
-      p16 <= a12;
-      pp16 <= aa12;
-      pz16 <= arz14;
-    end else if (partner_is_r) begin
-      p16 <= z12;
-      pp16 <= zz12;
-      pz16 <= rz14;
-    end else begin
-      p16 <= a14;
-      pp16 <= aa14;
-      pz16 <= az14;
-    end
+  always_ff @(posedge stage17_clk) begin
+    p17 <= p15;
+    pp17 <= pp15;
+    partner17 <= partner15;
   end
 
   // Edge flag
@@ -613,77 +510,196 @@ module unmix_solver #(
     edge15 <= edge13;
   end
 
-  // Loop, first cycle: products with L, scaling and the products of the normal
-  // equations. The register sits after the products to split the loop evenly.
-  logic [27:0]        res_self;
-  logic [27:0]        lp;
-  logic [27:0]        lz;
-  logic [4:0]         shift;
-  logic signed [11:0] g_ll, g_pp, g_lp, b_l, b_p;
-  logic signed [23:0] bl_gpp, bp_glp, bp_gll, bl_glp, gll_gpp, glp_glp;
-
-  assign lp = dot(res_value, p16);
-  assign lz = dot(res_value, z16);
-  assign shift = scale_shift(res_self | pp16 | zz16);
-  assign g_ll = 12'(res_self >> shift);
-  assign g_pp = 12'(pp16 >> shift);
-  assign g_lp = 12'($signed(lp) >>> shift);
-  assign b_l = 12'($signed(lz) >>> shift);
-  assign b_p = 12'($signed(pz16) >>> shift);
-
   always_ff @(posedge stage17_clk) begin
-    bl_gpp <= b_l * g_pp;
-    bp_glp <= b_p * g_lp;
-    bp_gll <= b_p * g_ll;
-    bl_glp <= b_l * g_lp;
-    gll_gpp <= g_ll * g_pp;
-    glp_glp <= g_lp * g_lp;
     edge17 <= edge15;
   end
 
-  // Loop, second cycle: numerators and decision
-  logic signed [23:0] n_l;
-  logic signed [23:0] n_p;
-  logic signed [23:0] det;
-  logic signed [24:0] n_sum;
+  // Normal equations of pixel x+1 in two lanes. Lane 0 takes L = z of pixel x in
+  // the first cycle of the slot and L = P of pixel x in the second, lane 1 takes
+  // the resolved register, which then holds the value of pixel x-1.
+  logic [51:0]        left_operand;
+  logic [27:0]        left_self;
+  logic               operand_clk;
+  logic [1:0]         lane_stage1_clk;
+  logic [1:0]         lane_stage2_clk;
+  logic [1:0][51:0]   lane_left;
+  logic [1:0][27:0]   lane_self;
+  logic [1:0][24:0]   lane_n_difference;
+  logic [1:0][23:0]   lane_n_p;
+  logic [1:0][33:0]   lane_threshold;
+  logic [1:0]         lane_left_kept;
+  logic [1:0]         lane_solvable;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (valid[12] | valid[13]),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    left_operand <= valid[12] ? z13 : p15;
+    left_self <= valid[12] ? zz13 : pp15;
+  end
+
+  clock_gate u_lane0_stage1_gate (
+    .clk         (clk),
+    .enable      (valid[13] | valid[14]),
+    .test_enable (scan_en),
+    .gated_clk   (lane_stage1_clk[0])
+  );
+
+  clock_gate u_lane0_stage2_gate (
+    .clk         (clk),
+    .enable      (valid[14] | valid[15]),
+    .test_enable (scan_en),
+    .gated_clk   (lane_stage2_clk[0])
+  );
+
+  assign lane_left[0] = left_operand;
+  assign lane_self[0] = left_self;
+  assign lane_stage1_clk[1] = stage15_clk;
+  assign lane_stage2_clk[1] = stage16_clk;
+  assign lane_left[1] = res_value;
+  assign lane_self[1] = res_self;
+
+  generate
+    for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+      logic [4:0]         shift;
+      logic signed [27:0] lp1, lz1;
+      logic [4:0]         shift1;
+      logic signed [11:0] g_ll1, g_pp1, b_p1;
+      logic signed [11:0] g_lp, b_l;
+      logic signed [23:0] bl_gpp2, bp_glp2, bp_gll2, bl_glp2, gll_gpp2, glp_glp2;
+      logic signed [23:0] n_l, n_p, det;
+      logic signed [24:0] n_sum;
+      logic signed [33:0] threshold_product;
+
+      // Dot products with L and the scaled terms that do not need them
+      assign shift = scale_shift(lane_self[lane] | pz_or13);
+
+      always_ff @(posedge lane_stage1_clk[lane]) begin
+        lp1 <= dot(lane_left[lane], p13);
+        lz1 <= dot(lane_left[lane], z13);
+        shift1 <= shift;
+        g_ll1 <= 12'(lane_self[lane] >> shift);
+        g_pp1 <= 12'(pp13 >> shift);
+        b_p1 <= 12'($signed(pz13) >>> shift);
+      end
+
+      // Products of the normal equations
+      assign g_lp = 12'(lp1 >>> shift1);
+      assign b_l = 12'(lz1 >>> shift1);
+
+      always_ff @(posedge lane_stage2_clk[lane]) begin
+        bl_gpp2 <= b_l * g_pp1;
+        bp_glp2 <= b_p1 * g_lp;
+        bp_gll2 <= b_p1 * g_ll1;
+        bl_glp2 <= b_l * g_lp;
+        gll_gpp2 <= g_ll1 * g_pp1;
+        glp_glp2 <= g_lp * g_lp;
+      end
+
+      // Numerators and threshold product
+      assign n_l = bl_gpp2 - bp_glp2;
+      assign n_p = bp_gll2 - bl_glp2;
+      assign det = gll_gpp2 - glp_glp2;
+      assign n_sum = 25'(n_l) + 25'(n_p);
+      assign threshold_product = $signed({1'b0, frm_threshold}) * n_sum;
+
+      assign lane_n_difference[lane] = 25'(n_l) - 25'(n_p);
+      assign lane_n_p[lane] = n_p;
+      assign lane_threshold[lane] = threshold_product;
+      assign lane_left_kept[lane] = {{2{n_l[23]}}, n_l, 8'b0} >= threshold_product;
+      assign lane_solvable[lane] = (det > 0) & (n_sum > 0);
+    end
+  endgenerate
+
+  // Per-source results: raw and partner from lane 0, resolved from lane 1
+  logic [24:0] raw_n_difference, partner_n_difference, left_n_difference;
+  logic [23:0] raw_n_p, partner_n_p, left_n_p;
+  logic [33:0] raw_threshold, partner_threshold, left_threshold;
+  logic        raw_left_kept, partner_left_kept, left_left_kept;
+  logic        raw_solvable, partner_solvable, left_solvable;
+
+  always_ff @(posedge stage16_clk) begin
+    raw_n_difference <= lane_n_difference[0];
+    raw_n_p <= lane_n_p[0];
+    raw_threshold <= lane_threshold[0];
+    raw_left_kept <= lane_left_kept[0];
+    raw_solvable <= lane_solvable[0];
+  end
+
+  always_ff @(posedge stage17_clk) begin
+    partner_n_difference <= lane_n_difference[0];
+    partner_n_p <= lane_n_p[0];
+    partner_threshold <= lane_threshold[0];
+    partner_left_kept <= lane_left_kept[0];
+    partner_solvable <= lane_solvable[0];
+    left_n_difference <= lane_n_difference[1];
+    left_n_p <= lane_n_p[1];
+    left_threshold <= lane_threshold[1];
+    left_left_kept <= lane_left_kept[1];
+    left_solvable <= lane_solvable[1];
+  end
+
+  // Decision by the choice of the left neighbor
+  logic               choice_left;
+  logic               choice_partner;
   logic signed [24:0] n_difference;
+  logic signed [23:0] n_p;
   logic signed [33:0] threshold_product;
-  logic signed [23:0] n_dominant;
-  logic signed [33:0] dominant_product;
+  logic               left_kept;
+  logic               solvable;
   logic               left_present;
   logic               left_dominant;
-  logic               solvable;
+  logic               partner_kept;
   logic               kept;
   logic               choose_left;
   logic               choose_partner;
 
-  assign n_l = bl_gpp - bp_glp;
-  assign n_p = bp_gll - bl_glp;
-  assign det = gll_gpp - glp_glp;
-  assign n_sum = 25'(n_l) + 25'(n_p);
-  assign n_difference = 25'(n_l) - 25'(n_p);
-  assign threshold_product = $signed({1'b0, frm_threshold}) * n_sum;
+  always_comb begin
+    if (choice_left) begin
+      n_difference = left_n_difference;
+      n_p = left_n_p;
+      threshold_product = left_threshold;
+      left_kept = left_left_kept;
+      solvable = left_solvable;
+    end else if (choice_partner) begin
+      n_difference = partner_n_difference;
+      n_p = partner_n_p;
+      threshold_product = partner_threshold;
+      left_kept = partner_left_kept;
+      solvable = partner_solvable;
+    end else begin
+      n_difference = raw_n_difference;
+      n_p = raw_n_p;
+      threshold_product = raw_threshold;
+      left_kept = raw_left_kept;
+      solvable = raw_solvable;
+    end
+  end
 
   assign left_present = ~first_col16 & ~res_flag;
-  assign left_dominant = n_difference > 0;
-  assign n_dominant = left_dominant ? n_l : n_p;
-  assign dominant_product = {{2{n_dominant[23]}}, n_dominant, 8'b0};
-  assign solvable = left_present & partner16 & (det > 0) & (n_sum > 0);
-  assign kept = edge17 & solvable & (dominant_product >= threshold_product);
+  assign left_dominant = ~n_difference[24] & (n_difference != '0);
+  assign partner_kept = {{2{n_p[23]}}, n_p, 8'b0} >= threshold_product;
+  assign kept = edge17 & partner17 & left_present & solvable & (left_dominant ? left_kept : partner_kept);
   assign choose_left = kept & left_dominant;
   assign choose_partner = kept & ~left_dominant;
 
   // Resolved register and outputs
   always_ff @(posedge stage18_clk) begin
     if (choose_partner) begin
-      res_value <= p16;
+      res_value <= p17;
       res_flag <= 1'b0;
-      res_self <= pp16;
+      res_self <= pp17;
     end else if (!choose_left) begin
-      res_value <= z16;
+      res_value <= z17;
       res_flag <= edge17;
-      res_self <= zz16;
+      res_self <= zz17;
     end
+    choice_left <= choose_left;
+    choice_partner <= choose_partner;
     sol_class <= !edge17 ? CLASS_PLAIN : kept ? CLASS_RESOLVED : CLASS_DISCARDED;
     sol_sof <= first_col16 & first_row16;
     sol_eol <= last_col16;
