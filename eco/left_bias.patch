@@ -1,0 +1,114 @@
+Dominance rule change: left wins ties, and with CTRL.LEFT_BIAS also within an eighth of n_P
+
+diff --git a/rtl/config_regs.sv b/rtl/config_regs.sv
+index 3eb427d..9752f41 100644
+--- a/rtl/config_regs.sv
++++ b/rtl/config_regs.sv
+@@ -21,6 +21,7 @@ module config_regs (
+   input  logic        busy,
+   output logic        frm_enable,
+   output logic        frm_bypass,
++  output logic        frm_left_bias,
+   output logic [9:0]  frm_width,
+   output logic [8:0]  frm_height,
+   output logic [15:0] frm_line_period,
+@@ -162,6 +163,7 @@ module config_regs (
+   // Registers
+   logic        ctrl_enable;
+   logic        ctrl_bypass;
++  logic        ctrl_left_bias;
+   logic        contract_err;
+   logic        config_err;
+   logic [9:0]  width;
+@@ -178,9 +180,11 @@ module config_regs (
+     if (!core_rst_n) begin
+       ctrl_enable <= RESET_ENABLE;
+       ctrl_bypass <= RESET_BYPASS;
++      ctrl_left_bias <= 1'b0;
+     end else begin
+       ctrl_enable <= br_wdata[0];
+       ctrl_bypass <= br_wdata[1];
++      ctrl_left_bias <= br_wdata[2];
+     end
+   end
+ 
+@@ -261,7 +265,7 @@ module config_regs (
+     read_data = '0;
+     case (br_addr)
+       ADDR_ID:          read_data = ID_VALUE;
+-      ADDR_CTRL:        read_data[1:0] = {ctrl_bypass, ctrl_enable};
++      ADDR_CTRL:        read_data[2:0] = {ctrl_left_bias, ctrl_bypass, ctrl_enable};
+       ADDR_STATUS:      read_data[2:0] = {busy, config_err, contract_err};
+       ADDR_FRAME_SIZE:  read_data = {7'b0, height, 6'b0, width};
+       ADDR_LINE_PERIOD: read_data[15:0] = line_period;
+@@ -307,9 +311,11 @@ module config_regs (
+     if (!core_rst_n) begin
+       frm_enable <= RESET_ENABLE;
+       frm_bypass <= RESET_BYPASS;
++      frm_left_bias <= 1'b0;
+     end else begin
+       frm_enable <= ctrl_enable;
+       frm_bypass <= ctrl_bypass;
++      frm_left_bias <= ctrl_left_bias;
+     end
+   end
+ 
+diff --git a/rtl/mpi_engine.sv b/rtl/mpi_engine.sv
+index afa4d1d..723671e 100644
+--- a/rtl/mpi_engine.sv
++++ b/rtl/mpi_engine.sv
+@@ -58,6 +58,7 @@ module mpi_engine #(
+   // Frame settings
+   logic        frm_enable;
+   logic        frm_bypass;
++  logic        frm_left_bias;
+   logic [9:0]  frm_width;
+   logic [8:0]  frm_height;
+   logic [15:0] frm_line_period;
+@@ -170,6 +171,7 @@ module mpi_engine #(
+     .busy             (busy),
+     .frm_enable       (frm_enable),
+     .frm_bypass       (frm_bypass),
++    .frm_left_bias    (frm_left_bias),
+     .frm_width        (frm_width),
+     .frm_height       (frm_height),
+     .frm_line_period  (frm_line_period),
+@@ -279,6 +281,7 @@ module mpi_engine #(
+     .edge_valid    (edge_valid),
+     .edge_flag     (edge_flag),
+     .frm_threshold (frm_threshold),
++    .frm_left_bias (frm_left_bias),
+     .sol_valid     (sol_valid),
+     .sol_sof       (sol_sof),
+     .sol_eol       (sol_eol),
+diff --git a/rtl/unmix_solver.sv b/rtl/unmix_solver.sv
+index c850cea..7276b34 100644
+--- a/rtl/unmix_solver.sv
++++ b/rtl/unmix_solver.sv
+@@ -22,6 +22,7 @@ module unmix_solver #(
+   input  logic          edge_valid,
+   input  logic          edge_flag,
+   input  logic [7:0]    frm_threshold,
++  input  logic          frm_left_bias,
+ 
+   output logic          sol_valid,
+   output logic          sol_sof,
+@@ -653,6 +654,7 @@ module unmix_solver #(
+   logic               solvable;
+   logic               left_present;
+   logic               left_dominant;
++  logic signed [25:0] biased_difference;
+   logic               partner_kept;
+   logic               kept;
+   logic               choose_left;
+@@ -681,7 +683,9 @@ module unmix_solver #(
+   end
+ 
+   assign left_present = ~first_col16 & ~res_flag;
+-  assign left_dominant = ~n_difference[24] & (n_difference != '0);
++  // Left wins ties, and with the bias also within an eighth of n_P
++  assign biased_difference = 26'(n_difference) + 26'(n_p >>> 3);
++  assign left_dominant = ~n_difference[24] | (frm_left_bias & ~biased_difference[25]);
+   assign partner_kept = {{2{n_p[23]}}, n_p, 8'b0} >= threshold_product;
+   assign kept = edge17 & partner17 & left_present & solvable & (left_dominant ? left_kept : partner_kept);
+   assign choose_left = kept & left_dominant;
