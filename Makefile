@@ -14,7 +14,7 @@ cases:
 	python3 model/cases.py
 
 test:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # Flow stages
 synth:
@@ -35,7 +35,6 @@ check-floorplan:
 picture:
 	$(FLOW) picture
 
-# Whole sign-off run, hours
-signoff:
-	$(FLOW) final
+# Whole sign-off run; the flow ends at placement for now, so the layout checks fail
+signoff: place
 	$(SIGNOFF)

@@ -6,7 +6,7 @@ only the requirements and the plan, and were asked to break it with concrete
 cases. A second reading of the plan later raised five more cases (R1 to R5).
 Every finding below is fixed in the specification unless the table says
 otherwise. The last column names the test or run that covers it and whether
-that test has run on the design as it stands.
+that test has run on the design as it stands (commit d741ef0 and later).
 
 Findings
 --------
@@ -29,8 +29,8 @@ Findings
      - Resolved candidates outside the frame are absent, an edge pixel
        without L or a partner is discarded, pixel 0 always has choice RAW,
        and row 0 never reads the resolved store.
-     - bench run ``borders``; four-state simulation after reset (not yet
-       written)
+     - bench run ``borders`` (passes); four-state simulation after reset
+       (not yet written)
    * - DR2
      - ``presetn`` is asserted while the core's first synchronizer stage
        holds ``req``. The bridge resets its held address and data, and the
@@ -39,7 +39,7 @@ Findings
      - serious
      - Only handshake flags are reset. Held address, data, direction and
        read data load at the start of their own transfer.
-     - bench run ``reset_crossing``
+     - bench run ``reset_crossing`` (passes)
    * - DR3
      - With ``rst_n`` low alone, a host write stalls for the whole reset and
        is then carried out stale while the bridge reports success.
@@ -47,20 +47,20 @@ Findings
      - The core's reset state crosses to the bridge on its own
        synchronizer, and the bridge ends accesses with ``apb_pslverr``
        while it is set.
-     - bench run ``core_reset``
+     - bench run ``core_reset`` (passes)
    * - DR4
      - With one line of vertical blanking, the last decisions of a frame
        fall after the next ``in_sof`` and use the next frame's threshold.
      - serious
      - The next ``in_sof`` comes at least 2P+32 cycles after the last line
        started, and the contract check enforces it.
-     - bench run ``settings``
+     - bench run ``settings`` (passes)
    * - DR5
      - Frame size, range scale or thresholds written in mid-frame change a
        frame in progress, at a pixel that depends on synchronizer phase.
      - serious
      - Every setting that the stream reads is copied at ``in_sof``.
-     - bench run ``settings``
+     - bench run ``settings`` (passes)
    * - DR6
      - Short lines or an odd line period put a read and a write on one port
        in one cycle, or read the resolved store before it is written, and a
@@ -68,13 +68,14 @@ Findings
      - serious
      - ``LINE_PERIOD`` register, even and at least 2W+32, lines exactly that
        far apart, checked by the contract check.
-     - bench runs ``short_frames`` and ``contract``
+     - bench runs ``short_frames`` and ``contract`` (pass)
    * - DR7
      - The macro rows and the south pins do not fit the 53% outline.
      - serious
      - Resolved-store macros stacked at the north-east, the south edge
        holds two macros, its eastern part the pins and the register file.
-     - trial placement and the floorplan check script
+     - trial placements 1 to 4 at the 53% outline; the floorplan check
+       script passed on trial 1 and was seen to fail on a moved pin
    * - DR8
      - The dominance-rule change adds a flop to a clock leaf that is
        already at the fanout limit of eight in a frozen tree.
@@ -88,35 +89,38 @@ Findings
      - serious
      - Each branch precomputes n_L - n_P, P's threshold comparison follows
        the select, and the change is one two-operand 25-bit addition.
-     - trial synthesis of the changed rule against the base; decision-cycle
-       slack after routing (not yet run)
+     - trial synthesis of the changed rule against the base (53 cells of
+       decision logic and two flops); decision-cycle slack is +1.13 ns
+       placed, short of the 3 ns reserve, and not yet routed (open)
    * - DR10
      - Budgets taken from the macro's best case leave less wire and skew
        margin than planned.
      - minor
      - Capture flops sit within about 50 um of the macro pins, and the
        clock tree balances macro clock pins with flops.
-     - placed timing report of the macro read paths
+     - placed timing report of the macro read paths (not yet read out
+       separately; no macro read path is among the failing groups of
+       trial 4)
    * - DR11
      - With n_L = n_P = 5,000,000 a 24-bit sum wraps and the pixel is
        discarded.
      - minor
      - 25-bit sums and differences and 34-bit threshold products.
-     - model test and bench run ``solver_corners``
+     - model test and bench run ``solver_corners`` (pass)
    * - DR12
      - A read whose access phase follows a write at once ends on the
        write's acknowledge.
      - minor
      - A new request is raised only after the previous acknowledge has been
        seen low.
-     - bench run ``registers``
+     - bench run ``registers`` (passes)
    * - DR13
      - The master starts an access before the bridge leaves reset, and the
        access is lost.
      - minor
      - ``apb_pready`` is held low during reset and the access is taken in its
        access phase.
-     - bench run ``registers``
+     - bench run ``registers`` (passes)
    * - R1
      - The partner choice ignores L. When A was resolved to the same surface
        as L, A is chosen as partner, L and P are collinear, and the pixel is
@@ -125,7 +129,8 @@ Findings
      - serious
      - Open. Choosing the partner for each source of L changes the budget
        of the recurrence and needs a new review of the architecture.
-     - model test, kept failing on purpose and listed as open
+     - model test, which fails as expected (strict expected failure) and
+       stays listed as open
    * - R2
      - A discarded pixel's mixed phasor is stored as resolved, becomes A of
        the pixel below, fits z exactly, and is accepted as a surface in
@@ -133,20 +138,20 @@ Findings
      - serious
      - The resolved word carries a discard flag (bit 52), and a flagged A,
        AR or L is absent.
-     - model test and bench runs ``borders`` and ``scenes``
+     - model test and bench runs ``borders`` and ``scenes`` (pass)
    * - R3
      - In the last column R replicates the pixel itself, so every mixed
        pixel there passes as resolved.
      - serious
      - R is absent in the last column.
-     - model test and bench run ``borders``
+     - model test and bench run ``borders`` (pass)
    * - R4
      - A fixed scale of the numerators to 24 bits discards every weak edge
        pixel, and a per-pixel scale was not defined.
      - serious
      - One per-pixel shift s = max(0, msb(m) - 10) from the largest self
        product, common to both numerators, inside the resolved branch.
-     - model test and bench run ``solver_corners``
+     - model test and bench run ``solver_corners`` (pass)
    * - R5
      - The selected n_P that the dominance-rule change needs has no load in
        the base and is removed by synthesis, so the change would need about
@@ -154,4 +159,6 @@ Findings
      - serious
      - P's threshold comparison is done after the select, on the selected
        n_P and T (n_L + n_P), so both are real operands in the base.
-     - trial synthesis of the changed rule (not yet run)
+     - trial synthesis of the changed rule against the base: the selected
+       n_P feeds P's comparison in the base, and the change adds 53 cells
+       of decision logic and two flops

@@ -1,0 +1,29 @@
+Runs
+====
+
+Every run of the flow that decided something. Figures are at the slow corner
+(1.08 V, 125 C) with placement parasitics and ideal clocks; hold is before
+any clock tree. Overflow is the global-route estimate where one was made.
+No run has been routed, so no DRC count exists yet. Area is the die.
+
+=======  =======  ==========  ========  ==========  ========  ============  =====  =========  =============
+Run      Commit   Stage       WNS (ns)  TNS (ns)    Hold (ns) Overflow      DRC    Die (mm2)  Logic cells
+=======  =======  ==========  ========  ==========  ========  ============  =====  =========  =============
+trial 1  (a)      placed      -5.435    -842.1      -0.638    61 cells      none   3.273      66,051
+trial 2  ad3dd6e  placed      -8.568    -1691.6     -0.630    not run       none   3.525      72,663
+trial 3a 85355f1  placed      -6.534    -889.5      -0.629    not run       none   3.424      69,459
+trial 3b 85355f1  placed      -6.342    -909.4      -0.641    not run       none   3.307      62,127
+trial 4  d741ef0  placed      -2.691    -329.1      -0.651    not run       none   3.852      90,684
+=======  =======  ==========  ========  ==========  ========  ============  =====  =========  =============
+
+(a) the working tree shortly before ad3dd6e, solver in the straight form.
+
+Records:
+
+* ``trial1_placed.rst``: first placement at full size, straight form
+* ``trial2_placed.rst``: ABC speed script, not kept
+* ``trial3_placed.rst``: split multiplications; default and booth mapping
+* ``trial4_placed.rst``: restructured recurrence
+* ``recurrence.rst``: the recurrence's slack before and after restructuring
+* ``num_candidates.rst``: the sizing parameter
+* ``eco_trial_synthesis.rst``: the dominance-rule change against the base
