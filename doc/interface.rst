@@ -92,6 +92,11 @@ Every field but the ``STATUS`` bits is copied at the start of a frame, so a
 write takes effect at the next ``in_sof``. A read returns the register, not
 the copy in use.
 
+``BUSY`` rises within two cycles of the arrival of an accepted ``in_sof`` and
+falls 2P+32 cycles after the last line of the frame started, or when the
+frame is dropped. A frame that is ignored (``ENABLE`` clear or illegal
+settings) never shows ``BUSY``.
+
 Host access
 -----------
 
