@@ -763,6 +763,26 @@ def solver_corners():
     for index, (left, middle, right) in enumerate(boundaries):
         image = column_image(height, [left, left, middle] + [right] * (width - 3))
         frames.append((image, period, {} if index else {"threshold": 128}))
+
+    # Scenarios of the solver's model tests
+    # Once an edge pixel is resolved, the pixel below takes it as A, on the same side as L, and
+    # the solve is singular. The discard then hides A from the next row, so the vertical and
+    # weak edges alternate between resolved and discarded rows.
+    tall = 6
+    foreground = (1000, 0, 1000, 0)
+    background = (0, 1000, 0, 1000)
+    weak_foreground = (100, 0, 100, 0)
+    weak_background = (0, 100, 0, 100)
+    vertical = column_image(tall, [foreground] * 4 + [mix(foreground, background, 0.6)] + [background] * 5)
+    equal = column_image(tall, [foreground] * 4 + [mix(foreground, background, 0.5)] + [background] * 5)
+    last_column = [[foreground] * (width - 1) + [mix(foreground, background, 0.1 * (1 + r % 3))]
+                   for r in range(tall)]
+    weak = column_image(tall, [weak_foreground] * 4 + [mix(weak_foreground, weak_background, 0.7)]
+                        + [weak_background] * 5)
+    frames.append((vertical, period, {"width": width, "height": tall, "threshold": 128}))
+    frames.append((equal, period, {"threshold": 154}))
+    frames.append((last_column, period, {}))
+    frames.append((weak, period, {}))
     sequence(case, 0, frames)
     return case
 

@@ -1,10 +1,11 @@
 import filecmp
+from collections import namedtuple
 
 import pytest
 
 import cases
 import mpi_model
-from mpi_model import RESOLVED, STATUS
+from mpi_model import DISCARDED, RESOLVED, STATUS
 
 NAMES = [builder.__name__ for builder in cases.BUILDERS]
 
@@ -144,6 +145,102 @@ def test_solver_corners_reach_decision_boundaries(monkeypatch):
             if value == target and decision(result, threshold, **change) != decision(result, threshold):
                 seen.add(label)
     assert seen == {"lead", "tie", "sum", "zero"}
+
+
+# Solver scenarios of the model tests, run on the bench
+
+FOREGROUND = (1000, 0, 1000, 0)
+BACKGROUND = (0, 1000, 0, 1000)
+WEAK_FOREGROUND = (100, 0, 100, 0)
+WEAK_BACKGROUND = (0, 100, 0, 100)
+
+Pixel = namedtuple("Pixel", "z edge shift value shown")
+
+
+@pytest.fixture(scope="module")
+def corner_frames():
+    """Settings and solved pixels of every frame of solver_corners."""
+    frames = {}
+    latest = {}
+    process = mpi_model.Engine._process
+    edge_flag = mpi_model.edge_flag
+    solve_pixel = mpi_model.solve_pixel
+
+    def recording_edge(*arguments):
+        latest["edge"] = edge_flag(*arguments)
+        return latest["edge"]
+
+    def recording_solve(*arguments):
+        latest["solve"] = solve_pixel(*arguments)
+        return latest["solve"]
+
+    def recording_process(engine, frame, x, r, trigger):
+        latest.clear()
+        process(engine, frame, x, r, trigger)
+        word, _ = engine.schedule[trigger + mpi_model.OUTPUT_DELAY]
+        shift = latest["solve"]["s"] if "solve" in latest else None
+        pixels = frames.setdefault(frame.start, (frame.settings, {}))[1]
+        pixels[(x, r)] = Pixel(frame.raw[r][x], latest["edge"], shift, frame.resolved[r][x][0], word[5])
+
+    with pytest.MonkeyPatch.context() as patch:
+        patch.setattr(mpi_model, "edge_flag", recording_edge)
+        patch.setattr(mpi_model, "solve_pixel", recording_solve)
+        patch.setattr(mpi_model.Engine, "_process", recording_process)
+        cases.solver_corners().run()
+    return list(frames.values())
+
+
+def edge_columns(frames, threshold, middles, left, right):
+    """Columns at threshold holding one of middles in every row between left and right.
+
+    right is None for the last column. Every pixel of a column found must be an edge pixel.
+    """
+    found = []
+    for settings, pixels in frames:
+        if settings.threshold != threshold or settings.height < 3:
+            continue
+        width, height = settings.width, settings.height
+        for x in range(1, width):
+            column = [pixels[(x, r)] for r in range(height)]
+            beside = {pixels[(x - 1, r)].z for r in range(height)}
+            beyond = {pixels[(x + 1, r)].z if x < width - 1 else None for r in range(height)}
+            if all(pixel.z in middles for pixel in column) and beside == {left} and beyond == {right}:
+                assert all(pixel.edge for pixel in column)
+                found.append(column)
+    assert found
+    return found
+
+
+def alternating(column, resolved):
+    return [(pixel.shown, pixel.value) for pixel in column] == [
+        (RESOLVED, resolved) if r % 2 == 0 else (DISCARDED, pixel.z) for r, pixel in enumerate(column)]
+
+
+def test_solver_corners_vertical_edge(corner_frames):
+    middle = cases.mix(FOREGROUND, BACKGROUND, 0.6)
+    for column in edge_columns(corner_frames, 128, {middle}, FOREGROUND, BACKGROUND):
+        assert alternating(column, FOREGROUND)
+
+
+def test_solver_corners_equal_mix(corner_frames):
+    middle = cases.mix(FOREGROUND, BACKGROUND, 0.5)
+    for column in edge_columns(corner_frames, 154, {middle}, FOREGROUND, BACKGROUND):
+        assert [(pixel.shown, pixel.value) for pixel in column] == [(DISCARDED, middle)] * len(column)
+
+
+def test_solver_corners_last_column(corner_frames):
+    middles = {cases.mix(FOREGROUND, BACKGROUND, weight) for weight in (0.1, 0.2, 0.3)}
+    columns = edge_columns(corner_frames, 154, middles, FOREGROUND, None)
+    assert {pixel.z for column in columns for pixel in column} == middles
+    for column in columns:
+        assert [pixel.shown for pixel in column] == [DISCARDED] * len(column)
+
+
+def test_solver_corners_weak_edge(corner_frames):
+    middle = cases.mix(WEAK_FOREGROUND, WEAK_BACKGROUND, 0.7)
+    for column in edge_columns(corner_frames, 154, {middle}, WEAK_FOREGROUND, WEAK_BACKGROUND):
+        assert column[0].shift == 4
+        assert alternating(column, WEAK_FOREGROUND)
 
 
 def test_settings_saturate_depth_and_confidence(monkeypatch):
