@@ -125,12 +125,13 @@ Findings
      - The partner choice ignores L. When A was resolved to the same surface
        as L, A is chosen as partner, L and P are collinear, and the pixel is
        discarded although R would resolve it (vertical edge, z = 0.6F + 0.4B,
-       T = 128, row 1).
+       T = 128: every odd row is discarded).
      - serious
      - Open. Choosing the partner for each source of L changes the budget
        of the recurrence and needs a new review of the architecture.
      - model test, which fails as expected (strict expected failure) and
-       stays listed as open
+       stays listed as open; bench run ``solver_corners`` checks that the
+       RTL agrees with the model on this scene
    * - R2
      - A discarded pixel's mixed phasor is stored as resolved, becomes A of
        the pixel below, fits z exactly, and is accepted as a surface in

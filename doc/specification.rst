@@ -533,6 +533,9 @@ Known limitations
 The partner choice does not look at L. In a scene where the pixel above has
 been resolved to the same surface as the left neighbor, the partner is that
 same surface, the two candidates are collinear, and the pixel is discarded
-although the right neighbor would resolve it. Choosing the partner per source
+although the right neighbor would resolve it. On a vertical edge this
+alternates by row: a discarded pixel makes A absent for the pixel below,
+which then takes R as its partner and is resolved, so every other row of the
+edge is discarded. Choosing the partner per source
 of L changes the recurrence's budget and needs a new review of the
 architecture. The case is kept as a failing model test and listed as open.
