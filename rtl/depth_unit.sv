@@ -218,7 +218,7 @@ module depth_unit (
 
   // Last four iterations and the phases of both frequencies
   // With |y| below 2^i here, y >>> i is 0 or -1, so each x update is an
-  // increment by the sign. The angle adds +-10, +-5, +-3 and +-1 in one sum.
+  // increment by the sign.
   vector_t            late_11;
   vector_t            late_12;
   vector_t            late_13;
@@ -226,7 +226,6 @@ module depth_unit (
   logic               negative_11;
   logic               negative_12;
   logic               negative_13;
-  logic signed [6:0]  late_turn;
   logic        [15:0] theta;
   logic        [15:0] theta_first;
 
@@ -238,19 +237,23 @@ module depth_unit (
   assign late_13     = rotate(late_12, 12, negative_12);
   assign negative_13 = late_13.y[15];
 
-  assign late_turn = 7'sd19 - (negative_10 ? 7'sd20 : 7'sd0) - (negative_11 ? 7'sd10 : 7'sd0)
-                   - (negative_12 ? 7'sd6 : 7'sd0) - (negative_13 ? 7'sd2 : 7'sd0);
-
-  // The angle sum is a carry-select add. The upper ten bits are prepared for
-  // a carry of -1, 0 and +1 out of the low six bits, which take the late
-  // signs.
+  // The low six angle bits take the turns of +-10, +-5, +-3 and +-1 one at a
+  // time. Each turn is prepared for both directions while the next sign is
+  // still being formed, so the last sign only drives a select. The upper ten
+  // bits are prepared for a carry of -1, 0 and +1 out of the low bits.
+  logic signed [7:0]  turn_10;
+  logic signed [7:0]  turn_11;
+  logic signed [7:0]  turn_12;
   logic signed [7:0]  theta_low;
   logic        [15:0] theta_same;
   logic        [15:0] theta_up;
   logic        [15:0] theta_down;
   logic        [15:0] theta_high;
 
-  assign theta_low  = $signed({2'b0, stage_z[5][5:0]}) + 8'(late_turn);
+  assign turn_10    = $signed({2'b0, stage_z[5][5:0]}) + (negative_10 ? -8'sd1 : 8'sd19);
+  assign turn_11    = 8'(pick(negative_11, 16'(turn_10), 16'(turn_10 - 8'sd10)));
+  assign turn_12    = 8'(pick(negative_12, 16'(turn_11), 16'(turn_11 - 8'sd6)));
+  assign theta_low  = 8'(pick(negative_13, 16'(turn_12), 16'(turn_12 - 8'sd2)));
   assign theta_same = 16'(stage_z[5][15:6]);
   assign theta_up   = 16'(stage_z[5][15:6] + 10'd1);
   assign theta_down = 16'(stage_z[5][15:6] - 10'd1);

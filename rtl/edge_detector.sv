@@ -2,8 +2,9 @@
 // of opposite neighbors in its window. One set of multipliers serves both
 // frequencies: frequency 1 is taken from the window in the first cycle of the
 // slot and frequency 2 in the second. The amplitude step adds the two
-// per-frequency norm differences, and the flag waits in a short delay line so
-// that it leaves exactly 8 cycles after the window.
+// per-frequency norm differences. Each frequency passes a select register
+// and five compute stages, and the flag leaves exactly 8 cycles after the
+// window.
 module edge_detector (
   input  logic            clk,
   input  logic            core_rst_n,
@@ -40,16 +41,34 @@ module edge_detector (
 
   assign edge_valid = valid_pipe[8];
 
-  // Frequency select and L1 norms
+  // Frequency select
+  // The window is registered before any arithmetic so that its long wires
+  // from the window registers end at a flop.
+  logic               gated_clk_select;
   logic signed [12:0] sel_i [9];
   logic signed [12:0] sel_q [9];
   logic        [13:0] norm  [9];
 
+  clock_gate u_gate_select (
+    .clk        (clk),
+    .enable     (win_valid | valid_pipe[1]),
+    .test_enable(scan_en),
+    .gated_clk  (gated_clk_select)
+  );
+
   for (genvar k = 0; k < 9; k++) begin : g_norm
     if (k != 4) begin : g_neighbor
-      assign sel_i[k] = win_valid ? win_data[52*k      +: 13] : win_data[52*k + 26 +: 13];
-      assign sel_q[k] = win_valid ? win_data[52*k + 13 +: 13] : win_data[52*k + 39 +: 13];
-      assign norm[k]  = l1_norm(sel_i[k], sel_q[k]);
+      logic signed [12:0] phasor_i;
+      logic signed [12:0] phasor_q;
+
+      always_ff @(posedge gated_clk_select) begin
+        phasor_i <= win_valid ? win_data[52*k      +: 13] : win_data[52*k + 26 +: 13];
+        phasor_q <= win_valid ? win_data[52*k + 13 +: 13] : win_data[52*k + 39 +: 13];
+      end
+
+      assign sel_i[k] = phasor_i;
+      assign sel_q[k] = phasor_q;
+      assign norm[k]  = l1_norm(phasor_i, phasor_q);
     end else begin : g_center
       assign sel_i[k] = '0;
       assign sel_q[k] = '0;
@@ -57,88 +76,101 @@ module edge_detector (
     end
   end
 
-  // Dot products and norms of each opposite pair
+  // Dot product partials and norms of each opposite pair
   logic               gated_clk_products;
+  logic               gated_clk_sums;
   logic               gated_clk_norms;
   logic               gated_clk_bounds;
   logic               gated_clk_steps;
-  logic signed [20:0] dot_high  [4];
-  logic signed [19:0] dot_low   [4];
-  logic        [13:0] norm_u    [4];
-  logic        [13:0] norm_v    [4];
+  logic signed [17:0] dot_top    [4];
+  logic signed [16:0] dot_upper  [4];
+  logic signed [16:0] dot_middle [4];
+  logic signed [16:0] dot_bottom [4];
+  logic        [13:0] norm_u     [4];
+  logic        [13:0] norm_v     [4];
 
   clock_gate u_gate_products (
     .clk        (clk),
-    .enable     (win_valid | valid_pipe[1]),
+    .enable     (valid_pipe[1] | valid_pipe[2]),
     .test_enable(scan_en),
     .gated_clk  (gated_clk_products)
   );
 
-  // The dot product is split at bit 6 of the v operand, and the two halves
-  // are added a stage later, so no stage holds a whole multiply and its carry
-  // chain.
+  // The v operand of the dot product is cut into four slices of three or
+  // four bits, and the partial dot products are added a stage later, so no
+  // stage holds a whole multiply and its carry chain.
   for (genvar p = 0; p < 4; p++) begin : g_pair
     localparam int U = (p == 0) ? 3 : (p == 1) ? 1 : (p == 2) ? 0 : 2;
     localparam int V = (p == 0) ? 5 : (p == 1) ? 7 : (p == 2) ? 8 : 6;
 
-    logic signed [6:0] i_high;
-    logic signed [6:0] q_high;
-    logic signed [6:0] i_low;
-    logic signed [6:0] q_low;
+    logic signed [3:0] i_top;
+    logic signed [3:0] q_top;
+    logic signed [3:0] i_upper;
+    logic signed [3:0] q_upper;
+    logic signed [3:0] i_middle;
+    logic signed [3:0] q_middle;
+    logic signed [3:0] i_bottom;
+    logic signed [3:0] q_bottom;
 
-    assign i_high = sel_i[V][12:6];
-    assign q_high = sel_q[V][12:6];
-    assign i_low  = {1'b0, sel_i[V][5:0]};
-    assign q_low  = {1'b0, sel_q[V][5:0]};
+    assign i_top    = sel_i[V][12:9];
+    assign q_top    = sel_q[V][12:9];
+    assign i_upper  = {1'b0, sel_i[V][8:6]};
+    assign q_upper  = {1'b0, sel_q[V][8:6]};
+    assign i_middle = {1'b0, sel_i[V][5:3]};
+    assign q_middle = {1'b0, sel_q[V][5:3]};
+    assign i_bottom = {1'b0, sel_i[V][2:0]};
+    assign q_bottom = {1'b0, sel_q[V][2:0]};
 
     always_ff @(posedge gated_clk_products) begin
-      dot_high[p] <= 21'(sel_i[U] * i_high) + 21'(sel_q[U] * q_high);
-      dot_low[p]  <= 20'(sel_i[U] * i_low) + 20'(sel_q[U] * q_low);
-      norm_u[p]   <= norm[U];
-      norm_v[p]   <= norm[V];
+      dot_top[p]    <= 18'(sel_i[U] * i_top) + 18'(sel_q[U] * q_top);
+      dot_upper[p]  <= 17'(sel_i[U] * i_upper) + 17'(sel_q[U] * q_upper);
+      dot_middle[p] <= 17'(sel_i[U] * i_middle) + 17'(sel_q[U] * q_middle);
+      dot_bottom[p] <= 17'(sel_i[U] * i_bottom) + 17'(sel_q[U] * q_bottom);
+      norm_u[p]     <= norm[U];
+      norm_v[p]     <= norm[V];
     end
   end
 
-  // Norm products, dot sums and norm differences
+  // Dot sums, norm partials and norm differences
   logic signed [26:0] dot            [4];
   logic        [19:0] norm_prod_high [4];
   logic        [19:0] norm_prod_low  [4];
   logic signed [14:0] norm_diff      [4];
 
-  clock_gate u_gate_norms (
+  clock_gate u_gate_sums (
     .clk        (clk),
-    .enable     (valid_pipe[1] | valid_pipe[2]),
+    .enable     (valid_pipe[2] | valid_pipe[3]),
     .test_enable(scan_en),
-    .gated_clk  (gated_clk_norms)
+    .gated_clk  (gated_clk_sums)
   );
 
-  for (genvar p = 0; p < 4; p++) begin : g_norm_pair
-    always_ff @(posedge gated_clk_norms) begin
-      dot[p]            <= {dot_high[p], 6'b0} + 27'(dot_low[p]);
+  for (genvar p = 0; p < 4; p++) begin : g_sum
+    always_ff @(posedge gated_clk_sums) begin
+      dot[p]            <= (27'(dot_top[p]) <<< 9) + (27'(dot_upper[p]) <<< 6) + (27'(dot_middle[p]) <<< 3)
+                         + 27'(dot_bottom[p]);
       norm_prod_high[p] <= norm_u[p] * norm_v[p][13:7];
       norm_prod_low[p]  <= norm_u[p] * norm_v[p][6:0];
       norm_diff[p]      <= 15'(norm_u[p]) - 15'(norm_v[p]);
     end
   end
 
-  // Cosine bounds and amplitude steps
+  // Norm products and amplitude steps
   logic signed [26:0] dot_aligned     [4];
-  logic        [26:0] cos_bound_high  [4];
-  logic        [27:0] cos_bound_low   [4];
+  logic        [26:0] norm_prod       [4];
   logic signed [14:0] norm_diff_first [4];
   logic [3:0]         amp_pair;
   logic               amp_step;
 
-  clock_gate u_gate_bounds (
+  clock_gate u_gate_norms (
     .clk        (clk),
-    .enable     (valid_pipe[2] | valid_pipe[3]),
+    .enable     (valid_pipe[3] | valid_pipe[4]),
     .test_enable(scan_en),
-    .gated_clk  (gated_clk_bounds)
+    .gated_clk  (gated_clk_norms)
   );
 
   // Both signs of the summed norm differences are tested against EDGE_AMP,
   // which avoids a negation ahead of the compare.
-  for (genvar p = 0; p < 4; p++) begin : g_bound
+  for (genvar p = 0; p < 4; p++) begin : g_norm_pair
     logic signed [17:0] above;
     logic signed [17:0] below;
 
@@ -146,16 +178,39 @@ module edge_detector (
     assign below       = 18'({3'b0, frm_edge_amp}) + 18'(norm_diff_first[p]) + 18'(norm_diff[p]);
     assign amp_pair[p] = above[17] | below[17];
 
-    always_ff @(posedge gated_clk_bounds) begin
+    always_ff @(posedge gated_clk_norms) begin
       dot_aligned[p]     <= dot[p];
-      cos_bound_high[p]  <= frm_edge_cos * norm_prod_high[p];
-      cos_bound_low[p]   <= frm_edge_cos * norm_prod_low[p];
+      norm_prod[p]       <= {norm_prod_high[p], 7'b0} + 27'(norm_prod_low[p]);
       norm_diff_first[p] <= norm_diff[p];
     end
   end
 
-  always_ff @(posedge gated_clk_bounds) begin
+  always_ff @(posedge gated_clk_norms) begin
     amp_step <= |amp_pair;
+  end
+
+  // Cosine bounds
+  logic signed [26:0] dot_late       [4];
+  logic        [16:0] cos_bound_high [4];
+  logic        [16:0] cos_bound_mid  [4];
+  logic        [16:0] cos_bound_low  [4];
+
+  clock_gate u_gate_bounds (
+    .clk        (clk),
+    .enable     (valid_pipe[4] | valid_pipe[5]),
+    .test_enable(scan_en),
+    .gated_clk  (gated_clk_bounds)
+  );
+
+  // The norm product is cut into three 9-bit slices, which keeps each
+  // product with the cosine short. The margin adds them back.
+  for (genvar p = 0; p < 4; p++) begin : g_bound
+    always_ff @(posedge gated_clk_bounds) begin
+      dot_late[p]       <= dot_aligned[p];
+      cos_bound_high[p] <= frm_edge_cos * norm_prod[p][26:18];
+      cos_bound_mid[p]  <= frm_edge_cos * norm_prod[p][17:9];
+      cos_bound_low[p]  <= frm_edge_cos * norm_prod[p][8:0];
+    end
   end
 
   // Phase steps
@@ -164,7 +219,7 @@ module edge_detector (
 
   clock_gate u_gate_steps (
     .clk        (clk),
-    .enable     (valid_pipe[3] | valid_pipe[4]),
+    .enable     (valid_pipe[5] | valid_pipe[6]),
     .test_enable(scan_en),
     .gated_clk  (gated_clk_steps)
   );
@@ -172,8 +227,8 @@ module edge_detector (
   for (genvar p = 0; p < 4; p++) begin : g_step
     logic signed [35:0] margin;
 
-    assign margin        = {dot_aligned[p][26], dot_aligned[p], 8'b0} - {2'b0, cos_bound_high[p], 7'b0}
-                         - 36'(cos_bound_low[p]);
+    assign margin        = {dot_late[p][26], dot_late[p], 8'b0} - 36'({cos_bound_high[p], 18'b0})
+                         - 36'({cos_bound_mid[p], 9'b0}) - 36'(cos_bound_low[p]);
     assign phase_pair[p] = margin[35];
   end
 
@@ -183,18 +238,16 @@ module edge_detector (
 
   // Combine both frequencies
   logic [3:0] phase_step_first;
-  logic       amp_step_delayed;
-  logic [1:0] step_delay;
+  logic [1:0] amp_delay;
 
   always_ff @(posedge clk) begin
     phase_step_first <= phase_step;
-    amp_step_delayed <= amp_step;
-    step_delay       <= {step_delay[0], |{phase_step_first, phase_step, amp_step_delayed}};
+    amp_delay        <= {amp_delay[0], amp_step};
   end
 
   always_ff @(posedge clk) begin
     if (valid_pipe[7]) begin
-      edge_flag <= step_delay[1] & ~frm_bypass;
+      edge_flag <= |{phase_step_first, phase_step, amp_delay[1]} & ~frm_bypass;
     end
   end
 
