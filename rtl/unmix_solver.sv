@@ -43,6 +43,15 @@ module unmix_solver #(
     return sum;
   endfunction
 
+  function automatic logic signed [27:0] product_sum(input logic [3:0][25:0] products);
+    logic signed [27:0] sum;
+    sum = '0;
+    for (int k = 0; k < 4; k++) begin
+      sum += 28'($signed(products[k]));
+    end
+    return sum;
+  endfunction
+
   function automatic logic signed [26:0] pair_dot(input logic [25:0] u, input logic [25:0] v);
     return 27'($signed(u[12:0]) * $signed(v[12:0])) + 27'($signed(u[25:13]) * $signed(v[25:13]));
   endfunction
@@ -182,9 +191,11 @@ module unmix_solver #(
   // products of R and AR are those of z and A of pixel x+1, and the phasors of R
   // and AR are taken from the stages that pixel x+1 occupies.
 
-  // Self products of z, then products of R with z
+  // Self products of z, then products of R with z. The four products are
+  // registered apart and summed in the next stage to keep the adder out of the
+  // multiplier cycle.
   logic [51:0] self_operand;
-  logic [26:0] self_low, self_high;
+  logic [3:0][25:0] self_product;
   logic [27:0] self_dot;
   logic        self_clk;
   logic [27:0] zz6, zz8, zz10, zz12, zz13, zz15, zz17;
@@ -212,11 +223,12 @@ module unmix_solver #(
   endgenerate
 
   always_ff @(posedge self_clk) begin
-    self_low <= pair_dot(self_operand[25:0], win_data[4*52 +: 26]);
-    self_high <= pair_dot(self_operand[51:26], win_data[4*52+26 +: 26]);
+    for (int k = 0; k < 4; k++) begin
+      self_product[k] <= $signed(self_operand[13*k +: 13]) * $signed(win_data[4*52+13*k +: 13]);
+    end
   end
 
-  assign self_dot = 28'($signed(self_low)) + 28'($signed(self_high));
+  assign self_dot = product_sum(self_product);
 
   always_ff @(posedge stage6_clk) begin
     zz6 <= self_dot;
@@ -246,9 +258,9 @@ module unmix_solver #(
     zz17 <= zz15;
   end
 
-  // Products of A with itself, then with z
+  // Products of A with itself, then with z, registered apart as for z
   logic [51:0] above_operand;
-  logic [26:0] above_low, above_high;
+  logic [3:0][25:0] above_product;
   logic [27:0] above_dot;
   logic        above_clk;
   logic [52:0] a8;
@@ -266,11 +278,12 @@ module unmix_solver #(
   assign above_operand = valid[6] ? above_data[51:0] : z6;
 
   always_ff @(posedge above_clk) begin
-    above_low <= pair_dot(above_data[25:0], above_operand[25:0]);
-    above_high <= pair_dot(above_data[51:26], above_operand[51:26]);
+    for (int k = 0; k < 4; k++) begin
+      above_product[k] <= $signed(above_data[13*k +: 13]) * $signed(above_operand[13*k +: 13]);
+    end
   end
 
-  assign above_dot = 28'($signed(above_low)) + 28'($signed(above_high));
+  assign above_dot = product_sum(above_product);
 
   always_ff @(posedge stage8_clk) begin
     a8 <= above_data;
@@ -566,52 +579,50 @@ module unmix_solver #(
   generate
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
       logic [4:0]         shift;
-      logic signed [27:0] lp1, lz1;
-      logic [4:0]         shift1;
-      logic signed [11:0] g_ll1, g_pp1, b_p1;
-      logic signed [11:0] g_lp, b_l;
+      logic signed [11:0] g_ll1, g_pp1, b_p1, g_lp1, b_l1;
       logic signed [23:0] bl_gpp2, bp_glp2, bp_gll2, bl_glp2, gll_gpp2, glp_glp2;
       logic signed [23:0] n_l, n_p, det;
-      logic signed [24:0] n_sum;
+      logic signed [24:0] n_sum2;
       logic signed [33:0] threshold_product;
 
-      // Dot products with L and the scaled terms that do not need them
+      // Dot products with L, scaled in the same cycle
       assign shift = scale_shift(lane_self[lane] | pz_or13);
 
       always_ff @(posedge lane_stage1_clk[lane]) begin
-        lp1 <= dot(lane_left[lane], p13);
-        lz1 <= dot(lane_left[lane], z13);
-        shift1 <= shift;
+        g_lp1 <= 12'(dot(lane_left[lane], p13) >>> shift);
+        b_l1 <= 12'(dot(lane_left[lane], z13) >>> shift);
         g_ll1 <= 12'(lane_self[lane] >> shift);
         g_pp1 <= 12'(pp13 >> shift);
         b_p1 <= 12'($signed(pz13) >>> shift);
       end
 
       // Products of the normal equations
-      assign g_lp = 12'(lp1 >>> shift1);
-      assign b_l = 12'(lz1 >>> shift1);
-
       always_ff @(posedge lane_stage2_clk[lane]) begin
-        bl_gpp2 <= b_l * g_pp1;
-        bp_glp2 <= b_p1 * g_lp;
+        bl_gpp2 <= b_l1 * g_pp1;
+        bp_glp2 <= b_p1 * g_lp1;
         bp_gll2 <= b_p1 * g_ll1;
-        bl_glp2 <= b_l * g_lp;
+        bl_glp2 <= b_l1 * g_lp1;
         gll_gpp2 <= g_ll1 * g_pp1;
-        glp_glp2 <= g_lp * g_lp;
+        glp_glp2 <= g_lp1 * g_lp1;
+      end
+
+      // The sum of the numerators feeds the threshold multiply, so it is formed
+      // from the products here and registered beside them.
+      always_ff @(posedge lane_stage2_clk[lane]) begin
+        n_sum2 <= 25'(b_l1 * g_pp1) + 25'(b_p1 * g_ll1) - 25'(b_p1 * g_lp1) - 25'(b_l1 * g_lp1);
       end
 
       // Numerators and threshold product
       assign n_l = bl_gpp2 - bp_glp2;
       assign n_p = bp_gll2 - bl_glp2;
       assign det = gll_gpp2 - glp_glp2;
-      assign n_sum = 25'(n_l) + 25'(n_p);
-      assign threshold_product = $signed({1'b0, frm_threshold}) * n_sum;
+      assign threshold_product = $signed({1'b0, frm_threshold}) * n_sum2;
 
       assign lane_n_difference[lane] = 25'(n_l) - 25'(n_p);
       assign lane_n_p[lane] = n_p;
       assign lane_threshold[lane] = threshold_product;
       assign lane_left_kept[lane] = {{2{n_l[23]}}, n_l, 8'b0} >= threshold_product;
-      assign lane_solvable[lane] = (det > 0) & (n_sum > 0);
+      assign lane_solvable[lane] = (det > 0) & (n_sum2 > 0);
     end
   endgenerate
 
