@@ -702,10 +702,19 @@ def settings():
                 (-4096, -4096, -4096, -4096), phasor(6000, 1500)]
     far = column_image(short, [value for value in surfaces for _ in range(3)])
 
+    # Phase steps just inside the cosine bound
+    # The frequency 1 pair below gives 96 m_f(u) m_f(v) - 256 d_f(u, v) = 640, less than 8 * 96,
+    # and bit 3 of m_f(u) m_f(v) is set. Columns cross it horizontally and rows vertically.
+    inside = (-1119, -220, 800, 300)
+    outside = (-654, -1430, 800, 300)
+    bound = ([[inside] * 6 + [outside] * 6 + [inside] * (narrow - 12) for _ in range(2)]
+             + [[inside] * 6 + [outside] * 6 + [outside] * (narrow - 12) for _ in range(short - 2)])
+
     sequence(case, enabled.next_start,
              [(steps, narrow_period, {"edge": edge_setting(96, 3000),
                                       "confidence": confidence_setting(0xFFFF, 0)}),
-              (far, narrow_period, {"range_scale": 0xFFFF})],
+              (far, narrow_period, {"range_scale": 0xFFFF}),
+              (bound, narrow_period, {"edge": edge_setting(96, 0x7FFF), "range_scale": 5000})],
              anchor=enabled.start + 8)
     return case
 
@@ -783,6 +792,14 @@ def solver_corners():
     frames.append((equal, period, {"threshold": 154}))
     frames.append((last_column, period, {}))
     frames.append((weak, period, {}))
+
+    # Resolved left neighbor near the lead boundary
+    # Pixel 2 keeps L, so pixel 3 is solved against the resolved register. Its n_L - n_P lies
+    # within 32 of zero, where bit 5 of b_P G_LL decides between L and P.
+    kept_left = (-753, 47, -674, -719)
+    near_tie = (-53, -176, -770, -578)
+    lead = column_image(tall, [NEAR, NEAR, kept_left, near_tie] + [FAR] * (width - 4))
+    frames.append((lead, period, {"threshold": 128}))
     sequence(case, 0, frames)
     return case
 

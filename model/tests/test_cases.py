@@ -5,7 +5,7 @@ import pytest
 
 import cases
 import mpi_model
-from mpi_model import DISCARDED, RESOLVED, STATUS
+from mpi_model import DISCARDED, PLAIN, RESOLVED, STATUS
 
 NAMES = [builder.__name__ for builder in cases.BUILDERS]
 
@@ -277,3 +277,91 @@ def test_core_reset_follows_a_violation():
         status = [record for record in records if record[1] == cases.APB_READ and record[3] == STATUS
                   and fall < record[0] < fall + 200]
         assert status and all(data == 0 and mask & 1 for cycle, kind, error, addr, data, mask in status)
+
+
+# Mutants that only directed frames kill
+
+SOLVE_PIXEL = mpi_model.solve_pixel
+
+
+def solve_without_lead_bit(z, cands, threshold, num_candidates=3):
+    """solve_pixel with bit 5 of b_P G_LL cleared in n_P, though not in the sum n_L + n_P."""
+    result = SOLVE_PIXEL(z, cands, threshold, num_candidates)
+    if result["det"] is None:
+        return result
+    total = result["n_L"] + result["n_P"]
+    n_L = result["n_L"]
+    n_P = result["n_P"] - (result["b_P"] * result["G_LL"] & 32)
+    mutant = dict(result, n_P=n_P, value=tuple(z), flag=True, choice="RAW")
+    mutant["class"] = DISCARDED
+    if result["det"] <= 0 or total <= 0:
+        return mutant
+    winner = "L" if n_L - n_P > 0 else "P"
+    n_D = n_L if winner == "L" else n_P
+    if 256 * n_D >= threshold * total:
+        kept = cands["L" if winner == "L" else result["partner"]][0]
+        mutant.update({"class": RESOLVED, "value": tuple(kept), "flag": False, "choice": winner})
+    return mutant
+
+
+def edge_without_bound_bit(window, edge_amp, edge_cos, bypass):
+    """edge_flag with bit 3 of m_f(u) m_f(v) cleared in the cosine bound."""
+    if bypass:
+        return False
+    for a, b in mpi_model.OPPOSITE_PAIRS:
+        u, v = window[a], window[b]
+        if abs(mpi_model.amplitude(u) - mpi_model.amplitude(v)) > edge_amp:
+            return True
+        for f in (0, 1):
+            inner = u[2 * f] * v[2 * f] + u[2 * f + 1] * v[2 * f + 1]
+            product = mpi_model.norm1(u, f) * mpi_model.norm1(v, f)
+            if 256 * inner < edge_cos * (product & ~8):
+                return True
+    return False
+
+
+def outputs_by_frame(builder, solve_after_left=None, edge_flag=None):
+    """Output word of every pixel, by frame start.
+
+    solve_after_left replaces solve_pixel only for pixels whose left neighbor kept L, which the
+    engine solves against its resolved register.
+    """
+    frames = {}
+    state = {"choice": None}
+    process = mpi_model.Engine._process
+
+    def solving(*arguments):
+        replaced = solve_after_left is not None and state["left"] == "L"
+        result = (solve_after_left if replaced else SOLVE_PIXEL)(*arguments)
+        state["choice"] = result["choice"] if result["class"] == RESOLVED else None
+        return result
+
+    def processing(engine, frame, x, r, trigger):
+        state["left"] = state["choice"] if x > 0 else None
+        state["choice"] = None
+        process(engine, frame, x, r, trigger)
+        frames.setdefault(frame.start, {})[(x, r)] = engine.schedule[trigger + mpi_model.OUTPUT_DELAY][0]
+
+    with pytest.MonkeyPatch.context() as patch:
+        patch.setattr(mpi_model, "solve_pixel", solving)
+        patch.setattr(mpi_model.Engine, "_process", processing)
+        if edge_flag is not None:
+            patch.setattr(mpi_model, "edge_flag", edge_flag)
+        builder().run()
+    return frames
+
+
+def last_frame_changes(builder, **mutant):
+    good = outputs_by_frame(builder)
+    bad = outputs_by_frame(builder, **mutant)
+    last = list(good)[-1]
+    return [(good[last][pixel], bad[last][pixel]) for pixel in good[last] if good[last][pixel] != bad[last][pixel]]
+
+
+def test_solver_corners_kill_lead_bit_after_left_choice():
+    assert last_frame_changes(cases.solver_corners, solve_after_left=solve_without_lead_bit)
+
+
+def test_settings_kill_cosine_bound_bit():
+    changes = last_frame_changes(cases.settings, edge_flag=edge_without_bound_bit)
+    assert any(good[5] != PLAIN and bad[5] == PLAIN for good, bad in changes)
