@@ -74,8 +74,8 @@ Findings
      - serious
      - Resolved-store macros stacked at the north-east, the south edge
        holds two macros, its eastern part the pins and the register file.
-     - trial placements 1 to 4 at the 53% outline; the floorplan check
-       script passed on trial 1 and was seen to fail on a moved pin
+     - trial placements 1 to 5 at the 53% outline; the floorplan check
+       script passed on trials 1 and 5 and was seen to fail on a moved pin
    * - DR8
      - The dominance-rule change adds a flop to a clock leaf that is
        already at the fanout limit of eight in a frozen tree.
@@ -90,8 +90,9 @@ Findings
      - Each branch precomputes n_L - n_P, P's threshold comparison follows
        the select, and the change is one two-operand 25-bit addition.
      - trial synthesis of the changed rule against the base (53 cells of
-       decision logic and two flops); decision-cycle slack is +1.13 ns
-       placed, short of the 3 ns reserve, and not yet routed (open)
+       decision logic and two flops); decision-cycle slack is +0.07 ns
+       placed (trial 5), short of the 3 ns reserve, and not yet routed
+       (open)
    * - DR10
      - Budgets taken from the macro's best case leave less wire and skew
        margin than planned.
@@ -100,7 +101,7 @@ Findings
        clock tree balances macro clock pins with flops.
      - placed timing report of the macro read paths (not yet read out
        separately; no macro read path is among the failing groups of
-       trial 4)
+       trials 4 and 5)
    * - DR11
      - With n_L = n_P = 5,000,000 a 24-bit sum wraps and the pixel is
        discarded.

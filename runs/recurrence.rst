@@ -36,30 +36,33 @@ Slow corner (1.08 V, 125 C), 8.695 ns, 260 ps uncertainty, 5% derates, scan
 flops, placement parasitics, ideal clocks, the same flow settings (ABC area
 script, default multiplier mapping).
 
-=============================================  ================  ================
-Loop stage                                     Before (trial 3)  After (trial 4)
-=============================================  ================  ================
+=============================================  ================  ================  ================
+Loop stage                                     Before (trial 3)  After (trial 4)   Trial 5
+=============================================  ================  ================  ================
 Straight loop, cycle 1 (dots, shift,           -6.53 ns
 products)
 Straight loop, cycle 2 (numerators,            -4.68 ns
 threshold, decision, select)
-Branch cycle 3 (numerators, threshold                            -2.05 ns
+Branch cycle 3 (numerators, threshold                            -2.05 ns          -0.29 ns
 product, L compare)
-Decision cycle to ``sol_data``                                   +1.13 ns
-Decision cycle to ``res_self``                                   +1.25 ns
-Worst stage of the loop                        -6.53 ns          -2.05 ns
-=============================================  ================  ================
+Decision cycle to ``sol_data``                                   +1.13 ns          +0.07 ns
+Decision cycle to ``res_self``                                   +1.25 ns          +0.14 ns
+Worst stage of the loop                        -6.53 ns          -2.05 ns          -0.29 ns
+=============================================  ================  ================  ================
 
-Commits: ad3dd6e and 85355f1 (straight form), d741ef0 (restructured). The
-run records are ``trial3_placed.rst`` and ``trial4_placed.rst``.
+Trial 5 adds a second timing pass (the numerator sum formed beside the
+products, so the third branch cycle holds only T (n_L + n_P), L's compare and
+the subtractions) and the booth multiplier mapping.
+
+Commits: ad3dd6e and 85355f1 (straight form), d741ef0 (restructured),
+213a499 (second pass). The run records are ``trial3_placed.rst``,
+``trial4_placed.rst`` and ``trial5_placed.rst``.
 
 Still open
 ----------
 
-* The branch's third cycle misses by 2.05 ns. The numerators, their sum, the
-  8 x 25-bit threshold product and the compare need one more split, which
-  has to stay within the branch's three cycles.
-* The decision cycle has +1.13 ns placed, short of the 3 ns of routed slack
-  that the dominance-rule change needs (DR9). P's threshold comparison, a
-  34-bit compare after the select, takes most of the cycle.
+* The branch's third cycle misses by 0.29 ns (trial 5).
+* The decision cycle has +0.07 ns placed (trial 5), far short of the 3 ns of
+  routed slack that the dominance-rule change needs (DR9). P's threshold
+  comparison, a 34-bit compare after the select, takes most of the cycle.
 * Routed figures are not measured yet.

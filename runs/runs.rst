@@ -14,6 +14,7 @@ trial 2  ad3dd6e  placed      -8.568    -1691.6     -0.630    not run       none
 trial 3a 85355f1  placed      -6.534    -889.5      -0.629    not run       none   3.424      69,459
 trial 3b 85355f1  placed      -6.342    -909.4      -0.641    not run       none   3.307      62,127
 trial 4  d741ef0  placed      -2.691    -329.1      -0.651    not run       none   3.852      90,684
+trial 5  213a499  placed      -2.388    -119.1      -0.653    not run       none   3.686      78,353
 =======  =======  ==========  ========  ==========  ========  ============  =====  =========  =============
 
 (a) the working tree shortly before ad3dd6e, solver in the straight form.
@@ -24,6 +25,7 @@ Records:
 * ``trial2_placed.rst``: ABC speed script, not kept
 * ``trial3_placed.rst``: split multiplications; default and booth mapping
 * ``trial4_placed.rst``: restructured recurrence
+* ``trial5_placed.rst``: second timing pass, booth mapping
 * ``recurrence.rst``: the recurrence's slack before and after restructuring
 * ``num_candidates.rst``: the sizing parameter
 * ``eco_trial_synthesis.rst``: the dominance-rule change against the base

@@ -9,7 +9,7 @@ a 2-bit class to the depth post-filter on its east edge. It is one flat level
 with six 512x64 SRAM macros (line store and resolved-row store) and an APB
 register file on its own clock.
 
-![placed layout](runs/trial4_placed.png)
+![placed layout](runs/trial5_placed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -24,19 +24,19 @@ made.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 8.695 ns with OCV and 260 ps; placed WNS no worse than -0.43 ns | placed WNS -2.691 ns, TNS -329.1 ns | trial 4 (d741ef0) |
-| Recurrence, worst loop stage | fits one cycle | -6.53 ns before, -2.05 ns after restructuring (placed) | trials 3 and 4 (85355f1, d741ef0) |
+| Core clock, setup at the slow corner | 8.695 ns with OCV and 260 ps; placed WNS no worse than -0.43 ns | placed WNS -2.388 ns, TNS -119.1 ns | trial 5 (213a499) |
+| Recurrence, worst loop stage | fits one cycle | -6.53 ns before, -2.05 ns after restructuring, -0.29 ns after the second pass (placed) | trials 3, 4, 5 (85355f1, d741ef0, 213a499) |
 | Hold at the fast corner | no negative slack | not measured (no clock tree yet) | |
-| Throughput | 2.0 cycles a pixel at most | 2.000 | bench workload (e585279) |
-| Latency over one line | 32 cycles at most | 31 | bench workload (e585279) |
-| Latency spread | 0 | 0 | bench workload (e585279) |
-| Size | about 31,000 cells (an estimate); the size check allows 93,000 logic cells | 90,684 logic cells | trial 4 synthesis (d741ef0) |
-| Outline | 2:1, 53% utilization at floorplan | 2761.44 x 1394.82 um, sized to 53% | trial 4 (d741ef0) |
-| Macros and pins | as the floorplan section says, none north | held by `scripts/check_floorplan.py` | trial 1 |
-| Scan | 8 chains on clk, 1 on pclk | 9 chains stitched by location | trial 1 |
-| Bench | every run passes | 11 of 11 runs pass | signoff --only bench (e585279) |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff --only coverage (e585279) |
-| Mutants | 26 of 30 and 14 of 20 caught | passes, 3 survivors | signoff --only mutants (e585279) |
+| Throughput | 2.0 cycles a pixel at most | 2.000 | bench workload (213a499) |
+| Latency over one line | 32 cycles at most | 31 | bench workload (213a499) |
+| Latency spread | 0 | 0 | bench workload (213a499) |
+| Size | about 31,000 cells (an estimate); the size check allows 93,000 logic cells | 78,353 logic cells | trial 5 synthesis (213a499) |
+| Outline | 2:1, 53% utilization at floorplan | die 2700.96 x 1364.58 um, 52.94% at floorplan | trial 5 (213a499) |
+| Macros and pins | as the floorplan section says, none north | `scripts/check_floorplan.py` PASS | trial 5 (213a499) |
+| Scan | 8 chains on clk, 1 on pclk | 9 chains stitched by location | trial 5 (213a499) |
+| Bench | every run passes | 11 of 11 runs pass | signoff --only bench (213a499) |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff --only coverage (213a499) |
+| Mutants | 26 of 30 and 14 of 20 caught | passes, 3 survivors | signoff --only mutants (after 213a499) |
 | Dominance-rule change | at most 150 cells | about 56 cells (decision logic 53, two flops, one read cell) | trial synthesis (d741ef0) |
 | Static IR drop | 3% per rail | not measured | |
 | Routing, DRC, LVS, power | clean | not run | |
@@ -51,15 +51,19 @@ trial synthesis of the dominance-rule change.
 
 Open:
 
-- Placed setup slack is -2.691 ns against the -0.43 ns goal. The misses are
-  the numerator stage of the solver's branches and lane, the lane's products,
-  the dot products of the pixel above and the edge detector's dot products
-  (runs/trial4_placed.rst).
-- The decision cycle has +1.13 ns placed, short of the 3 ns reserve that the
-  dominance-rule change needs.
-- The design is about three times the planned cell estimate. The candidates
-  count stays at 3, because 2 would remove most of the correction
+- Placed setup slack is -2.388 ns against the -0.43 ns goal. The misses are
+  the solver lane's products of the normal equations and the products of
+  the pixel above (runs/trial5_placed.rst).
+- The decision cycle has +0.07 ns placed, far short of the 3 ns reserve that
+  the dominance-rule change needs.
+- The design is about two and a half times the planned cell estimate. The
+  candidates count stays at 3, because 2 would remove most of the correction
   (runs/num_candidates.rst).
+- Three mutant survivors: bit 23 of G_LP squared, which no input reaches
+  (|G_LP| is at most 2048); the reset of the contract-error pulse, whose
+  loss no output shows because the register file is in the same reset; and
+  bit 3 of a norm-product slice in the edge detector, which still needs a
+  directed case. The first two are readings, not proofs.
 - The core power grid has no Metal5 straps (only over the SRAMs), because
   every attempt left rails unconnected (PDN-0179). The plan asks for sparse
   Metal5 straps over the channel.
