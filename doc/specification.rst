@@ -10,7 +10,7 @@ pixel into depth, confidence and class. The block is one flat level,
 macros.
 
 The ports and registers are listed in the interface description
-(``doc/interface.rst``). This document gives the algorithm, the stream
+of the engine. This document gives the algorithm, the stream
 contract, the pipeline, clocking and resets, and the floorplan.
 
 Stream and framing

@@ -55,8 +55,7 @@ products, so the third branch cycle holds only T (n_L + n_P), L's compare and
 the subtractions) and the booth multiplier mapping.
 
 Commits: ad3dd6e and 85355f1 (straight form), d741ef0 (restructured),
-213a499 (second pass). The run records are ``trial3_placed.rst``,
-``trial4_placed.rst`` and ``trial5_placed.rst``.
+213a499 (second pass). The run records are Trial 3, Trial 4 and Trial 5.
 
 Still open
 ----------

@@ -21,11 +21,11 @@ trial 5  213a499  placed      -2.388    -119.1      -0.653    not run       none
 
 Records:
 
-* ``trial1_placed.rst``: first placement at full size, straight form
-* ``trial2_placed.rst``: ABC speed script, not kept
-* ``trial3_placed.rst``: split multiplications; default and booth mapping
-* ``trial4_placed.rst``: restructured recurrence
-* ``trial5_placed.rst``: second timing pass, booth mapping
-* ``recurrence.rst``: the recurrence's slack before and after restructuring
-* ``num_candidates.rst``: the sizing parameter
-* ``eco_trial_synthesis.rst``: the dominance-rule change against the base
+* Trial 1: first placement at full size
+* Trial 2: straight form, ABC speed script
+* Trial 3: straight form with split multiplications, two mappings
+* Trial 4: restructured recurrence
+* Trial 5: second timing pass, booth mapping
+* The solver's recurrence: slack before and after restructuring
+* Sizing: NUM_CANDIDATES
+* Dominance rule change: trial synthesis against the base

@@ -53,12 +53,12 @@ Open:
 
 - Placed setup slack is -2.388 ns against the -0.43 ns goal. The misses are
   the solver lane's products of the normal equations and the products of
-  the pixel above (runs/trial5_placed.rst).
+  the pixel above (run record "Trial 5").
 - The decision cycle has +0.07 ns placed, far short of the 3 ns reserve that
   the dominance-rule change needs.
 - The design is about two and a half times the planned cell estimate. The
   candidates count stays at 3, because 2 would remove most of the correction
-  (runs/num_candidates.rst).
+  (run record "Sizing: NUM_CANDIDATES").
 - Three mutant survivors: bit 23 of G_LP squared, which no input reaches
   (|G_LP| is at most 2048); the reset of the contract-error pulse, whose
   loss no output shows because the register file is in the same reset; and
@@ -67,7 +67,7 @@ Open:
 - The core power grid has no Metal5 straps (only over the SRAMs), because
   every attempt left rails unconnected (PDN-0179). The plan asks for sparse
   Metal5 straps over the channel.
-- The partner choice ignores L (doc/specification.rst, Known limitations),
+- The partner choice ignores L (the specification, section Known limitations),
   kept as a failing model test.
 - Clock tree, routing, GDS, a whole sign-off run, the scan shift and
   four-state simulations, IR drop and the integration notes are not done.
