@@ -65,7 +65,8 @@ Open:
   bit 3 of a norm-product slice in the edge detector, which still needs a
   directed case. The first two are readings, not proofs.
 - The core power grid has no Metal5 straps (only over the SRAMs), because
-  every attempt left rails unconnected (PDN-0179). The plan asks for sparse
+  every attempt left rails unconnected (PDN-0179). The specification (section
+  Power grid) asks for sparse
   Metal5 straps over the channel.
 - The partner choice ignores L (the specification, section Known limitations),
   kept as a failing model test.
