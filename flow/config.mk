@@ -60,9 +60,18 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 
 # Clock tree
-export CTS_CLUSTER_SIZE = 8
+# Leaves of seven sinks, one under the fanout limit, so that a flop added later by a
+# metal change still fits on the control register's leaf nets.
+export CTS_CLUSTER_SIZE = 7
 export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export MPI_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export SKIP_REPORT_METRICS = 1
 
 # Finishing
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/co
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place early check picture congestion timing
+.PHONY: synth floorplan place cts route finish early check picture congestion timing
 
 # SRAM views
 # The kit's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF, which stops the
@@ -47,6 +47,15 @@ floorplan:
 place:
 	$(ORFS) do-place
 	$(call check_constraints,3_place.odb)
+
+cts:
+	$(ORFS) do-cts
+
+route:
+	$(ORFS) do-route
+
+finish:
+	$(ORFS) do-finish do-gds
 
 early:
 	cd $(PROJECT_ROOT) && signoff run signoff/mpi_engine.toml --early $(RESULTS)/3_place.odb --out $(WORK_HOME)/early
