@@ -2,7 +2,7 @@
 SIGNOFF := signoff run signoff/mpi_engine.toml
 FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 
-.PHONY: ci test model-test cases synth floorplan place early check-floorplan picture signoff
+.PHONY: ci test model-test cases synth floorplan place early check-floorplan picture route gds views signoff own-checks
 
 # CI entry point
 ci: model-test test place early check-floorplan
@@ -35,6 +35,18 @@ check-floorplan:
 picture:
 	$(FLOW) picture
 
-# Whole sign-off run; the flow ends at placement for now, so the layout checks fail
-signoff: place
-	$(SIGNOFF)
+route: place
+	$(FLOW) cts route
+
+gds: route
+	$(FLOW) finish
+
+views: gds
+	$(FLOW) views
+
+# Whole sign-off run, then the project's own checks of what signoff does not measure
+signoff: views
+	$(SIGNOFF); status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+own-checks:
+	$(FLOW) -k check-final clock-tree power-sources

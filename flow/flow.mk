@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/co
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place cts route finish early check picture congestion timing
+.PHONY: synth floorplan place cts route finish views early check check-final clock-tree power-sources picture congestion timing
 
 # SRAM views
 # The kit's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF, which stops the
@@ -57,11 +57,30 @@ route:
 finish:
 	$(ORFS) do-finish do-gds
 
+# Hand-off views, one corner a session: with several corners loaded the fast view gets
+# the slow corner's clock-to-output.
+views:
+	for corner in slow typ fast; do $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; done
+
 early:
 	cd $(PROJECT_ROOT) && signoff run signoff/mpi_engine.toml --early $(RESULTS)/3_place.odb --out $(WORK_HOME)/early
 
 check:
 	cd $(PROJECT_ROOT) && $(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --synth $(RESULTS)/1_synth.odb --config $(FLOW_DIR)/config.mk
+
+check-final:
+	cd $(PROJECT_ROOT) && $(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/6_final.odb --synth $(RESULTS)/1_synth.odb --config $(FLOW_DIR)/config.mk
+
+clock-tree:
+	cd $(PROJECT_ROOT) && CHECK_LIBS="$(CHECK_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef \
+	  CHECK_SDC=$(PROJECT_ROOT)/constraints/func.sdc openroad -no_splash -exit scripts/check_clock_tree.tcl
+
+# The committed feed points must match the routed grid.
+POWER_SOURCES = $(PROJECT_ROOT)/signoff/mpi_engine.power.toml
+STRAP_PITCH = 200
+power-sources:
+	cd $(PROJECT_ROOT) && $(OPENROAD_PYTHON) scripts/power_sources.py --odb $(RESULTS)/6_final.odb --pitch $(STRAP_PITCH) --out $(WORK_HOME)/power.toml
+	diff -q $(WORK_HOME)/power.toml $(POWER_SOURCES) || { echo "signoff/mpi_engine.power.toml is stale: copy $(WORK_HOME)/power.toml"; exit 1; }
 
 picture:
 	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_DEF=$(WORK_HOME)/placed.def openroad -no_splash -exit $(FLOW_DIR)/picture.tcl > /dev/null

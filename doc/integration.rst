@@ -1,0 +1,88 @@
+Integration notes for mpi_engine
+================================
+
+The engine is delivered as one hardened block: a routed layout with its GDS,
+an abstract (LEF), timing views for the slow, typical and fast corners, the
+final netlist, parasitics (SPEF) and the constraints by mode. This note lists
+what the chip must provide around it. The ports, registers and their timing
+are in the interface description (Interface of mpi_engine), and the
+algorithm and reset behaviour in the specification (MPI correction and depth
+engine).
+
+Placement and pins
+------------------
+
+The block is about 2,700 um by 1,360 um (the exact outline is in the LEF) and
+is placed in R0 or MX only, so that the stream keeps entering from the west.
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the
+south edge.
+
+=============================  ======  ===============================================
+Pins                           Edge    Neighbor
+=============================  ======  ===============================================
+``in_*``                       west    sensor receiver
+``out_*``                      east    depth post-filter
+``apb_*``                      south   host bus, east of the south-west macros
+``scan_*``, clocks, resets     south   tester and clock and reset generators
+=============================  ======  ===============================================
+
+No pin is on the north edge, and the chip may route over the block only on
+TopMetal2. Metal1 to Metal5 and TopMetal1 belong to the block.
+
+Clocks and resets
+-----------------
+
+``clk`` (8.695 ns, 115 MHz) and ``pclk`` (20 ns) are asynchronous and enter
+on the south edge. The block's own clock trees start at the ports, so the
+chip delivers each clock with a transition of at most 0.2 ns and the
+block's timing views carry the insertion delay. In shift mode both clocks
+come from the tester at 40 ns.
+
+``rst_n`` and ``presetn`` are asynchronous, active low, and each must stay
+low for at least four ``pclk`` plus four ``clk`` periods (the specification,
+section Resets). Both are synchronized inside the block, so the chip needs
+no reset synchronizer of its own and can assert them at any time.
+
+Port timing
+-----------
+
+Every budget counts from the mean clock arrival at the block's port
+registers and assumes a ``sg13g2_buf_2`` driver and a 10 fF load.
+
+==========================  =============  =============================
+Ports                       Clock          Budget left to the chip
+==========================  =============  =============================
+``in_*``                    ``clk``        input arrives by 3.9 ns
+``out_*``                   ``clk``        output valid after 3.5 ns
+``apb_*``                   ``pclk``       10 ns each way
+``scan_*`` (shift mode)     both           a quarter of the 40 ns period
+==========================  =============  =============================
+
+The neighbors must use the same clock tree root as the block, or account for
+the difference in their own budgets.
+
+Power
+-----
+
+The block has one supply, ``VDD`` (1.2 V nominal, 1.08 V at the slow corner)
+with ground ``VSS``. Its supply pins are the TopMetal1 straps of its grid:
+2.2 um wide, running north to south across the whole core, ``VDD`` and
+``VSS`` alternating so that each net repeats every 75.6 um. The SRAM macros
+are fed from the same straps through a Metal5 grid over them.
+
+The chip must cross these straps with TopMetal2 straps running east to west,
+one pair (``VDD`` and ``VSS``) every 200 um, with a via stack (TopVia2) at
+every crossing of equal nets. The block's static IR drop of at most 3% per
+rail is analysed with the supply fed only at those crossings, so a coarser
+TopMetal2 pitch is outside the block's analysis. The chip's own drop down to
+TopMetal2 comes on top of the block's share.
+
+Scan
+----
+
+Nine chains use muxed scan flops: ``scan_in[0]`` to ``scan_in[7]`` on
+``clk`` and ``scan_in[8]`` on ``pclk``, each ending on the matching
+``scan_out``. With ``scan_mode`` and ``scan_en`` at 1 the reset synchronizers
+are bypassed and every clock gate is open. Chain lengths are reported by the
+scan shift simulation of the final netlist (``make signoff``). In functional
+use both test inputs must be tied to 0.
