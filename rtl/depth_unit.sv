@@ -163,6 +163,8 @@ module depth_unit (
   // the final select.
   vector_t     stage_v [1:5];
   logic [15:0] stage_z [1:5];
+  logic [9:0]  high_up;
+  logic [9:0]  high_down;
   logic        stage_clk [1:6];
 
   for (genvar k = 1; k <= 6; k++) begin : g_cordic
@@ -214,14 +216,40 @@ module depth_unit (
     assign stage_v[k].x = x_q;
     assign stage_v[k].y = 16'(y_q);
     assign stage_z[k]   = z_q;
+
+    // The last stage also keeps the upper ten angle bits one step up and one
+    // step down, for the carry out of the late turns.
+    if (k == 5) begin : g_steps
+      logic [15:0] up;
+      logic [15:0] down;
+
+      assign up   = pick(middle_negative, middle_z + (atan_step(SECOND) + 16'd64),
+                         middle_z - (atan_step(SECOND) - 16'd64));
+      assign down = pick(middle_negative, middle_z + (atan_step(SECOND) - 16'd64),
+                         middle_z - (atan_step(SECOND) + 16'd64));
+
+      always_ff @(posedge stage_clk[k]) begin
+        high_up   <= up[15:6];
+        high_down <= down[15:6];
+      end
+    end
   end
 
-  // Last four iterations and the phases of both frequencies
-  // With |y| below 2^i here, y >>> i is 0 or -1, so each x update is an
-  // increment by the sign.
-  vector_t            late_11;
-  vector_t            late_12;
-  vector_t            late_13;
+  // Last four iterations
+  // With |y| below 2^i here, y >>> i is 0 or -1, so x only steps up by one
+  // after each negative y, and each y update adds or subtracts x >>> i. The
+  // y of iterations 12 and 13 is formed for every direction still open,
+  // straight from the registered x and y, so the signs of iterations 11 and
+  // 12 only drive selects.
+  logic        [15:0] x_10;
+  logic signed [8:0]  y_10;
+  logic signed [8:0]  shift_10;
+  logic signed [8:0]  shift_11 [2];
+  logic signed [8:0]  shift_12 [3];
+  logic signed [8:0]  step_10;
+  logic signed [8:0]  y_11;
+  logic signed [8:0]  y_12 [2];
+  logic signed [8:0]  y_13 [2][2];
   logic               negative_10;
   logic               negative_11;
   logic               negative_12;
@@ -229,35 +257,65 @@ module depth_unit (
   logic        [15:0] theta;
   logic        [15:0] theta_first;
 
+  assign x_10        = stage_v[5].x;
+  assign y_10        = 9'(stage_v[5].y);
   assign negative_10 = stage_v[5].y[15];
-  assign late_11     = rotate(stage_v[5], 10, negative_10);
-  assign negative_11 = late_11.y[15];
-  assign late_12     = rotate(late_11, 11, negative_11);
-  assign negative_12 = late_12.y[15];
-  assign late_13     = rotate(late_12, 12, negative_12);
-  assign negative_13 = late_13.y[15];
+
+  // x >> 11 after the step of iteration 10, x >> 12 after those of 10 and 11
+  assign shift_10    = 9'(x_10 >> 10);
+  assign shift_11[0] = 9'(x_10 >> 11);
+  assign shift_11[1] = 9'((x_10 + 16'd1) >> 11);
+  for (genvar m = 0; m < 3; m++) begin : g_shift_12
+    assign shift_12[m] = 9'((x_10 + 16'(m)) >> 12);
+  end
+
+  assign step_10 = negative_10 ? shift_10 : -shift_10;
+  assign y_11    = y_10 + step_10;
+
+  for (genvar a = 0; a < 2; a++) begin : g_y_12
+    localparam logic SIGN_11 = a[0];
+
+    logic signed [8:0] x_shift_11;
+    logic signed [8:0] step_11;
+
+    assign x_shift_11 = negative_10 ? shift_11[1] : shift_11[0];
+    assign step_11    = SIGN_11 ? x_shift_11 : -x_shift_11;
+    assign y_12[a]    = y_10 + step_10 + step_11;
+
+    for (genvar b = 0; b < 2; b++) begin : g_y_13
+      localparam logic SIGN_12 = b[0];
+
+      logic signed [8:0] x_shift_12;
+      logic signed [8:0] step_12;
+
+      assign x_shift_12 = negative_10 ? shift_12[a + 1] : shift_12[a];
+      assign step_12    = SIGN_12 ? x_shift_12 : -x_shift_12;
+      assign y_13[a][b] = y_10 + step_10 + step_11 + step_12;
+    end
+  end
+
+  assign negative_11 = y_11[8];
+  assign negative_12 = negative_11 ? y_12[1][8] : y_12[0][8];
+  assign negative_13 = negative_11 ? (negative_12 ? y_13[1][1][8] : y_13[1][0][8])
+                                   : (negative_12 ? y_13[0][1][8] : y_13[0][0][8]);
 
   // The low six angle bits take the turns of +-10, +-5, +-3 and +-1 one at a
   // time. Each turn is prepared for both directions while the next sign is
-  // still being formed, so the last sign only drives a select. The upper ten
-  // bits are prepared for a carry of -1, 0 and +1 out of the low bits.
+  // still being formed, so the last sign only drives a select. The carry of
+  // -1, 0 or +1 out of the low bits then picks one of the three upper parts
+  // kept by the last stage.
   logic signed [7:0]  turn_10;
   logic signed [7:0]  turn_11;
   logic signed [7:0]  turn_12;
   logic signed [7:0]  theta_low;
-  logic        [15:0] theta_same;
-  logic        [15:0] theta_up;
-  logic        [15:0] theta_down;
   logic        [15:0] theta_high;
 
   assign turn_10    = $signed({2'b0, stage_z[5][5:0]}) + (negative_10 ? -8'sd1 : 8'sd19);
   assign turn_11    = 8'(pick(negative_11, 16'(turn_10), 16'(turn_10 - 8'sd10)));
   assign turn_12    = 8'(pick(negative_12, 16'(turn_11), 16'(turn_11 - 8'sd6)));
   assign theta_low  = 8'(pick(negative_13, 16'(turn_12), 16'(turn_12 - 8'sd2)));
-  assign theta_same = 16'(stage_z[5][15:6]);
-  assign theta_up   = 16'(stage_z[5][15:6] + 10'd1);
-  assign theta_down = 16'(stage_z[5][15:6] - 10'd1);
-  assign theta_high = pick(theta_low[7], pick(theta_low[6], theta_same, theta_up), theta_down);
+  assign theta_high = pick(theta_low[7], pick(theta_low[6], 16'(stage_z[5][15:6]), 16'(high_up)),
+                           16'(high_down));
 
   always_ff @(posedge stage_clk[6]) begin
     theta       <= {theta_high[9:0], theta_low[5:0]};
@@ -358,17 +416,86 @@ module depth_unit (
   end
 
   // Range products
-  // The scale is split into two bytes, and the partial products are added
-  // in the output stage. Bits 7:0 of the low product cannot carry into the
-  // depth, so they are dropped.
-  logic [28:0] scaled_high;
-  logic [28:0] scaled_low;
-  logic [20:0] scaled_low_q;
+  // Radix-4 Booth rows of the scale are reduced to two rows, which are
+  // registered without a carry chain, and the output stage adds them. Each
+  // row carries its sign bit inverted in place of a sign extension, and the
+  // correction row takes back 2^22 per row and adds the +1 of every negated
+  // row. The sums are modulo 2^37, which holds the whole product.
+  typedef struct packed {
+    logic [36:0] sum;
+    logic [36:0] carry;
+  } pair_t;
+
+  function automatic pair_t compress(input logic [36:0] a, input logic [36:0] b,
+                                     input logic [36:0] c);
+    pair_t r;
+    r.sum   = a ^ b ^ c;
+    r.carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return r;
+  endfunction
+
+  function automatic logic [36:0] sign_offset();
+    logic [36:0] total;
+    total = '0;
+    for (int k = 0; k < 9; k++) begin
+      total = total - (37'd1 << (22 + 2*k));
+    end
+    return total;
+  endfunction
+
+  logic [18:0] scale_bits;
+  logic [36:0] rows [10];
+  logic [36:0] correction;
+  pair_t       level_1 [3];
+  pair_t       level_2 [2];
+  pair_t       level_3;
+  pair_t       level_4;
+  pair_t       level_5;
+  logic [8:0]  low_sum;
+  logic [28:0] product_sum_q;
+  logic [28:0] product_carry_q;
+  logic        low_carry_q;
   logic        product_clk;
 
   side_t       side_checked;
 
-  assign scaled_low = unwrapped_q * frm_range_scale[7:0];
+  assign scale_bits = {2'b0, frm_range_scale, 1'b0};
+
+  // Booth rows
+  for (genvar k = 0; k < 9; k++) begin : g_row
+    logic        negative;
+    logic        single;
+    logic        double;
+    logic [21:0] multiple;
+    logic [21:0] body;
+
+    assign negative  = scale_bits[2*k+2];
+    assign single    = scale_bits[2*k+1] ^ scale_bits[2*k];
+    assign double    = (scale_bits[2*k+2] & !scale_bits[2*k+1] & !scale_bits[2*k])
+                     | (!scale_bits[2*k+2] & scale_bits[2*k+1] & scale_bits[2*k]);
+    assign multiple  = ({1'b0, unwrapped_q} & {22{single}}) | ({unwrapped_q, 1'b0} & {22{double}});
+    assign body      = multiple ^ {22{negative}};
+    assign rows[k]   = 37'({!negative, body}) << (2*k);
+    assign correction[2*k]   = negative;
+    assign correction[2*k+1] = 1'b0;
+  end
+
+  assign correction[36:18] = 19'(sign_offset() >> 18);
+  assign rows[9]           = correction;
+
+  // Carry-save tree
+  for (genvar g = 0; g < 3; g++) begin : g_level_1
+    assign level_1[g] = compress(rows[3*g], rows[3*g+1], rows[3*g+2]);
+  end
+
+  assign level_2[0] = compress(level_1[0].sum, level_1[0].carry, level_1[1].sum);
+  assign level_2[1] = compress(level_1[1].carry, level_1[2].sum, level_1[2].carry);
+  assign level_3    = compress(level_2[0].sum, level_2[0].carry, level_2[1].sum);
+  assign level_4    = compress(level_3.sum, level_3.carry, level_2[1].carry);
+  assign level_5    = compress(level_4.sum, level_4.carry, rows[9]);
+
+  // Bits 7:0 only pass their carry on to the depth
+  assign low_sum = {1'b0, level_5.sum[7:0]} + {1'b0, level_5.carry[7:0]};
 
   always_comb begin
     side_checked = side[3];
@@ -385,16 +512,17 @@ module depth_unit (
   );
 
   always_ff @(posedge product_clk) begin
-    scaled_high       <= unwrapped_q * frm_range_scale[15:8];
-    scaled_low_q      <= scaled_low[28:8];
-    side_last         <= side_checked;
+    product_sum_q   <= level_5.sum[36:8];
+    product_carry_q <= level_5.carry[36:8];
+    low_carry_q     <= low_sum[8];
+    side_last       <= side_checked;
   end
 
   // Depth, confidence and class
   logic [28:0] scaled;
   logic        out_clk;
 
-  assign scaled = scaled_high + 29'(scaled_low_q);
+  assign scaled = product_sum_q + product_carry_q + 29'(low_carry_q);
 
   clock_gate u_gate_out (
     .clk        (clk),
