@@ -710,6 +710,12 @@ def settings():
     bound = ([[inside] * 6 + [outside] * 6 + [inside] * (narrow - 12) for _ in range(2)]
              + [[inside] * 6 + [outside] * 6 + [outside] * (narrow - 12) for _ in range(short - 2)])
 
+    # Lone pixel, one pair at a time
+    # Along the boundaries above, every edge pixel meets the bound in two or more pairs, which
+    # hides a fault in the bound of a single pair. Each neighbor of this lone outside pixel
+    # meets it in one pair only, and each pair is met by two neighbors.
+    bound[2][2] = outside
+
     sequence(case, enabled.next_start,
              [(steps, narrow_period, {"edge": edge_setting(96, 3000),
                                       "confidence": confidence_setting(0xFFFF, 0)}),

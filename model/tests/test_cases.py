@@ -320,6 +320,26 @@ def edge_without_bound_bit(window, edge_amp, edge_cos, bypass):
     return False
 
 
+def edge_without_pair_bound_bit(pair):
+    """edge_flag with bit 3 of m_f(u) m_f(v) cleared in the cosine bound of one pair only."""
+    def flag(window, edge_amp, edge_cos, bypass):
+        if bypass:
+            return False
+        for index, (a, b) in enumerate(mpi_model.OPPOSITE_PAIRS):
+            u, v = window[a], window[b]
+            if abs(mpi_model.amplitude(u) - mpi_model.amplitude(v)) > edge_amp:
+                return True
+            for f in (0, 1):
+                inner = u[2 * f] * v[2 * f] + u[2 * f + 1] * v[2 * f + 1]
+                product = mpi_model.norm1(u, f) * mpi_model.norm1(v, f)
+                if index == pair:
+                    product &= ~8
+                if 256 * inner < edge_cos * product:
+                    return True
+        return False
+    return flag
+
+
 def outputs_by_frame(builder, solve_after_left=None, edge_flag=None):
     """Output word of every pixel, by frame start.
 
@@ -364,4 +384,11 @@ def test_solver_corners_kill_lead_bit_after_left_choice():
 
 def test_settings_kill_cosine_bound_bit():
     changes = last_frame_changes(cases.settings, edge_flag=edge_without_bound_bit)
+    assert any(good[5] != PLAIN and bad[5] == PLAIN for good, bad in changes)
+
+
+# Every pair has its own bound in the RTL, so a fault in one pair must show while the others hold.
+@pytest.mark.parametrize("pair", range(4))
+def test_settings_kill_cosine_bound_bit_of_each_pair(pair):
+    changes = last_frame_changes(cases.settings, edge_flag=edge_without_pair_bound_bit(pair))
     assert any(good[5] != PLAIN and bad[5] == PLAIN for good, bad in changes)
