@@ -49,4 +49,4 @@ signoff: views
 	$(SIGNOFF); status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 own-checks:
-	$(FLOW) -k check-final clock-tree power-sources
+	$(FLOW) -k check-final clock-tree power-sources gate-sims

@@ -527,6 +527,16 @@ clock pins with the flops. The input budget leaves about 4.2 ns from ``in_*``
 to the first flop and the output budget about 4.9 ns from the last flop to
 ``out_*``. The APB ports keep about 9.1 ns inside the block.
 
+The clock trees start at the ports, with leaves of at most seven sinks, one
+under the library's fanout limit of eight, so that the control register and
+its frame copy each keep a free place for the flop of the dominance-rule
+change. On the routed design, with extracted parasitics at the slow corner,
+the flops of each clock must lie within 0.5 ns of one another, and each
+macro's clock pin within 0.3 ns of its capture flops. The second figure is
+the share of the 1.3 ns above that we give to skew. The block is one flat
+level, so its flat timing is the level's own timing and no separate
+hierarchy analysis applies.
+
 Known limitations
 -----------------
 

@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/co
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place cts route finish views early check check-final clock-tree power-sources picture congestion timing
+.PHONY: synth floorplan place cts route finish views early check check-final clock-tree power-sources gate-sims picture congestion timing
 
 # SRAM views
 # The kit's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF, which stops the
@@ -74,6 +74,11 @@ check-final:
 clock-tree:
 	cd $(PROJECT_ROOT) && CHECK_LIBS="$(CHECK_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef \
 	  CHECK_SDC=$(PROJECT_ROOT)/constraints/func.sdc openroad -no_splash -exit scripts/check_clock_tree.tcl
+
+# Scan shift through every chain and four-state reset, on the final netlist
+GATE_NETLIST ?= $(RESULTS)/6_final.v
+gate-sims:
+	cd $(PROJECT_ROOT) && python3 tb/gate/run_gate.py scan $(GATE_NETLIST) && python3 tb/gate/run_gate.py fourstate $(GATE_NETLIST)
 
 # The committed feed points must match the routed grid.
 POWER_SOURCES = $(PROJECT_ROOT)/signoff/mpi_engine.power.toml
