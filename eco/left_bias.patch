@@ -82,10 +82,10 @@ index afa4d1d..723671e 100644
      .sol_sof       (sol_sof),
      .sol_eol       (sol_eol),
 diff --git a/rtl/unmix_solver.sv b/rtl/unmix_solver.sv
-index c850cea..7276b34 100644
+index 5a4d896..f51d220 100644
 --- a/rtl/unmix_solver.sv
 +++ b/rtl/unmix_solver.sv
-@@ -22,6 +22,7 @@ module unmix_solver #(
+@@ -23,6 +23,7 @@ module unmix_solver #(
    input  logic          edge_valid,
    input  logic          edge_flag,
    input  logic [7:0]    frm_threshold,
@@ -93,22 +93,22 @@ index c850cea..7276b34 100644
  
    output logic          sol_valid,
    output logic          sol_sof,
-@@ -653,6 +654,7 @@ module unmix_solver #(
-   logic               solvable;
-   logic               left_present;
-   logic               left_dominant;
-+  logic signed [25:0] biased_difference;
-   logic               partner_kept;
-   logic               kept;
-   logic               choose_left;
-@@ -681,7 +683,9 @@ module unmix_solver #(
-   end
+@@ -625,6 +626,7 @@ module unmix_solver #(
+       logic [1:0][34:0]   partner_third, partner_pair;
+       logic [1:0][34:0]   left_second, left_third, left_pair;
+       logic               solvable;
++      logic signed [25:0] biased_difference;
+       logic               left_dominant;
+       logic               left_kept;
+       logic               partner_kept;
+@@ -664,7 +666,9 @@ module unmix_solver #(
  
-   assign left_present = ~first_col16 & ~res_flag;
--  assign left_dominant = ~n_difference[24] & (n_difference != '0);
-+  // Left wins ties, and with the bias also within an eighth of n_P
-+  assign biased_difference = 26'(n_difference) + 26'(n_p >>> 3);
-+  assign left_dominant = ~n_difference[24] | (frm_left_bias & ~biased_difference[25]);
-   assign partner_kept = {{2{n_p[23]}}, n_p, 8'b0} >= threshold_product;
-   assign kept = edge17 & partner17 & left_present & solvable & (left_dominant ? left_kept : partner_kept);
-   assign choose_left = kept & left_dominant;
+       // Outcome bits of this source
+       assign solvable = (gll_gpp2 > glp_glp2) & (n_sum2 > 0);
+-      assign left_dominant = n_difference2 > 0;
++      // Left wins ties, and with the bias also within an eighth of n_P
++      assign biased_difference = 26'(n_difference2) + 26'(n_p2 >>> 3);
++      assign left_dominant = ~n_difference2[24] | (frm_left_bias & ~biased_difference[25]);
+       assign left_kept = nonnegative(left_pair);
+       assign partner_kept = nonnegative(partner_pair);
+ 

@@ -68,6 +68,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MPI_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
+# Setup repair works on the worst tenth of the failing endpoints. On the trial-5
+# tree a full repair ran 20 minutes without moving the worst slack, which is set
+# by the solver's lane products.
+export TNS_END_PERCENT = 10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl

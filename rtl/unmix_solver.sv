@@ -2,7 +2,8 @@
 // picks the partner P by T+13 and evaluates the normal equations of the next
 // pixel for both early sources of L (z and P of this pixel). A branch does the
 // same for the third source, the resolved register, in the three cycles before
-// the decision, which then only selects by the left neighbor's choice.
+// the decision. Every source ends in two outcome bits (L kept, P kept), so the
+// decision only selects a pair of bits by the left neighbor's choice.
 module unmix_solver #(
   parameter int NUM_CANDIDATES = 3
 ) (
@@ -67,6 +68,46 @@ module unmix_solver #(
       end
     end
     return shift;
+  endfunction
+
+  // Rows of -T v with T in radix-4 digits. An inverted row is one short of its
+  // negative, so row 5 carries the +1 of each inverted row at the digit's weight.
+  function automatic logic [5:0][34:0] negated_threshold_rows(input logic [7:0] threshold,
+                                                              input logic signed [24:0] value);
+    logic [9:0]       digits;
+    logic [34:0]      multiple;
+    logic             high, middle, low;
+    logic             positive;
+    logic [5:0][34:0] rows;
+    digits = {2'b0, threshold};
+    rows[5] = '0;
+    for (int k = 0; k < 5; k++) begin
+      high = digits[2*k+1];
+      middle = digits[2*k];
+      low = (k == 0) ? 1'b0 : digits[2*k-1];
+      positive = ~high & (middle | low);
+      if (middle ^ low) begin
+        multiple = 35'(value);
+      end else if (high ^ middle) begin
+        multiple = 35'(value) << 1;
+      end else begin
+        multiple = '0;
+      end
+      rows[k] = (positive ? ~multiple : multiple) << (2 * k);
+      rows[5][2*k] = positive;
+    end
+    return rows;
+  endfunction
+
+  function automatic logic [1:0][34:0] compress(input logic [34:0] a, input logic [34:0] b,
+                                                input logic [34:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  // Sign of a carry-save pair. Only the carry into the top bit is formed, which
+  // maps to a comparator rather than a full adder.
+  function automatic logic nonnegative(input logic [1:0][34:0] pair);
+    return ~(pair[0][34] ^ pair[1][34] ^ (pair[0][33:0] > ~pair[1][33:0]));
   endfunction
 
   // Stage valids
@@ -313,7 +354,7 @@ module unmix_solver #(
   logic [27:0] pp13, pp15, pp17;
   logic [27:0] pz13;
   logic [27:0] pz_or13;
-  logic        partner13, partner15, partner17;
+  logic        partner13, partner15;
   logic        present_a;
 
   assign present_a = ~first_row8 & ~a8[52];
@@ -507,7 +548,6 @@ module unmix_solver #(
   always_ff @(posedge stage17_clk) begin
     p17 <= p15;
     pp17 <= pp15;
-    partner17 <= partner15;
   end
 
   // Edge flag
@@ -537,11 +577,8 @@ module unmix_solver #(
   logic [1:0]         lane_stage2_clk;
   logic [1:0][51:0]   lane_left;
   logic [1:0][27:0]   lane_self;
-  logic [1:0][24:0]   lane_n_difference;
-  logic [1:0][23:0]   lane_n_p;
-  logic [1:0][33:0]   lane_threshold;
-  logic [1:0]         lane_left_kept;
-  logic [1:0]         lane_solvable;
+  logic [1:0]         lane_left_wins;
+  logic [1:0]         lane_partner_wins;
 
   clock_gate u_operand_gate (
     .clk         (clk),
@@ -580,10 +617,17 @@ module unmix_solver #(
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
       logic [4:0]         shift;
       logic signed [11:0] g_ll1, g_pp1, b_p1, g_lp1, b_l1;
-      logic signed [23:0] bl_gpp2, bp_glp2, bp_gll2, bl_glp2, gll_gpp2, glp_glp2;
-      logic signed [23:0] n_l, n_p, det;
-      logic signed [24:0] n_sum2;
-      logic signed [33:0] threshold_product;
+      logic signed [23:0] gll_gpp2, glp_glp2;
+      logic signed [23:0] n_p2;
+      logic signed [24:0] n_sum2, n_difference2;
+      logic [5:0][34:0]   threshold_rows;
+      logic [1:0][34:0]   first_a, first_b, second;
+      logic [1:0][34:0]   partner_third, partner_pair;
+      logic [1:0][34:0]   left_second, left_third, left_pair;
+      logic               solvable;
+      logic               left_dominant;
+      logic               left_kept;
+      logic               partner_kept;
 
       // Dot products with L, scaled in the same cycle
       assign shift = scale_shift(lane_self[lane] | pz_or13);
@@ -596,125 +640,98 @@ module unmix_solver #(
         b_p1 <= 12'($signed(pz13) >>> shift);
       end
 
-      // Products of the normal equations
+      // Products and numerator sums. Every sum is written with the same four
+      // 25-bit products, so that synthesis shares the multipliers.
       always_ff @(posedge lane_stage2_clk[lane]) begin
-        bl_gpp2 <= b_l1 * g_pp1;
-        bp_glp2 <= b_p1 * g_lp1;
-        bp_gll2 <= b_p1 * g_ll1;
-        bl_glp2 <= b_l1 * g_lp1;
         gll_gpp2 <= g_ll1 * g_pp1;
         glp_glp2 <= g_lp1 * g_lp1;
-      end
-
-      // The sum of the numerators feeds the threshold multiply, so it is formed
-      // from the products here and registered beside them.
-      always_ff @(posedge lane_stage2_clk[lane]) begin
+        n_p2 <= 24'(25'(b_p1 * g_ll1) - 25'(b_l1 * g_lp1));
         n_sum2 <= 25'(b_l1 * g_pp1) + 25'(b_p1 * g_ll1) - 25'(b_p1 * g_lp1) - 25'(b_l1 * g_lp1);
+        n_difference2 <= 25'(b_l1 * g_pp1) - 25'(b_p1 * g_lp1) - 25'(b_p1 * g_ll1) + 25'(b_l1 * g_lp1);
       end
 
-      // Numerators and threshold product
-      assign n_l = bl_gpp2 - bp_glp2;
-      assign n_p = bp_gll2 - bl_glp2;
-      assign det = gll_gpp2 - glp_glp2;
-      assign threshold_product = $signed({1'b0, frm_threshold}) * n_sum2;
+      // Threshold tests 256 n_P >= T (n_L + n_P) and 256 n_L >= T (n_L + n_P),
+      // both as signs of carry-save sums
+      assign threshold_rows = negated_threshold_rows(frm_threshold, n_sum2);
+      assign first_a = compress(threshold_rows[0], threshold_rows[1], threshold_rows[2]);
+      assign first_b = compress(threshold_rows[3], threshold_rows[4], threshold_rows[5]);
+      assign second = compress(first_a[0], first_a[1], first_b[0]);
+      assign partner_third = compress(second[0], second[1], first_b[1]);
+      assign partner_pair = compress(partner_third[0], partner_third[1], 35'(n_p2) << 8);
+      assign left_second = compress(first_b[1], 35'(n_p2) << 8, 35'(n_difference2) << 8);
+      assign left_third = compress(second[0], second[1], left_second[0]);
+      assign left_pair = compress(left_third[0], left_third[1], left_second[1]);
 
-      assign lane_n_difference[lane] = 25'(n_l) - 25'(n_p);
-      assign lane_n_p[lane] = n_p;
-      assign lane_threshold[lane] = threshold_product;
-      assign lane_left_kept[lane] = {{2{n_l[23]}}, n_l, 8'b0} >= threshold_product;
-      assign lane_solvable[lane] = (det > 0) & (n_sum2 > 0);
+      // Outcome bits of this source
+      assign solvable = (gll_gpp2 > glp_glp2) & (n_sum2 > 0);
+      assign left_dominant = n_difference2 > 0;
+      assign left_kept = nonnegative(left_pair);
+      assign partner_kept = nonnegative(partner_pair);
+
+      assign lane_left_wins[lane] = solvable & left_dominant & left_kept;
+      assign lane_partner_wins[lane] = solvable & ~left_dominant & partner_kept;
     end
   endgenerate
 
-  // Per-source results: raw and partner from lane 0, resolved from lane 1
-  logic [24:0] raw_n_difference, partner_n_difference, left_n_difference;
-  logic [23:0] raw_n_p, partner_n_p, left_n_p;
-  logic [33:0] raw_threshold, partner_threshold, left_threshold;
-  logic        raw_left_kept, partner_left_kept, left_left_kept;
-  logic        raw_solvable, partner_solvable, left_solvable;
+  // Per-source outcomes: raw and partner from lane 0, resolved from lane 1. The
+  // pixel's own conditions (edge, a partner, not the first column) are folded in
+  // here, so the decision only selects.
+  logic raw_left_wins, partner_left_wins, left_left_wins;
+  logic raw_partner_wins, partner_partner_wins, left_partner_wins;
 
   always_ff @(posedge stage16_clk) begin
-    raw_n_difference <= lane_n_difference[0];
-    raw_n_p <= lane_n_p[0];
-    raw_threshold <= lane_threshold[0];
-    raw_left_kept <= lane_left_kept[0];
-    raw_solvable <= lane_solvable[0];
+    raw_left_wins <= lane_left_wins[0] & edge15 & partner15 & ~first_col14;
+    raw_partner_wins <= lane_partner_wins[0] & edge15 & partner15 & ~first_col14;
   end
 
   always_ff @(posedge stage17_clk) begin
-    partner_n_difference <= lane_n_difference[0];
-    partner_n_p <= lane_n_p[0];
-    partner_threshold <= lane_threshold[0];
-    partner_left_kept <= lane_left_kept[0];
-    partner_solvable <= lane_solvable[0];
-    left_n_difference <= lane_n_difference[1];
-    left_n_p <= lane_n_p[1];
-    left_threshold <= lane_threshold[1];
-    left_left_kept <= lane_left_kept[1];
-    left_solvable <= lane_solvable[1];
+    partner_left_wins <= lane_left_wins[0] & edge15 & partner15 & ~first_col16;
+    partner_partner_wins <= lane_partner_wins[0] & edge15 & partner15 & ~first_col16;
+    left_left_wins <= lane_left_wins[1] & edge15 & partner15 & ~first_col16;
+    left_partner_wins <= lane_partner_wins[1] & edge15 & partner15 & ~first_col16;
   end
 
-  // Decision by the choice of the left neighbor
-  logic               choice_left;
-  logic               choice_partner;
-  logic signed [24:0] n_difference;
-  logic signed [23:0] n_p;
-  logic signed [33:0] threshold_product;
-  logic               left_kept;
-  logic               solvable;
-  logic               left_present;
-  logic               left_dominant;
-  logic               partner_kept;
-  logic               kept;
-  logic               choose_left;
-  logic               choose_partner;
+  // Decision by the choice of the left neighbor. A discarded neighbor sets none
+  // of the three choice bits, which leaves this pixel without L.
+  logic choice_left;
+  logic choice_partner;
+  logic choice_raw;
+  logic choose_left;
+  logic choose_partner;
+  logic kept;
+  logic resolved_clk;
 
-  always_comb begin
-    if (choice_left) begin
-      n_difference = left_n_difference;
-      n_p = left_n_p;
-      threshold_product = left_threshold;
-      left_kept = left_left_kept;
-      solvable = left_solvable;
-    end else if (choice_partner) begin
-      n_difference = partner_n_difference;
-      n_p = partner_n_p;
-      threshold_product = partner_threshold;
-      left_kept = partner_left_kept;
-      solvable = partner_solvable;
-    end else begin
-      n_difference = raw_n_difference;
-      n_p = raw_n_p;
-      threshold_product = raw_threshold;
-      left_kept = raw_left_kept;
-      solvable = raw_solvable;
-    end
-  end
+  assign choose_left = (choice_left & left_left_wins)
+                       | (choice_partner & partner_left_wins)
+                       | (choice_raw & raw_left_wins);
+  assign choose_partner = (choice_left & left_partner_wins)
+                          | (choice_partner & partner_partner_wins)
+                          | (choice_raw & raw_partner_wins);
+  assign kept = choose_left | choose_partner;
 
-  assign left_present = ~first_col16 & ~res_flag;
-  assign left_dominant = ~n_difference[24] & (n_difference != '0);
-  assign partner_kept = {{2{n_p[23]}}, n_p, 8'b0} >= threshold_product;
-  assign kept = edge17 & partner17 & left_present & solvable & (left_dominant ? left_kept : partner_kept);
-  assign choose_left = kept & left_dominant;
-  assign choose_partner = kept & ~left_dominant;
-
-  // Resolved register and outputs
   always_ff @(posedge stage18_clk) begin
-    if (choose_partner) begin
-      res_value <= p17;
-      res_flag <= 1'b0;
-      res_self <= pp17;
-    end else if (!choose_left) begin
-      res_value <= z17;
-      res_flag <= edge17;
-      res_self <= zz17;
-    end
     choice_left <= choose_left;
     choice_partner <= choose_partner;
+    choice_raw <= ~edge17;
+    res_flag <= edge17 & ~kept;
     sol_class <= !edge17 ? CLASS_PLAIN : kept ? CLASS_RESOLVED : CLASS_DISCARDED;
     sol_sof <= first_col16 & first_row16;
     sol_eol <= last_col16;
     res_first_col <= first_col16;
+  end
+
+  // Resolved register. Choice L keeps the value by stopping the clock, so that
+  // choose_left drives one clock gate instead of 80 data selects.
+  clock_gate u_resolved_gate (
+    .clk         (clk),
+    .enable      (valid[17] & ~choose_left),
+    .test_enable (scan_en),
+    .gated_clk   (resolved_clk)
+  );
+
+  always_ff @(posedge resolved_clk) begin
+    res_value <= choose_partner ? p17 : z17;
+    res_self <= choose_partner ? pp17 : zz17;
   end
 
   always_ff @(posedge clk or negedge core_rst_n) begin
