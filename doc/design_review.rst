@@ -87,12 +87,15 @@ Findings
      - The changed dominance rule cannot meet both 150 cells and the
        decision-cycle reserve.
      - serious
-     - Each branch precomputes n_L - n_P, P's threshold comparison follows
-       the select, and the change is one two-operand 25-bit addition.
-     - trial synthesis of the changed rule against the base (53 cells of
-       decision logic and two flops); decision-cycle slack is +0.07 ns
-       placed (trial 5), short of the 3 ns reserve, and not yet routed
-       (open)
+     - Each source precomputes n_L - n_P, n_P and both threshold outcomes in
+       its third cycle and ends in two outcome bits, so the decision cycle
+       selects bits only. The change is one two-operand 26-bit sign test per
+       lane in the third cycle.
+     - trial synthesis of the changed rule against the base at ed5d564
+       (about 109 cells with the two CTRL flops and the read-back bit);
+       decision cycle +3.67 ns in the wire-free estimate at ed5d564; the
+       routed slack is reported in the first full pass record (open until
+       it is at least 3 ns)
    * - DR10
      - Budgets taken from the macro's best case leave less wire and skew
        margin than planned.
@@ -159,8 +162,8 @@ Findings
        the base and is removed by synthesis, so the change would need about
        200 cells.
      - serious
-     - P's threshold comparison is done after the select, on the selected
-       n_P and T (n_L + n_P), so both are real operands in the base.
-     - trial synthesis of the changed rule against the base: the selected
-       n_P feeds P's comparison in the base, and the change adds 53 cells
-       of decision logic and two flops
+     - n_P is a real operand of each source's P threshold test in its
+       third cycle, where the change adds its sign test, so nothing the
+       change needs is removed from the base.
+     - trial synthesis of the changed rule against the base at ed5d564:
+       about 109 cells

@@ -250,14 +250,18 @@ the decision of pixel x+1. A separate branch computes the same terms from it
 in those three cycles. The self product G_LL travels with the resolved value,
 so the branch needs no multiplier for it.
 
-The decision cycle of pixel x+1 keeps only what must stay in the loop: the
-select by the choice of pixel x, the sign and zero test of the selected
-n_L - n_P, the threshold comparison of P after the select, the selected L
-threshold outcome, and the fan-out of the chosen 52-bit phasor. The selected
-n_P and T (n_L + n_P) are real operands of P's threshold comparison, so the
-functional change below needs no new pipeline registers. Outputs keep their
-cycles, so the restructured and the straight form match the model cycle for
-cycle.
+Each source ends its third cycle with two outcome bits: L kept and P kept.
+They fold together every test of the rules above for that source (edge,
+presence of L and of the partner, det > 0, n_L + n_P > 0, the sign of
+n_L - n_P and both threshold comparisons 256 n_D >= T (n_L + n_P)). The
+threshold comparisons are formed as the sign of a carry-save sum of
+256 n_D and the radix-4 rows of -T (n_L + n_P), so no product is ever
+completed. The decision cycle of pixel x+1 keeps only what must stay in the
+loop: the select of one pair of outcome bits by the choice of pixel x, and
+the fan-out of the choice. The resolved register holds its value for choice
+L through its own clock gate, so the choice drives one gate enable rather
+than 52 data selects. Outputs keep their cycles, so the restructured and the
+straight form match the model cycle for cycle.
 
 Dominance rule change
 ~~~~~~~~~~~~~~~~~~~~~
@@ -267,7 +271,9 @@ the routed base revision, which ships without it. In the changed rule, L
 wins ties (n_L >= n_P), and when ``CTRL.LEFT_BIAS`` is set, L also wins when
 n_L + (n_P >>> 3) >= n_P. The new bit resets to 0 and is copied at
 ``in_sof`` like every other setting. After the branch select the extra term
-is the sign of (n_L - n_P) + (n_P >>> 3), one two-operand 25-bit addition.
+is the sign of (n_L - n_P) + (n_P >>> 3), one two-operand 26-bit addition in
+each source's third cycle, folded into its L kept bit. The decision cycle
+does not change.
 
 Depth unit
 ----------

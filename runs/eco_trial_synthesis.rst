@@ -53,3 +53,21 @@ Not yet measured: the decision cycle's slack with the change in place. The
 restructured decision cycle had +0.40 ns in a wire-free estimate, well short
 of the 3 ns reserve that the change needs (DR9), because P's threshold
 comparison (a 34-bit compare after the select) now sits in that cycle.
+
+Rebased on the outcome-bit decision (ed5d564)
+---------------------------------------------
+
+With each source ending in two outcome bits, the sign test of
+(n_L - n_P) + (n_P >>> 3) moves out of the decision cycle into each lane's
+third cycle, so it is built twice (one per lane). The same isolated mapping
+gives 9 cells in the base against 62 with the change for each lane, +106 for
+both, and about 109 with the two flops and the read-back bit. That is still
+within 150. The decision cycle itself does not change, and its wire-free
+estimate is +3.67 ns at ed5d564.
+
+The patch applies to ed5d564 (``git apply --check``). In a scratch copy the
+design check passes and the bench fails 3 of 15 runs: ``solver_corners``
+(8 mismatches at 4 pixel pairs, where ties now go to L) and ``registers`` and
+``reset_crossing`` (CTRL bit 2 now reads back). Those are the expected
+changes of the revision, so the revision's bench and expected outputs must
+change with it. That work is not done yet.
