@@ -75,6 +75,8 @@ export TNS_END_PERCENT = 10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Finishing
