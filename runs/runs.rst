@@ -15,6 +15,7 @@ trial 3a 85355f1  placed      -6.534    -889.5      -0.629    not run       none
 trial 3b 85355f1  placed      -6.342    -909.4      -0.641    not run       none   3.307      62,127
 trial 4  d741ef0  placed      -2.691    -329.1      -0.651    not run       none   3.852      90,684
 trial 5  213a499  placed      -2.388    -119.1      -0.653    not run       none   3.686      78,353
+trial 6  ed5d564  placed      -2.030    -85.3       -0.648    not run       none   3.650      78,406
 =======  =======  ==========  ========  ==========  ========  ============  =====  =========  =============
 
 (a) the working tree shortly before ad3dd6e, solver in the straight form.
@@ -26,6 +27,7 @@ Records:
 * Trial 3: straight form with split multiplications, two mappings
 * Trial 4: restructured recurrence
 * Trial 5: second timing pass, booth mapping
+* Trial 6: decision by outcome bits, depth unit in parallel turns
 * The solver's recurrence: slack before and after restructuring
 * Sizing: NUM_CANDIDATES
 * Dominance rule change: trial synthesis against the base
