@@ -1,4 +1,4 @@
-include = "signoff/mpi_engine.limits.toml"
+include = ["signoff/mpi_engine.limits.toml", "signoff/mpi_engine.power.toml"]
 design = "design.json"
 patience = 4
 
