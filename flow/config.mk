@@ -75,8 +75,11 @@ export TNS_END_PERCENT = 10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+# No repair at global route. Setup repair there ran over 20 minutes on the lane
+# products without moving the worst slack, and electrical repair after the
+# antenna jumpers stops with EST-0104. Hold and electrical repair come after the
+# clock tree on placement parasitics.
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Finishing
