@@ -139,3 +139,8 @@ With ``scan_mode`` at 1, the reset synchronizers are bypassed so the tester
 controls the flops' resets from ``rst_n`` and ``presetn`` directly. With
 ``scan_en`` at 1, every clock gate is open and the scan flops shift from
 ``scan_in`` to ``scan_out``. Both are 0 in functional use.
+
+With ``scan_mode`` at 1 and ``scan_en`` at 0, the tester may stop ``clk``
+and ``pclk``, pulse ``rst_n`` or ``presetn`` and restart the clocks. Every
+flop with a reset holds its reset value from the fall of the reset, so the
+first ``clk`` edge after the rise acts on reset state only.

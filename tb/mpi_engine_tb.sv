@@ -56,6 +56,7 @@ module mpi_engine_tb;
   logic rst_n = 1'b1;
   logic presetn = 1'b1;
   int edge_index = -1;
+  bit clk_stopped = 1'b0;
 
   // depth stream
   logic in_valid = 1'b0;
@@ -223,6 +224,10 @@ module mpi_engine_tb;
     fork
       forever begin
         #(clk_half_ns);
+        if (clk_stopped) begin
+          wait (!clk_stopped);
+          #(clk_half_ns);
+        end
         edge_index = edge_index + 1;
         clk = 1'b1;
         #(clk_half_ns);
@@ -860,6 +865,30 @@ module mpi_engine_tb;
     check_known();
     scan_mode = 1'b0;
     write_known(THRESHOLD, reset_value(THRESHOLD));
+    check_known();
+
+    // rst_n on a stopped clk
+    // The missing second pixel sets the contract-error pulse after edge 3 of the frame. We stop clk there and pulse
+    // rst_n through the bypass, so the pulse must be cleared by the reset itself and not by a later clk edge.
+    read_register(address_of(STATUS), 32'h0);
+    scan_mode = 1'b1;
+    send_lone_sof();
+    wait (edge_index == frame_sof_edge + 3);
+    #(DRIVE_SKEW_NS);
+    clk_stopped = 1'b1;
+    @(negedge clk);
+    pulse_resets(1'b1, 1'b0);
+    #(PCLK_HALF_NS);
+    clear_output_counts();
+    clk_stopped = 1'b0;
+    idle_cycles(4);
+    scan_mode = 1'b0;
+    reset_known();
+    read_answered(STATUS, value);
+    if (value !== 32'h0)
+      report($sformatf("STATUS is %h after rst_n with clk stopped, expected 0", value));
+    if (output_count != 0)
+      report($sformatf("%0d outputs after rst_n with clk stopped", output_count));
     check_known();
   endtask
 
