@@ -80,10 +80,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 # antenna jumpers stops with EST-0104. Hold and electrical repair come after the
 # clock tree on placement parasitics.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Global routing may end with overflow, which the detailed router then clears. On
-# trial 6 about 580 overflows remained at the west end of the resolved stack, where
-# the upper macro's pins are reached only from the 50 um gap.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_REPORT_METRICS = 1
 
 # Finishing

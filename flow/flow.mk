@@ -52,7 +52,9 @@ cts:
 	$(ORFS) do-cts
 
 route:
-	$(ORFS) do-route
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	test -f $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish:
 	$(ORFS) do-finish do-gds
