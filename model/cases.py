@@ -799,6 +799,16 @@ def solver_corners():
     frames.append((last_column, period, {}))
     frames.append((weak, period, {}))
 
+    # Left threshold just missed
+    # Pixel 1 is plain, so pixel 2 is solved against the raw phasor of pixel 1. With T = 185
+    # it misses 256 n_L >= T (n_L + n_P) by 570, which is less than one carry at bit 10 of the
+    # carry-save sum.
+    missed_left = (-155, -1070, 1062, -206)
+    missed_middle = (-296, -766, 936, -194)
+    missed_right = (-640, 12, 640, -15)
+    missed = column_image(tall, [missed_left, missed_left, missed_middle] + [missed_right] * (width - 3))
+    frames.append((missed, period, {"threshold": 185}))
+
     # Resolved left neighbor near the lead boundary
     # Pixel 2 keeps L, so pixel 3 is solved against the resolved register. Its n_L - n_P lies
     # within 32 of zero, where bit 5 of b_P G_LL decides between L and P.

@@ -1,4 +1,5 @@
 import filecmp
+import random
 from collections import namedtuple
 
 import pytest
@@ -304,6 +305,52 @@ def solve_without_lead_bit(z, cands, threshold, num_candidates=3):
     return mutant
 
 
+def left_test(threshold, n_L, n_P, forced_carry=0):
+    """256 n_L >= T (n_L + n_P) as the solver forms it, a carry-save sum and its sign.
+
+    forced_carry is ORed into the carry of the compressor that adds 256 n_P and 256 (n_L - n_P).
+    """
+    mask = (1 << 35) - 1
+    total = n_L + n_P
+    rows = []
+    ones = 0
+    for k in range(5):
+        high = threshold >> (2 * k + 1) & 1
+        middle = threshold >> (2 * k) & 1
+        low = threshold >> (2 * k - 1) & 1 if k else 0
+        positive = not high and (middle or low)
+        multiple = total if middle != low else 2 * total if high != middle else 0
+        multiple &= mask
+        rows.append(((multiple ^ mask if positive else multiple) << (2 * k)) & mask)
+        ones |= positive << (2 * k)
+    rows.append(ones)
+
+    def compress(a, b, c):
+        return ((a & b | a & c | b & c) << 1) & mask, a ^ b ^ c
+
+    first_a = compress(*rows[0:3])
+    first_b = compress(*rows[3:6])
+    second = compress(first_a[0], first_a[1], first_b[1])
+    left_second = compress(first_b[0], (n_P << 8) & mask, ((n_L - n_P) << 8) & mask)
+    left_second = (left_second[0] | forced_carry, left_second[1])
+    left_third = compress(second[0], second[1], left_second[1])
+    carry, partial = compress(left_third[0], left_third[1], left_second[0])
+    return (carry + partial) & mask < 1 << 34
+
+
+def solve_with_left_carry_bit(z, cands, threshold, num_candidates=3):
+    """solve_pixel with bit 10 of the left test's carry held at 1."""
+    result = SOLVE_PIXEL(z, cands, threshold, num_candidates)
+    n_L, n_P, det = result["n_L"], result["n_P"], result["det"]
+    if det is None or det <= 0 or n_L + n_P <= 0 or n_L <= n_P:
+        return result
+    mutant = dict(result, value=tuple(z), flag=True, choice="RAW")
+    mutant["class"] = DISCARDED
+    if left_test(threshold, n_L, n_P, forced_carry=1 << 10):
+        mutant.update({"class": RESOLVED, "value": tuple(cands["L"][0]), "flag": False, "choice": "L"})
+    return mutant
+
+
 def edge_without_bound_bit(window, edge_amp, edge_cos, bypass):
     """edge_flag with bit 3 of m_f(u) m_f(v) cleared in the cosine bound."""
     if bypass:
@@ -340,19 +387,19 @@ def edge_without_pair_bound_bit(pair):
     return flag
 
 
-def outputs_by_frame(builder, solve_after_left=None, edge_flag=None):
+def outputs_by_frame(builder, solve_after_left=None, solve_otherwise=None, edge_flag=None):
     """Output word of every pixel, by frame start.
 
     solve_after_left replaces solve_pixel only for pixels whose left neighbor kept L, which the
-    engine solves against its resolved register.
+    engine solves against its resolved register. solve_otherwise replaces it for the others.
     """
     frames = {}
     state = {"choice": None}
     process = mpi_model.Engine._process
 
     def solving(*arguments):
-        replaced = solve_after_left is not None and state["left"] == "L"
-        result = (solve_after_left if replaced else SOLVE_PIXEL)(*arguments)
+        replacement = solve_after_left if state["left"] == "L" else solve_otherwise
+        result = (replacement or SOLVE_PIXEL)(*arguments)
         state["choice"] = result["choice"] if result["class"] == RESOLVED else None
         return result
 
@@ -371,24 +418,40 @@ def outputs_by_frame(builder, solve_after_left=None, edge_flag=None):
     return frames
 
 
-def last_frame_changes(builder, **mutant):
+def frame_changes(builder, index, **mutant):
     good = outputs_by_frame(builder)
     bad = outputs_by_frame(builder, **mutant)
-    last = list(good)[-1]
-    return [(good[last][pixel], bad[last][pixel]) for pixel in good[last] if good[last][pixel] != bad[last][pixel]]
+    start = list(good)[index]
+    return [(good[start][pixel], bad[start][pixel]) for pixel in good[start]
+            if good[start][pixel] != bad[start][pixel]]
 
 
 def test_solver_corners_kill_lead_bit_after_left_choice():
-    assert last_frame_changes(cases.solver_corners, solve_after_left=solve_without_lead_bit)
+    assert frame_changes(cases.solver_corners, -1, solve_after_left=solve_without_lead_bit)
 
 
 def test_settings_kill_cosine_bound_bit():
-    changes = last_frame_changes(cases.settings, edge_flag=edge_without_bound_bit)
+    changes = frame_changes(cases.settings, -1, edge_flag=edge_without_bound_bit)
     assert any(good[5] != PLAIN and bad[5] == PLAIN for good, bad in changes)
 
 
 # Every pair has its own bound in the RTL, so a fault in one pair must show while the others hold.
 @pytest.mark.parametrize("pair", range(4))
 def test_settings_kill_cosine_bound_bit_of_each_pair(pair):
-    changes = last_frame_changes(cases.settings, edge_flag=edge_without_pair_bound_bit(pair))
+    changes = frame_changes(cases.settings, -1, edge_flag=edge_without_pair_bound_bit(pair))
     assert any(good[5] != PLAIN and bad[5] == PLAIN for good, bad in changes)
+
+
+def test_left_test_matches_the_comparison():
+    rng = random.Random(11)
+    for _ in range(20000):
+        threshold = rng.randrange(256)
+        n_L, n_P = rng.randrange(-(1 << 22), 1 << 22), rng.randrange(-(1 << 22), 1 << 22)
+        assert left_test(threshold, n_L, n_P) == (256 * n_L >= threshold * (n_L + n_P))
+
+
+# The engine solves a pixel after a plain left neighbor in the lane that also serves the
+# partner, so the fault is applied wherever the left neighbor did not keep L.
+def test_solver_corners_kill_left_carry_bit_after_plain_left():
+    changes = frame_changes(cases.solver_corners, -2, solve_otherwise=solve_with_left_carry_bit)
+    assert any(good[5] == DISCARDED and bad[5] == RESOLVED for good, bad in changes)
