@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/co
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place cts route finish views early check check-final clock-tree power-sources gate-sims picture congestion timing
+.PHONY: synth floorplan place cts route finish views early check check-final clock-tree power-sources gate-sims picture congestion-map congestion timing
 
 # SRAM views
 # The kit's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF, which stops the
@@ -89,11 +89,20 @@ power-sources:
 	cd $(PROJECT_ROOT) && $(OPENROAD_PYTHON) scripts/power_sources.py --odb $(RESULTS)/6_final.odb --pitch $(STRAP_PITCH) --out $(WORK_HOME)/power.toml
 	diff -q $(WORK_HOME)/power.toml $(POWER_SOURCES) || { echo "signoff/mpi_engine.power.toml is stale: copy $(WORK_HOME)/power.toml"; exit 1; }
 
+# Layout picture of a stage: make picture PICTURE_STAGE=6_final
+PICTURE_STAGE ?= 3_place
 picture:
-	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_DEF=$(WORK_HOME)/placed.def openroad -no_splash -exit $(FLOW_DIR)/picture.tcl > /dev/null
-	klayout -b -rd layout=$(WORK_HOME)/placed.def -rd picture=$(WORK_HOME)/placed.png \
+	PICTURE_ODB=$(RESULTS)/$(PICTURE_STAGE).odb PICTURE_DEF=$(WORK_HOME)/$(PICTURE_STAGE).def openroad -no_splash -exit $(FLOW_DIR)/picture.tcl > /dev/null
+	klayout -b -rd layout=$(WORK_HOME)/$(PICTURE_STAGE).def -rd picture=$(WORK_HOME)/$(PICTURE_STAGE).png \
 	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef" \
 	  -r $(FLOW_DIR)/picture.py
+
+# Overflow cells of the last global route over the placed layout
+congestion-map:
+	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_DEF=$(WORK_HOME)/3_place.def openroad -no_splash -exit $(FLOW_DIR)/picture.tcl > /dev/null
+	klayout -b -rd layout=$(WORK_HOME)/3_place.def -rd picture=$(WORK_HOME)/congestion.png -rd report=$(WORK_HOME)/reports/ihp-sg13g2/mpi_engine/base/congestion.rpt \
+	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef" \
+	  -r $(FLOW_DIR)/congestion_map.py
 
 congestion:
 	CONGESTION_ODB=$(RESULTS)/3_place.odb CONGESTION_REPORT=$(WORK_HOME)/congestion.rpt FLOW_DIR=$(FLOW_DIR) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
