@@ -6,7 +6,7 @@ only the requirements and the plan, and were asked to break it with concrete
 cases. A second reading of the plan later raised five more cases (R1 to R5).
 Every finding below is fixed in the specification unless the table says
 otherwise. The last column names the test or run that covers it and whether
-that test has run on the design as it stands (commit d741ef0 and later).
+that test has run on the design as it stands (commit ed5d564 and later).
 
 Findings
 --------
@@ -29,8 +29,8 @@ Findings
      - Resolved candidates outside the frame are absent, an edge pixel
        without L or a partner is discarded, pixel 0 always has choice RAW,
        and row 0 never reads the resolved store.
-     - bench run ``borders`` (passes); four-state simulation after reset
-       (not yet written)
+     - bench run ``borders`` (passes); four-state simulation of the routed
+       netlist after reset (first full pass, passes)
    * - DR2
      - ``presetn`` is asserted while the core's first synchronizer stage
        holds ``req``. The bridge resets its held address and data, and the
@@ -74,15 +74,18 @@ Findings
      - serious
      - Resolved-store macros stacked at the north-east, the south edge
        holds two macros, its eastern part the pins and the register file.
-     - trial placements 1 to 5 at the 53% outline; the floorplan check
-       script passed on trials 1 and 5 and was seen to fail on a moved pin
+     - trial placements 1 to 6 and the first full pass at the 53% outline;
+       the floorplan check passes on the routed database (first full pass)
+       and was seen to fail on a moved pin
    * - DR8
      - The dominance-rule change adds a flop to a clock leaf that is
        already at the fanout limit of eight in a frozen tree.
      - serious
      - The control register and its frame copy have clock gates of their
        own, so their leaves keep at most seven sinks.
-     - leaf fanout check after the clock tree (not yet run)
+     - leaf fanout check of the clock-tree script on the routed database
+       (first full pass: one sink on each leaf, passes; seen to fail on a
+       database without a tree)
    * - DR9
      - The changed dominance rule cannot meet both 150 cells and the
        decision-cycle reserve.
@@ -93,18 +96,18 @@ Findings
        lane in the third cycle.
      - trial synthesis of the changed rule against the base at ed5d564
        (about 109 cells with the two CTRL flops and the read-back bit);
-       decision cycle +3.67 ns in the wire-free estimate at ed5d564; the
-       routed slack is reported in the first full pass record (open until
-       it is at least 3 ns)
+       decision cycle +4.80 ns placed (trial 6) and +4.55 ns routed by the
+       flow's extraction (first full pass)
    * - DR10
      - Budgets taken from the macro's best case leave less wire and skew
        margin than planned.
      - minor
      - Capture flops sit within about 50 um of the macro pins, and the
        clock tree balances macro clock pins with flops.
-     - placed timing report of the macro read paths (not yet read out
-       separately; no macro read path is among the failing groups of
-       trials 4 and 5)
+     - clock-tree script on the routed database (first full pass: every
+       macro clock within 0.191 ns of its capture flops, passes); no macro
+       read path is among the failing setup groups, but the capacitance of
+       some ``A_DOUT`` pins is over their limit (open, electrical)
    * - DR11
      - With n_L = n_P = 5,000,000 a 24-bit sum wraps and the pixel is
        discarded.

@@ -32,4 +32,4 @@ for layer in view.each_layer():
         layer.dither_pattern = 0
 view.max_hier()
 view.zoom_fit()
-view.save_image(picture, 2000, 1000)
+view.save_image(picture, int(width) if "width" in globals() else 2000, int(width) // 2 if "width" in globals() else 1000)

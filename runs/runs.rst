@@ -2,9 +2,10 @@ Runs
 ====
 
 Every run of the flow that decided something. Figures are at the slow corner
-(1.08 V, 125 C) with placement parasitics and ideal clocks; hold is before
-any clock tree. Overflow is the global-route estimate where one was made.
-No run has been routed, so no DRC count exists yet. Area is the die.
+(1.08 V, 125 C). Placed trials use placement parasitics and ideal clocks, and
+their hold is before any clock tree. The routed pass gives sign-off's figures
+(extracted, propagated clocks). Overflow is the global-route estimate where
+one was made, DRC the detailed router's count. Area is the die.
 
 =======  =======  ==========  ========  ==========  ========  ============  =====  =========  =============
 Run      Commit   Stage       WNS (ns)  TNS (ns)    Hold (ns) Overflow      DRC    Die (mm2)  Logic cells
@@ -16,6 +17,7 @@ trial 3b 85355f1  placed      -6.342    -909.4      -0.641    not run       none
 trial 4  d741ef0  placed      -2.691    -329.1      -0.651    not run       none   3.852      90,684
 trial 5  213a499  placed      -2.388    -119.1      -0.653    not run       none   3.686      78,353
 trial 6  ed5d564  placed      -2.030    -85.3       -0.648    not run       none   3.650      78,406
+pass 1   ed5d564  routed      -1.936    -127.5      -0.332    87            0      3.650      78,406
 =======  =======  ==========  ========  ==========  ========  ============  =====  =========  =============
 
 (a) the working tree shortly before ad3dd6e, solver in the straight form.
@@ -28,6 +30,7 @@ Records:
 * Trial 4: restructured recurrence
 * Trial 5: second timing pass, booth mapping
 * Trial 6: decision by outcome bits, depth unit in parallel turns
+* First full pass: clock tree, routing, GDS and a whole sign-off run
 * The solver's recurrence: slack before and after restructuring
 * Sizing: NUM_CANDIDATES
 * Dominance rule change: trial synthesis against the base

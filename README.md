@@ -9,91 +9,101 @@ a 2-bit class to the depth post-filter on its east edge. It is one flat level
 with six 512x64 SRAM macros (line store and resolved-row store) and an APB
 register file on its own clock.
 
-![placed layout](runs/trial5_placed.png)
+![routed layout](runs/pass1_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
-ports and registers are in [doc/interface.rst](doc/interface.rst), and the
+ports and registers are in [doc/interface.rst](doc/interface.rst), what the
+chip must provide is in [doc/integration.rst](doc/integration.rst), and the
 review findings with the tests that cover them are in
 [doc/design_review.rst](doc/design_review.rst).
 
-**Status: placed trial, not signed off.** The design is synthesized and
-placed at full size. It is not routed, and no whole sign-off run has been
-made.
+**Status: routed once, not signed off.** The design has been routed to GDS
+and taken through one whole sign-off run (run record "First full pass").
+Setup timing still misses by about 1.9 ns in the solver, and electrical,
+hold and clock-slew items fail, so the RTL is not frozen yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 8.695 ns with OCV and 260 ps; placed WNS no worse than -0.43 ns | placed WNS -2.388 ns, TNS -119.1 ns | trial 5 (213a499) |
-| Recurrence, worst loop stage | fits one cycle | -6.53 ns before, -2.05 ns after restructuring, -0.29 ns after the second pass (placed) | trials 3, 4, 5 (85355f1, d741ef0, 213a499) |
-| Hold at the fast corner | no negative slack | not measured (no clock tree yet) | |
-| Throughput | 2.0 cycles a pixel at most | 2.000 | bench workload (213a499) |
-| Latency over one line | 32 cycles at most | 31 | bench workload (213a499) |
-| Latency spread | 0 | 0 | bench workload (213a499) |
-| Size | about 31,000 cells (an estimate); the size check allows 93,000 logic cells | 78,353 logic cells | trial 5 synthesis (213a499) |
-| Outline | 2:1, 53% utilization at floorplan | die 2700.96 x 1364.58 um, 52.94% at floorplan | trial 5 (213a499) |
-| Macros and pins | as the floorplan section says, none north | `scripts/check_floorplan.py` PASS | trial 5 (213a499) |
-| Scan | 8 chains on clk, 1 on pclk | 9 chains stitched by location | trial 5 (213a499) |
-| Bench | every run passes | 11 of 11 runs pass | signoff --only bench (213a499) |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff --only coverage (213a499) |
-| Mutants | 26 of 30 and 14 of 20 caught | passes, 3 survivors | signoff --only mutants (after 213a499) |
-| Dominance-rule change | at most 150 cells | about 56 cells (decision logic 53, two flops, one read cell) | trial synthesis (d741ef0) |
-| Static IR drop | 3% per rail | not measured | |
-| Routing, DRC, LVS, power | clean | not run | |
+| Core clock, setup at the slow corner | 8.695 ns with OCV and 260 ps; placed WNS no worse than -0.43 ns, routed slack positive | placed -2.030 ns (TNS -85.3); routed -1.936 ns, 156 endpoints | trial 6, pass 1 (ed5d564) |
+| Recurrence, decision cycle | fits one cycle, 3 ns reserve for the change | +4.80 ns placed, +4.55 ns routed (flow extraction) | trial 6, pass 1 (ed5d564) |
+| Hold, every corner | no negative slack | -0.332 ns (slow), -0.202 ns (fast) at the line-store macro inputs | pass 1 (ed5d564) |
+| Throughput | 2.0 cycles a pixel at most | 2.000 | bench workload (ed5d564 and later) |
+| Latency over one line | 32 cycles at most | 31 | bench workload (ed5d564 and later) |
+| Latency spread | 0 | 0 | bench workload (ed5d564 and later) |
+| Size | about 31,000 cells (an estimate); the size check allows 93,000 logic cells | 78,406 logic cells | pass 1 synthesis (ed5d564) |
+| Outline | 2:1, 53% utilization at floorplan | die 2689.44 x 1357.02 um, 53.02% at floorplan | pass 1 (ed5d564) |
+| Macros and pins | as the floorplan section says, none north | `scripts/check_floorplan.py` PASS on the routed database | pass 1 (ed5d564) |
+| Scan | 8 chains on clk, 1 on pclk, shift through every chain | 9 chains (643 x 6, 645, 638, 86 flops), scan shift simulation PASS | pass 1 (ed5d564) |
+| Reset from unknown state | no control output unknown | four-state simulation PASS | pass 1 (ed5d564) |
+| Clock tree | flops within 0.5 ns, macros within 0.3 ns of their capture flops, control leaves at most 7 sinks | clk skew 0.690 ns (miss), macros within 0.191 ns, leaves of 1 sink | pass 1 (ed5d564) |
+| Bench | every run passes | 11 of 11 runs pass | signoff (ed5d564 and later) |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff (ed5d564 and later) |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | signoff mutants with the later cases |
+| Equivalence | netlist equals synthesis | equiv 6 of 6 | pass 1 (ed5d564) |
+| Dominance-rule change | at most 150 cells | about 109 cells | trial synthesis (ed5d564) |
+| Routing | no DRC marker, no antenna violation | router 0 violations, antenna check 0 | pass 1 (ed5d564) |
+| Electrical | slew, capacitance and fanout limits | 78 slew and 17 capacitance pins over at the slow corner | pass 1 (ed5d564) |
+| Static IR drop, power, DRC, LVS | 3% per rail, clean decks | see the run record | pass 1 (ed5d564) |
 
 ## What is closed and what is open
 
-Closed: the specification and interface description, the reference model
-and its tests, the full-size RTL with the restructured recurrence, the
-testbench with its three figures, the constraints for both modes, the flow
-through placement with the floorplan, pin, grid and scan scripts, and the
+Closed: the specification, interface description and integration notes, the
+reference model and its tests, the full-size RTL with the restructured
+recurrence and a decision cycle with more than 3 ns to spare, the testbench
+with its three figures, the constraints for both modes, the flow to GDS and
+hand-off views with the floorplan, pin, grid, scan, clock-tree and
+global-route scripts, the scan shift and four-state simulations, and the
 trial synthesis of the dominance-rule change.
 
 Open:
 
-- Placed setup slack is -2.388 ns against the -0.43 ns goal. The misses are
-  the solver lane's products of the normal equations and the products of
-  the pixel above (run record "Trial 5").
-- The decision cycle has +0.07 ns placed, far short of the 3 ns reserve that
-  the dominance-rule change needs.
+- Setup misses by 2.030 ns placed and 1.936 ns routed. The misses are the
+  solver lane's first stage (dot products and the scale shift in one
+  cycle), the products of the pixel above and the lane's four-term sums
+  (run records "Trial 6" and "First full pass").
+- Electrical, hold and clock-slew misses at the resolved stack and the
+  line-store macros, because the flow does no repair at global route. A
+  routed ECO stage is the planned fix.
+- Global routing leaves 87 overflows at the mouth of the resolved stack's
+  gap, which the detailed router clears.
+- Clock skew on clk is 0.690 ns against the 0.5 ns target.
+- The RTL is not frozen, because the setup misses need RTL work.
 - The design is about two and a half times the planned cell estimate. The
   candidates count stays at 3, because 2 would remove most of the correction
   (run record "Sizing: NUM_CANDIDATES").
-- Three mutant survivors: bit 23 of G_LP squared, which no input reaches
-  (|G_LP| is at most 2048); the reset of the contract-error pulse, whose
-  loss no output shows because the register file is in the same reset; and
-  bit 3 of a norm-product slice in the edge detector, which still needs a
-  directed case. The first two are readings, not proofs.
+- One mutant survivor: bit 23 of G_LP squared, which no input reaches
+  (|G_LP| is at most 2048). This is a reading, not a proof.
 - The core power grid has no Metal5 straps (only over the SRAMs), because
   every attempt left rails unconnected (PDN-0179). The specification (section
-  Power grid) asks for sparse
-  Metal5 straps over the channel.
+  Power grid) asks for sparse Metal5 straps over the channel.
 - The partner choice ignores L (the specification, section Known limitations),
   kept as a failing model test.
-- Clock tree, routing, GDS, a whole sign-off run, the scan shift and
-  four-state simulations, IR drop and the integration notes are not done.
+- The dominance-rule change's own bench, expected outputs and sign-off
+  configuration are not done.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `mpi_engine` |
-| `tb/` | self-checking testbench, eleven runs |
+| `tb/` | self-checking testbench (eleven runs), gate-level scan shift and four-state simulations in `tb/gate/` |
 | `model/` | Python reference model, case generator and the model's tests |
 | `tests/cases/` | bench stimulus and expected outputs (generated by `model/cases.py`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration, floorplan generator, grid, scan and report scripts |
-| `scripts/` | floorplan and scan target check |
+| `scripts/` | floorplan, clock-tree and IR feed-point scripts |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | table of runs and a record of each run that decided something |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with OpenROAD and
-Yosys (read_slang built in), Verilator, the IHP SG13G2 kit in `$PDK_ROOT`,
-Python 3.11 with pytest, and GNU make.
+Yosys (read_slang built in), Verilator, Icarus Verilog, KLayout, the IHP
+SG13G2 kit in `$PDK_ROOT`, Python 3 with pytest, and GNU make.
 
 ## Commands
 
@@ -101,8 +111,9 @@ Python 3.11 with pytest, and GNU make.
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global and detailed placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make synth floorplan place` | the flow stage by stage into `build/flow` |
-| `make signoff` | the flow and a whole sign-off run; the flow ends at placement for now, so the layout, timing and deck checks of that run fail |
+| `make synth floorplan place route gds views` | the flow stage by stage into `build/flow` |
+| `make signoff` | the flow to GDS and views, a whole sign-off run, then `make own-checks` |
+| `make own-checks` | floorplan check on the routed database, clock-tree insertion, skew and leaf fanout, IR feed points, scan shift and four-state simulations of the final netlist |
 
 `build/` is where every run writes. CI calls `.ci/run`, which installs
 pytest and runs `make ci`.
