@@ -20,7 +20,8 @@ review findings with the tests that cover them are in
 **Status: routed once, not signed off.** The design has been routed to GDS
 and taken through one whole sign-off run (run record "First full pass").
 Setup timing still misses by about 1.9 ns in the solver, and electrical,
-hold and clock-slew items fail, so the RTL is not frozen yet.
+hold and clock-slew items fail, so the RTL is not frozen yet. Every failing
+item stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
