@@ -91,9 +91,26 @@ which no input reaches). Later in the same run:
 .. code-block:: text
 
     PASS  gatesim      22 of 22 items passed
+    PASS  power        4 of 4 items passed
+    FAIL  rtl          5 of 6 items passed
+          registers: 99 of 5576 registers' next states differ from the RTL:
+            u_depth.g_stage[2].z_q[2], ... and 94 more
+          note: 8 registers of the RTL have no partner: u_depth.g_stage[1].z_q[2],
+            u_depth.unwrapped_q[0], u_depth.theta_first[0], u_depth.theta[0],
+            u_depth.high_up[0] and 3 more
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          10 of 10 items passed
 
-The checks rtl, routing, power, ir, drc, lvs, levels, goals and record had
-not reported when this record was written.
+Static IR drop, fed at the 468 points where the chip's TopMetal2 straps
+cross the block's pins: 0.09% on VDD (worst 1.10 mV) and 0.10% on VSS
+(1.15 mV), against 3%. LVS treats the SRAMs as the kit's black boxes.
+
+The rtl failure is the depth unit's: bits that are constant in the RTL
+(the lowest bits of the angle and of some CORDIC z stages) are removed by
+synthesis, so those registers have no partner in the netlist and everything
+they feed is undecided. The RTL must drop those bits. The equivalence of the
+final netlist with the synthesized one passes.
 
 Setup at the slow corner by endpoint group, from the routed database and
 the flow's own extraction (OpenROAD, 6_final.spef; sign-off's extraction
