@@ -46,7 +46,9 @@ item stands in `signoff/pending` with its figure and cause.
 | Dominance-rule change | at most 150 cells | about 109 cells | trial synthesis (ed5d564) |
 | Routing | no DRC marker, no antenna violation | router 0 violations, antenna check 0 | pass 1 (ed5d564) |
 | Electrical | slew, capacitance and fanout limits | 78 slew and 17 capacitance pins over at the slow corner | pass 1 (ed5d564) |
-| Static IR drop, power, DRC, LVS | 3% per rail, clean decks | see the run record | pass 1 (ed5d564) |
+| Static IR drop | 3% per rail, fed where the chip's TopMetal2 straps cross the pins (200 um) | 0.09% VDD, 0.10% VSS | pass 1 (ed5d564) |
+| LVS | clean | passes (SRAMs as black boxes) | pass 1 (ed5d564) |
+| DRC | clean | see the run record | pass 1 (ed5d564) |
 
 ## What is closed and what is open
 
