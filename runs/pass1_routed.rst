@@ -106,11 +106,13 @@ Static IR drop, fed at the 468 points where the chip's TopMetal2 straps
 cross the block's pins: 0.09% on VDD (worst 1.10 mV) and 0.10% on VSS
 (1.15 mV), against 3%. LVS treats the SRAMs as the kit's black boxes.
 
-The drc check had not reported when this record was landed. Of its decks,
-the latch-up rules LU.a and LU.d had finished with 0 errors after 16 and 27
-minutes, and four more were still running after 30 minutes, so DRC is
-unchecked in this pass. The goals, levels and record checks come after it
-and had not reported either.
+The drc check had not reported when this record was landed, 75 minutes
+into it. Its decks for the front-end and well tables had finished with 0
+items, and five of its six extra decks (among them the latch-up rules LU.a
+and LU.d) with 0 errors. The back-end deck (metals and vias) and one extra
+deck were still running, so DRC of the metal layers is unchecked in this
+pass. The goals, levels and record checks come after it and had not
+reported either.
 
 The rtl failure is the depth unit's: bits that are constant in the RTL
 (the lowest bits of the angle and of some CORDIC z stages) are removed by

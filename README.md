@@ -48,7 +48,7 @@ item stands in `signoff/pending` with its figure and cause.
 | Electrical | slew, capacitance and fanout limits | 78 slew and 17 capacitance pins over at the slow corner | pass 1 (ed5d564) |
 | Static IR drop | 3% per rail, fed where the chip's TopMetal2 straps cross the pins (200 um) | 0.09% VDD, 0.10% VSS | pass 1 (ed5d564) |
 | LVS | clean | passes (SRAMs as black boxes) | pass 1 (ed5d564) |
-| DRC | clean | not finished in pass 1 (latch-up decks 0 errors, the rest still running) | pass 1 (ed5d564) |
+| DRC | clean | not finished in pass 1: front-end, well and five extra decks 0 errors, metal deck unchecked | pass 1 (ed5d564) |
 
 ## What is closed and what is open
 
@@ -74,7 +74,8 @@ Open:
 - Clock skew on clk is 0.690 ns against the 0.5 ns target.
 - The rtl check fails on constant register bits of the depth unit that
   synthesis removes.
-- DRC of the routed GDS did not finish within the first full pass.
+- DRC of the routed GDS did not finish within the first full pass (the metal
+  deck is unchecked).
 - The RTL is not frozen, because the setup misses need RTL work.
 - The design is about two and a half times the planned cell estimate. The
   candidates count stays at 3, because 2 would remove most of the correction
