@@ -15,8 +15,11 @@ contract, the pipeline, clocking and resets, and the floorplan.
 
 The RTL is frozen at commit e2a947a, the source of the second full pass. A
 later RTL change must cite the report, review finding or failing test that
-calls for it. The one change since, the resolved store's output register,
+calls for it. Two changes came since. The resolved store's output register
 cites the second pass's setup report (1.773 ns short on the store's read data).
+The registered lane-1 operands cite the placed setup report of that change
+(0.482 ns short, where the stage select of the lane-1 dot products passed a
+buffer tree of up to 2.8 ns before the multipliers).
 
 Stream and framing
 ------------------
@@ -263,7 +266,11 @@ stage takes the product of the chosen one. The branch has the same problem
 with L itself, because the decision of pixel x-1 loads the resolved register in
 that cycle. It multiplies each of the register's three next values (its kept
 value, P_(x-1) and z_(x-1)) with P and z of pixel x+1, and the choice of pixel
-x-1 picks the pair in the shift stage. The shift stage also forms the sums
+x-1 picks the pair in the shift stage. The operands of these products
+alternate between the two cycles of the slot (z and P of pixel x+1, and
+P_(x-1) or z_(x-1) from the stage that holds them), so each operand is a
+register loaded in both cycles with its select ahead of it, and the
+multipliers start from flops. The shift stage also forms the sums
 G_PP - G_LP, G_LL - G_LP, G_PP + G_LP and G_LL + G_LP, so that n_L + n_P and
 n_L - n_P are each a sum of two products in the next stage.
 

@@ -421,6 +421,7 @@ module unmix_solver #(
 
   // Partner choice, selected into the stage 13 registers
   logic [51:0] p13, p15, p17;
+  logic [51:0] p13_next;
   logic [27:0] pp13, pp15, pp17;
   logic [27:0] pz13;
   logic [27:0] pz_or13;
@@ -444,8 +445,10 @@ module unmix_solver #(
         eligible_a12 <= eligible_a10;
       end
 
+      assign p13_next = a12;
+
       always_ff @(posedge stage13_clk) begin
-        p13 <= a12;
+        p13 <= p13_next;
         pp13 <= aa12;
         pz13 <= az11;
         pz_or13 <= aa12 | zz12;
@@ -603,14 +606,15 @@ module unmix_solver #(
         assign pz_selected = wins ? arz12 : az11;
       end
 
+      assign p13_next = partner_is_r ? z10 : p_selected;
+
       always_ff @(posedge stage13_clk) begin
+        p13 <= p13_next;
         if (partner_is_r) begin
-          p13 <= z10;
           pp13 <= zz10;
           pz13 <= rz11;
           pz_or13 <= zz10 | zz12;
         end else begin
-          p13 <= p_selected;
           pp13 <= pp_selected;
           pz13 <= pz_selected;
           pz_or13 <= pp_selected | zz12;
@@ -755,9 +759,17 @@ module unmix_solver #(
   logic             choice_left;
   logic             choice_partner;
 
-  assign lane1_right = valid[12] ? z12 : p13;
-  assign lane1_partner = valid[12] ? p15 : p17;
-  assign lane1_raw = valid[12] ? z15 : z17;
+  // The operands are registered with their select ahead of the register, loaded
+  // in both cycles of the slot: each holds in cycle t what the select of z12 or
+  // p13, p15 or p17, and z15 or z17 by valid[12] gives in cycle t, formed from
+  // the next values of those registers in cycle t-1. The stage select then fans
+  // out before the register instead of into the multipliers.
+  always_ff @(posedge operand_clk) begin
+    lane1_right <= valid[11] ? z10 : p13_next;
+    lane1_partner <= valid[11] ? (valid[14] ? p13 : p15) : (valid[16] ? p15 : p17);
+    lane1_raw <= valid[11] ? (valid[14] ? z13 : z15) : (valid[16] ? z15 : z17);
+  end
+
   assign kept_dot = dot(res_value, lane1_right);
   assign partner_dot = dot(lane1_partner, lane1_right);
   assign raw_dot = dot(lane1_raw, lane1_right);
