@@ -29,7 +29,7 @@ resolved stack and the macro inputs. Every failing item stands in
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 8.695 ns with OCV and 260 ps; placed WNS no worse than -0.43 ns (5% of the period), routed slack positive | placed -0.402 ns (trial 9) and -0.434 ns (pass 2); routed -1.773 ns, 221 endpoints, all but 24 of them behind the resolved store's read data | trial 9 (ea94a6b), pass 2 (e2a947a) |
+| Core clock, setup at the slow corner | 8.695 ns with OCV and 260 ps; placed WNS no worse than -0.43 ns (5% of the period), routed slack positive | placed -0.192 ns (trial 10, 21 endpoints); routed -1.773 ns in pass 2, 221 endpoints, all but 24 of them behind the resolved store's read data | trial 10 (e628318), pass 2 (e2a947a) |
 | Recurrence, decision cycle | fits one cycle, 3 ns reserve for the change | +4.80 ns placed, +4.55 ns routed (flow extraction) | trial 6, pass 1 (ed5d564) |
 | Hold, every corner | no negative slack | -0.231 ns (slow) at the line-store macro inputs; the routed repair stage was not in the pass | pass 2 (e2a947a) |
 | Throughput | 2.0 cycles a pixel at most | 2.000 | bench workload (e2a947a and later) |
@@ -80,7 +80,9 @@ Open:
   copy of it the stage routed clean, cleared the clock-slew miss and left 10
   hold endpoints (-0.110 ns at the fast corner) on the resolved stack's nets.
 - The resolved store's output register placed at -0.482 ns in CI (3744d69),
-  0.05 ns outside 5% of the period, now led by the lane-1 dot products.
+  led by the lane-1 dot products; with their operands registered (e628318)
+  the head places at -0.192 ns (run record "Trial 10"), within 5% of the
+  period, but neither change has been routed yet.
 - Clock skew on clk is 0.591 ns against 0.5, and the resolved stack's capture
   flops are up to 0.522 ns from their macro's clock against 0.3.
 - The design is about three times the planned cell estimate (91,128 logic
