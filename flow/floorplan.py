@@ -11,7 +11,6 @@ STACK_GAP = 50.0
 MACRO_GAP = 4.8
 HALO = 10.0
 MOUTH_APRON = 20.0
-MOUTH_DEPTH = 40.0
 PIN_LENGTH = 1.0
 SOUTH_PORTS = ("clk", "rst_n", "scan_en", "scan_mode", "scan_in", "scan_out",
                "apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata",
@@ -169,17 +168,20 @@ for name, box in boxes.items():
                 and min(box.yMax(), second.yMax()) > max(box.yMin(), second.yMin()):
             fail(f"{name} overlaps {other}")
 
-# Resolved-stack channel
-# Every net to the upper macro's pins enters the channel from the west, and with cells
-# packed into its mouth global routing overflows there. A soft blockage keeps the mouth
-# free of cells while the capture flops stay under their pins further in. Legalization
-# and repair may still put cells there.
+# Resolved-stack gap
+# Every net to the upper macro's pins enters the gap from the west, and the placer's
+# half-perimeter model does not see the lower macro: left to itself it fills the gap
+# with the lower macro's flops and the upper macro's drivers, whose routes then go
+# round the lower macro. A soft blockage keeps the global placer out of the whole gap
+# and its mouth; after global placement flow/gap.tcl moves the upper macro's capture
+# flops under their pins and buffers every net at the mouth. Legalization and repair
+# may still put cells there.
 lower = boxes["u_resolved_mem1"]
 upper = boxes["u_resolved_mem0"]
 mouth = odb.dbBlockage_create(block, lower.xMin() - um(MOUTH_APRON), lower.yMax(),
-                              lower.xMin() + um(MOUTH_DEPTH), upper.yMin())
+                              lower.xMax(), upper.yMin())
 mouth.setSoft()
-print(f"channel mouth blockage from {(lower.xMin() - um(MOUTH_APRON)) / dbu:.2f} to {(lower.xMin() + um(MOUTH_DEPTH)) / dbu:.2f} um")
+print(f"gap blockage from {(lower.xMin() - um(MOUTH_APRON)) / dbu:.2f} to {lower.xMax() / dbu:.2f} um")
 
 # Pins
 metal2 = tech.findLayer("Metal2")

@@ -1,4 +1,9 @@
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] gap.tcl]
+
+# Upper resolved macro's capture flops into its gap, buffers at the gap's mouth
+# (the macro halo of floorplan.py)
+place_resolved_gap 10
 
 # Scan chains
 stitch_scan_chains

@@ -1,0 +1,138 @@
+# Upper macro of the resolved stack and its gap
+# u_resolved_mem0 faces its pins into the 50 um gap above u_resolved_mem1, and the gap
+# opens only to the west. The placer's wire model is the half perimeter, which does not
+# see the lower macro, so it put the upper macro's capture flops and drivers under the
+# lower macro, and their routes went round it: in the second pass the routed nets were
+# up to 2.3 mm long, with 3.1 ns of slew and 323 fF on the macro's pins, where the
+# estimate had seen a few hundred microns.
+#
+# After global placement, so that scan stitching, repair and legalization all see it:
+# - each capture flop of the upper macro moves into the gap under its A_DOUT pin, and
+#   its clock gate to the middle of them;
+# - every signal net with pins both in the gap and outside it gets a buffer at the gap's
+#   mouth, which takes the pins on the far side from the driver.
+# Every net out of the gap then runs in two pieces, one inside the gap and one from the
+# mouth into the channel, and the half perimeter of each is close to its route.
+
+proc gap_mterm_is_clock {iterm} {
+    return [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK A_CLK GATE}}]
+}
+
+proc gap_macro {block name} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK" && [regexp "(^|\[./\])${name}(\[./\]|$)" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        utl::error FLW 820 "[llength $found] macros match $name, not one."
+    }
+    return [lindex $found 0]
+}
+
+proc gap_row_ys {block y0 y1 height} {
+    set ys {}
+    foreach row [$block getRows] {
+        set y [[$row getBBox] yMin]
+        if {$y >= $y0 && $y + $height <= $y1} {
+            lappend ys $y
+        }
+    }
+    return [lsort -integer -unique $ys]
+}
+
+proc place_resolved_gap {halo_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set halo [expr {round($halo_um * $dbu)}]
+    set upper [gap_macro $block u_resolved_mem0]
+    set lower [gap_macro $block u_resolved_mem1]
+    set low_box [$lower getBBox]
+    set up_box [$upper getBBox]
+    set gx0 [$low_box xMin]
+    set gx1 [$low_box xMax]
+    set gy0 [expr {[$low_box yMax] + $halo}]
+    set gy1 [expr {[$up_box yMin] - $halo}]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set rows [gap_row_ys $block $gy0 $gy1 $row_height]
+    if {[llength $rows] < 4} {
+        utl::error FLW 821 "The resolved gap holds [llength $rows] rows, fewer than 4."
+    }
+
+    # Capture flops, two rows under the pins, alternating by bit
+    set moved {}
+    set gate "NULL"
+    set index 0
+    foreach iterm [$upper getITerms] {
+        if {![string match "A_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        foreach sink [[$iterm getNet] getITerms] {
+            set inst [$sink getInst]
+            if {$inst eq $upper || [[$sink getMTerm] getName] ne "D"} continue
+            set width [[$inst getMaster] getWidth]
+            set y [lindex $rows [expr {[llength $rows] - 1 - ($index % 2)}]]
+            $inst setLocation [expr {max($gx0, min($gx1 - $width, $pin_x - $width / 2))}] $y
+            $inst setPlacementStatus PLACED
+            lappend moved $inst
+            incr index
+            set clock_net [[$inst findITerm CLK] getNet]
+            set driver [$clock_net getFirstOutput]
+            if {$driver ne "NULL" && [string match "sg13g2_*lgcp*" [[[$driver getInst] getMaster] getName]]} {
+                set gate [$driver getInst]
+            }
+        }
+    }
+    if {[llength $moved] == 0} {
+        utl::error FLW 822 "No capture flop found on the A_DOUT pins of [$upper getName]."
+    }
+    if {$gate ne "NULL"} {
+        set xs [lsort -integer [lmap inst $moved {lindex [$inst getLocation] 0}]]
+        $gate setLocation [lindex $xs [expr {[llength $xs] / 2}]] [lindex $rows end-2]
+        $gate setPlacementStatus PLACED
+        lappend moved $gate
+    }
+
+    # Nets across the gap's edge
+    set inside [dict create [$upper getName] 1]
+    foreach inst $moved {
+        dict set inside [$inst getName] 1
+    }
+    set nets [dict create]
+    foreach name [dict keys $inside] {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [gap_mterm_is_clock $iterm]} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    set mouth_x [expr {$gx0 + round(5 * $dbu)}]
+    set buffers 0
+    dict for {name net} $nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" && [llength [$net getBTerms]] == 0} continue
+        if {$driver ne "NULL" && [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} continue
+        set driver_inside [expr {$driver ne "NULL" && [dict exists $inside [[$driver getInst] getName]]}]
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [gap_mterm_is_clock $iterm]} continue
+            set here [dict exists $inside [[$iterm getInst] getName]]
+            if {$here != $driver_inside} {
+                lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        if {[llength $far] == 0} continue
+        set y [lindex $rows [expr {$buffers % [llength $rows]}]]
+        # insert_buffer takes the net from a single load pin, and warns if it is named too
+        set on_net {}
+        if {[llength $far] > 1} {
+            set on_net [list -net [get_nets $name]]
+        }
+        insert_buffer -buffer_cell sg13g2_buf_4 {*}$on_net -load_pins [get_pins $far] \
+            -location [list [expr {double($mouth_x + ($buffers / [llength $rows]) * round(4 * $dbu)) / $dbu}] \
+                           [expr {double($y) / $dbu}]] \
+            -buffer_name gap_mouth -net_name gap_mouth
+        incr buffers
+    }
+    utl::info FLW 823 "Resolved gap: [llength $moved] cells moved under [$upper getName], $buffers mouth buffers."
+}
