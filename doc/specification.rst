@@ -522,6 +522,14 @@ with gaps, which a 53% outline gives from about 0.59 mm2 of cells. With fewer
 cells the floorplan is redesigned before the outline is frozen; the RTL is
 never padded to fit.
 
+The gap opens only to the west, and a placer that measures wires by their
+half perimeter does not see the lower macro. Left alone, it filled the gap
+with the lower macro's flops and put the upper macro's flops under the lower
+macro, so their routes went round it. The gap is therefore kept free during
+global placement. Afterwards the upper macro's capture flops are placed under
+their pins, and every net that crosses the gap's edge gets a buffer at the
+mouth, so that each part of such a net is as long as its estimate.
+
 The channel is about 810 um high in the west, between the line-store rows,
 and about 760 um in the east, under the resolved stack. The line store and
 window lie in the west, the edge detector and the solver's front end in the
