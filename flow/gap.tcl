@@ -93,11 +93,38 @@ proc place_resolved_gap {halo_um} {
         lappend moved $gate
     }
 
-    # Nets across the gap's edge
     set inside [dict create [$upper getName] 1]
     foreach inst $moved {
         dict set inside [$inst getName] 1
     }
+
+    # Tie cells of the macro's constant pins and of the flops' resets
+    # Each tie drives one pin. Kept out of the gap by the blockage, they would
+    # cross the lower macro, where no vertical track is free.
+    set ties 0
+    foreach inst [$block getInsts] {
+        if {![string match "sg13g2_tie*" [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set loads {}
+            set all_inside 1
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                lappend loads $load
+                if {![dict exists $inside [[$load getInst] getName]]} {
+                    set all_inside 0
+                }
+            }
+            if {[llength $loads] == 0 || !$all_inside} continue
+            lassign [[lindex $loads 0] getAvgXY] found pin_x pin_y
+            set y [lindex $rows [expr {[llength $rows] - 3 - ($ties % 2)}]]
+            $inst setLocation [expr {max($gx0, min($gx1 - [[$inst getMaster] getWidth], $pin_x))}] $y
+            $inst setPlacementStatus PLACED
+            incr ties
+        }
+    }
+
+    # Nets across the gap's edge
     set nets [dict create]
     foreach name [dict keys $inside] {
         foreach iterm [[$block findInst $name] getITerms] {
@@ -134,5 +161,5 @@ proc place_resolved_gap {halo_um} {
             -buffer_name gap_mouth -net_name gap_mouth
         incr buffers
     }
-    utl::info FLW 823 "Resolved gap: [llength $moved] cells moved under [$upper getName], $buffers mouth buffers."
+    utl::info FLW 823 "Resolved gap: [llength $moved] cells and $ties ties moved under [$upper getName], $buffers mouth buffers."
 }
