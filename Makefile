@@ -2,7 +2,7 @@
 SIGNOFF := signoff run signoff/mpi_engine.toml
 FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 
-.PHONY: ci test model-test cases synth floorplan place early check-floorplan picture route gds views signoff own-checks
+.PHONY: ci test model-test cases eco-copy eco-test synth floorplan place early check-floorplan picture route gds views signoff own-checks
 
 # CI entry point
 ci: model-test test place early check-floorplan
@@ -15,6 +15,26 @@ cases:
 
 test:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+# ECO revision: the sources in a copy with the ECO's patches, and its cases from the model
+# with the changed rule. The copy's build/ is this build/, so the ECO configuration's paths
+# name the same files from either root.
+ECO_COPY := build/eco/src
+ECO_SOURCES := Makefile design.json constraints doc eco flow model rtl scripts signoff tb tests
+ECO_PATCHES := eco/left_bias.patch eco/left_bias_bench.patch
+
+eco-copy:
+	rm -rf $(ECO_COPY)
+	mkdir -p $(ECO_COPY)
+	cp -R $(ECO_SOURCES) $(ECO_COPY)/
+	for file in $(ECO_PATCHES); do patch -d $(ECO_COPY) -p1 --forward --quiet < $$file || exit 1; done
+	python3 $(ECO_COPY)/model/cases.py --rule left_bias $(ECO_COPY)/tests/cases
+	ln -s ../.. $(ECO_COPY)/build
+
+# The lock is judged from this root, where the locked files are; in the copy it has nothing to compare.
+eco-test: eco-copy
+	signoff run signoff/mpi_engine_eco.toml --only lock,design --out build/signoff/eco_lock
+	cd $(ECO_COPY) && signoff run signoff/mpi_engine_eco.toml --only lock,design,bench --out build/signoff/eco_test
 
 # Flow stages
 synth:

@@ -94,8 +94,9 @@ Findings
        its third cycle and ends in two outcome bits, so the decision cycle
        selects bits only. The change is one two-operand 26-bit sign test per
        lane in the third cycle.
-     - trial synthesis of the changed rule against the base at ed5d564
-       (about 109 cells with the two CTRL flops and the read-back bit);
+     - trial synthesis of the changed rule against the base, measured again
+       at e0cd956 (109 cells with the two CTRL flops and the read-back bit,
+       as at ed5d564);
        decision cycle +4.80 ns placed (trial 6) and +4.55 ns routed by the
        flow's extraction (first full pass)
    * - DR10

@@ -1,4 +1,8 @@
-"""Generates tests/cases/NAME.stim, NAME.exp and NAME.evt for every bench case from the reference model."""
+"""Generates tests/cases/NAME.stim, NAME.exp and NAME.evt for every bench case from the reference model.
+
+With --rule left_bias it generates the cases of the ECO revision instead, with the changed dominance
+rule and the left_bias case added.
+"""
 
 import argparse
 import math
@@ -9,8 +13,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from mpi_model import (  # noqa: E402
-    CONFIDENCE, CTRL, DISCARDED, EDGE, FRAME_SIZE, ID, LINE_PERIOD, PLAIN, RANGE_SCALE, RESOLVED,
-    SETTING_REGISTERS, STATUS, THRESHOLD, Engine, pack,
+    BASE, CONFIDENCE, CTRL, CTRL_LEFT_BIAS, DISCARDED, EDGE, FRAME_SIZE, ID, LEFT_BIAS, LINE_PERIOD, PLAIN,
+    RANGE_SCALE, RESOLVED, RULES, SETTING_REGISTERS, STATUS, THRESHOLD, Engine, pack,
 )
 
 CASE_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -181,9 +185,10 @@ class Placement:
 
 
 class Case:
-    def __init__(self, name, num_candidates=3):
+    def __init__(self, name, num_candidates=3, rule=BASE):
         self.name = name
         self.num_candidates = num_candidates
+        self.rule = rule
         self.inputs = {}
         self.accesses = []
         self.pulses = []
@@ -285,7 +290,7 @@ class Case:
         for access in self.accesses:
             actions.setdefault(access[0], []).append(("apb", access))
 
-        engine = Engine(self.num_candidates)
+        engine = Engine(self.num_candidates, self.rule)
         last = self.end
         stim = []
         expected = []
@@ -870,14 +875,87 @@ def scenes():
     return case
 
 
+# ECO revision
+
+def left_bias():
+    case = Case("left_bias", rule=LEFT_BIAS)
+    width, height, period = 10, 4, 52
+    bias_on, bias_off = 1 | CTRL_LEFT_BIAS, 1
+    first = {"width": width, "height": height, "period": period,
+             "confidence": confidence_setting(0xFFFF, 0)}
+
+    # Edge settings
+    # With the first setting of each pair only the mixed pixel steps, so its left neighbor stays
+    # plain and the pixel is solved against that neighbor's raw phasor. With the second the left
+    # neighbor steps too and keeps L, so the mixed pixel is solved against the resolved register.
+    # A cosine bound over 128 flags flat regions of most phases, but not of surfaces on the axes.
+    raw_source = edge_setting(100, 512)
+    resolved_source = edge_setting(200, 100)
+    resolved_by_amplitude = edge_setting(32, 100)
+
+    # Weights of L around the bias window
+    # For these orthogonal surfaces n_L / n_P follows w / (1 - w), so the bias takes L from
+    # w = 0.467 on and ties fall at 0.5. A threshold of 100 keeps either winner.
+    foreground = (1000, 0, 1000, 0)
+    background = (0, 1000, 0, 1000)
+    weights = column_image(height, [foreground, foreground, mix(foreground, background, 0.5), background,
+                                    background, mix(background, foreground, 0.48), foreground, foreground,
+                                    mix(foreground, background, 0.46), background])
+
+    frames = [(weights, period, dict(first, ctrl=bias_on, threshold=100, edge=raw_source)),
+              (weights, period, {"ctrl": bias_off}),
+              (weights, period, {"ctrl": bias_on, "edge": resolved_source}),
+              (weights, period, {"ctrl": bias_off}),
+              (weights, period, {"ctrl": bias_on, "threshold": 128})]
+
+    # Bias boundaries
+    # Each middle pixel was searched with solve_pixel. They give n_L + (n_P >>> 3) - n_P of 0 and
+    # -1 and a tie n_L = n_P. The amplitude steps between the two surfaces but not between the
+    # middle pixel and either of them, so the neighbors stay plain at a cosine bound of 32.
+    boundaries = [((358, -391, 292, 442), (46, -1037, 982, 40), (-232, -1601, 1588, -308), 2245),
+                  ((1541, 559, -1368, 903), (935, 153, -609, 661), (413, -203, 40, 458), 3256),
+                  ((-389, 34, -233, -313), (-630, -544, 337, -697), (-865, -1121, 907, -1088), 3011)]
+    for left, middle, right, amplitude_step in boundaries:
+        image = column_image(height, [left, left, middle] + [right] * (width - 3))
+        frames.append((image, period, {"ctrl": bias_on, "threshold": 100,
+                                       "edge": edge_setting(32, amplitude_step)}))
+        frames.append((image, period, {"ctrl": bias_off}))
+        frames.append((image, period, {"ctrl": bias_on, "edge": resolved_by_amplitude}))
+
+    # Partner source
+    # A pixel that keeps its partner hands it on as L only when the partner is the surface above,
+    # which directed columns do not give without discarding the rows around it. In these two
+    # scenes such a pixel meets a tie and the bias window.
+    wide, tall = 64, 12
+    wide_period = 2 * wide + 32
+    scenes = [random_scene(random.Random(seed), wide, tall) for seed in (21, 22)]
+    for scene in scenes:
+        frames.append((scene, wide_period, {"width": wide, "height": tall, "period": wide_period,
+                                            "ctrl": bias_on, "threshold": 100, "edge": edge_setting(96, 512)}))
+    placements = sequence(case, 0, frames)
+
+    # The bit is copied at in_sof, so a write inside a frame waits for the next one
+    last = placements[-1]
+    cycle = case.write(last.start + 8, CTRL, bias_off)
+    case.read(cycle, CTRL)
+    case.frame(last.next_start, scenes[-1], wide_period)
+    return case
+
+
 BUILDERS = (workload, core_reset, apb_reset, borders, short_frames, contract, settings,
             solver_corners, scenes)
+ECO_BUILDERS = BUILDERS + (left_bias,)
 
 
-def generate(directory=CASE_DIR, report=True):
+def builders(rule=BASE):
+    return ECO_BUILDERS if rule == LEFT_BIAS else BUILDERS
+
+
+def generate(directory=CASE_DIR, report=True, rule=BASE):
     total = 0
-    for builder in BUILDERS:
+    for builder in builders(rule):
         case = builder()
+        case.rule = rule
         edges, stats = case.save(directory)
         total += edges
         if report:
@@ -891,8 +969,9 @@ def generate(directory=CASE_DIR, report=True):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("directory", nargs="?", type=Path, default=CASE_DIR)
+    parser.add_argument("--rule", choices=RULES, default=BASE, help="dominance rule of the revision")
     arguments = parser.parse_args()
-    generate(arguments.directory)
+    generate(arguments.directory, rule=arguments.rule)
 
 
 if __name__ == "__main__":

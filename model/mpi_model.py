@@ -117,19 +117,34 @@ def normal_equations(z, left, partner):
     return terms
 
 
-def decide(n_L, n_P, det, threshold):
+# Dominance rules: the base revision's, and the changed rule of the ECO revision, in which L
+# wins ties and, with CTRL.LEFT_BIAS set, also wins within an eighth of n_P.
+BASE = "base"
+LEFT_BIAS = "left_bias"
+RULES = (BASE, LEFT_BIAS)
+
+
+def left_dominates(n_L, n_P, rule=BASE, left_bias=False):
+    if rule == BASE:
+        return n_L > n_P
+    if rule != LEFT_BIAS:
+        raise ValueError(f"unknown dominance rule {rule!r}")
+    return n_L >= n_P or (left_bias and n_L + (n_P >> 3) >= n_P)
+
+
+def decide(n_L, n_P, det, threshold, rule=BASE, left_bias=False):
     """Return 'L' or 'P' for the kept candidate, or None for a discard."""
     total = n_L + n_P
     if det <= 0 or total <= 0:
         return None
-    winner = "L" if n_L > n_P else "P"
+    winner = "L" if left_dominates(n_L, n_P, rule, left_bias) else "P"
     n_D = n_L if winner == "L" else n_P
     if 256 * n_D >= threshold * total:
         return winner
     return None
 
 
-def solve_pixel(z, cands, threshold, num_candidates=3):
+def solve_pixel(z, cands, threshold, num_candidates=3, rule=BASE, left_bias=False):
     present = {}
     for name in CANDIDATE_SETS[num_candidates]:
         entry = cands.get(name)
@@ -148,7 +163,7 @@ def solve_pixel(z, cands, threshold, num_candidates=3):
 
     terms = normal_equations(z, present["L"], present[partner])
     result.update(terms)
-    winner = decide(terms["n_L"], terms["n_P"], terms["det"], threshold)
+    winner = decide(terms["n_L"], terms["n_P"], terms["det"], threshold, rule, left_bias)
     if winner is not None:
         result["class"] = RESOLVED
         result["flag"] = False
@@ -233,6 +248,9 @@ WRITE_MASKS = {
     CONFIDENCE: 0xFFFF00FF,
 }
 
+# CTRL.LEFT_BIAS exists only in the ECO revision.
+CTRL_LEFT_BIAS = 1 << 2
+
 STATUS_CONTRACT_ERR = 1 << 0
 STATUS_CONFIG_ERR = 1 << 1
 STATUS_BUSY = 1 << 2
@@ -245,6 +263,7 @@ class FrameSettings:
         ctrl = registers[CTRL]
         self.enable = bool(ctrl & 1)
         self.bypass = bool(ctrl & 2)
+        self.left_bias = bool(ctrl & CTRL_LEFT_BIAS)
         self.width = registers[FRAME_SIZE] & 0x3FF
         self.height = (registers[FRAME_SIZE] >> 16) & 0x1FF
         self.period = registers[LINE_PERIOD] & 0xFFFF
@@ -295,10 +314,16 @@ class Frame:
 
 
 class Engine:
-    def __init__(self, num_candidates=3):
+    def __init__(self, num_candidates=3, rule=BASE):
         if num_candidates not in CANDIDATE_SETS:
             raise ValueError("NUM_CANDIDATES is 2, 3 or 4")
+        if rule not in RULES:
+            raise ValueError(f"the dominance rule is one of {', '.join(RULES)}")
         self.num_candidates = num_candidates
+        self.rule = rule
+        self.write_masks = dict(WRITE_MASKS)
+        if rule == LEFT_BIAS:
+            self.write_masks[CTRL] |= CTRL_LEFT_BIAS
         self.now = -1
         self.rst_n = False
         self.presetn = False
@@ -425,7 +450,8 @@ class Engine:
                 "R": (raw[r][x + 1], False) if x < width - 1 else None,
                 "AR": above[x + 1] if above and x < width - 1 else None,
             }
-            result = solve_pixel(z, cands, settings.threshold, self.num_candidates)
+            result = solve_pixel(z, cands, settings.threshold, self.num_candidates,
+                                 rule=self.rule, left_bias=settings.left_bias)
             cls, value, flag = result["class"], result["value"], result["flag"]
         else:
             cls, value, flag = PLAIN, z, False
@@ -479,6 +505,6 @@ class Engine:
                 self.contract_err = False
             if data & STATUS_CONFIG_ERR and self.config_set_edge != self.now:
                 self.config_err = False
-        elif offset in WRITE_MASKS:
-            self.registers[offset] = data & WRITE_MASKS[offset]
+        elif offset in self.write_masks:
+            self.registers[offset] = data & self.write_masks[offset]
         return False

@@ -1,15 +1,15 @@
 """Stream helpers shared by the model's tests."""
 
 from mpi_model import (
-    CONFIDENCE, FRAME_SIZE, LINE_PERIOD, Engine, pack,
+    BASE, CONFIDENCE, FRAME_SIZE, LINE_PERIOD, Engine, pack,
 )
 
 OUTPUT_LATENCY = 31
 
 
 class StreamBench:
-    def __init__(self, num_candidates=3):
-        self.engine = Engine(num_candidates)
+    def __init__(self, num_candidates=3, rule=BASE):
+        self.engine = Engine(num_candidates, rule)
         self.engine.set_presetn(1)
         self.engine.set_rst_n(1)
         self.outputs = {}

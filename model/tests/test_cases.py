@@ -90,8 +90,8 @@ def recorded(monkeypatch, builder, name):
     calls = []
     original = getattr(mpi_model, name)
 
-    def recording(*arguments):
-        result = original(*arguments)
+    def recording(*arguments, **options):
+        result = original(*arguments, **options)
         calls.append((arguments, result))
         return result
 
@@ -171,8 +171,8 @@ def corner_frames():
         latest["edge"] = edge_flag(*arguments)
         return latest["edge"]
 
-    def recording_solve(*arguments):
-        latest["solve"] = solve_pixel(*arguments)
+    def recording_solve(*arguments, **options):
+        latest["solve"] = solve_pixel(*arguments, **options)
         return latest["solve"]
 
     def recording_process(engine, frame, x, r, trigger):
@@ -285,9 +285,9 @@ def test_core_reset_follows_a_violation():
 SOLVE_PIXEL = mpi_model.solve_pixel
 
 
-def solve_without_lead_bit(z, cands, threshold, num_candidates=3):
+def solve_without_lead_bit(z, cands, threshold, num_candidates=3, **options):
     """solve_pixel with bit 5 of b_P G_LL cleared in n_P, though not in the sum n_L + n_P."""
-    result = SOLVE_PIXEL(z, cands, threshold, num_candidates)
+    result = SOLVE_PIXEL(z, cands, threshold, num_candidates, **options)
     if result["det"] is None:
         return result
     total = result["n_L"] + result["n_P"]
@@ -338,9 +338,9 @@ def left_test(threshold, n_L, n_P, forced_carry=0):
     return (carry + partial) & mask < 1 << 34
 
 
-def solve_with_left_carry_bit(z, cands, threshold, num_candidates=3):
+def solve_with_left_carry_bit(z, cands, threshold, num_candidates=3, **options):
     """solve_pixel with bit 10 of the left test's carry held at 1."""
-    result = SOLVE_PIXEL(z, cands, threshold, num_candidates)
+    result = SOLVE_PIXEL(z, cands, threshold, num_candidates, **options)
     n_L, n_P, det = result["n_L"], result["n_P"], result["det"]
     if det is None or det <= 0 or n_L + n_P <= 0 or n_L <= n_P:
         return result
@@ -397,9 +397,9 @@ def outputs_by_frame(builder, solve_after_left=None, solve_otherwise=None, edge_
     state = {"choice": None}
     process = mpi_model.Engine._process
 
-    def solving(*arguments):
+    def solving(*arguments, **options):
         replacement = solve_after_left if state["left"] == "L" else solve_otherwise
-        result = (replacement or SOLVE_PIXEL)(*arguments)
+        result = (replacement or SOLVE_PIXEL)(*arguments, **options)
         state["choice"] = result["choice"] if result["class"] == RESOLVED else None
         return result
 
@@ -473,8 +473,8 @@ def solve_with_positive_digit_5(numerator):
 
     The RTL forms the three numerators as sums of Booth rows, with widths of 25, 25 and 24 bits.
     """
-    def solve(z, cands, threshold, num_candidates=3):
-        result = SOLVE_PIXEL(z, cands, threshold, num_candidates)
+    def solve(z, cands, threshold, num_candidates=3, **options):
+        result = SOLVE_PIXEL(z, cands, threshold, num_candidates, **options)
         if result["det"] is None:
             return result
         error = with_positive_digit_5(result["b_L"]) - result["b_L"]
@@ -519,3 +519,62 @@ def test_solver_corners_kill_positive_digit_5_of_b_L(numerator):
     solve = solve_with_positive_digit_5(numerator)
     assert frame_changes(cases.solver_corners, -3, solve_otherwise=solve)
     assert frame_changes(cases.solver_corners, -3, solve_after_left=solve)
+
+
+# Cases of the ECO revision
+
+def sources_of(builder):
+    """(source of L, n_L, n_P, CTRL.LEFT_BIAS, outcome, outcome without the bias) of every solved pixel.
+
+    The source is the left neighbor's choice: RAW for a plain neighbor, L or P for a resolved one.
+    """
+    found = []
+    state = {"choice": None}
+    process = mpi_model.Engine._process
+
+    def solving(*arguments, **options):
+        result = SOLVE_PIXEL(*arguments, **options)
+        if result["det"] is not None:
+            plain = SOLVE_PIXEL(*arguments, **dict(options, left_bias=False))
+            found.append((state["left"], result["n_L"], result["n_P"], options["left_bias"],
+                          (result["class"], result["choice"]), (plain["class"], plain["choice"])))
+        state["choice"] = result["choice"] if result["class"] == RESOLVED else None
+        return result
+
+    def processing(engine, frame, x, r, trigger):
+        state["left"] = state["choice"] if x > 0 else None
+        state["choice"] = "RAW"
+        process(engine, frame, x, r, trigger)
+
+    with pytest.MonkeyPatch.context() as patch:
+        patch.setattr(mpi_model, "solve_pixel", solving)
+        patch.setattr(mpi_model.Engine, "_process", processing)
+        builder().run()
+    return found
+
+
+def test_eco_revision_generates_left_bias_case(tmp_path):
+    assert cases.builders() == cases.BUILDERS
+    assert cases.builders(mpi_model.LEFT_BIAS) == cases.BUILDERS + (cases.left_bias,)
+    case = cases.left_bias()
+    assert case.rule == mpi_model.LEFT_BIAS
+    case.save(tmp_path)
+    stim, expected = (tmp_path / "left_bias.stim").read_text().split(), (tmp_path / "left_bias.exp").read_text().split()
+    assert len(stim) == len(expected) < 20_000
+    assert any(int(line, 16) >> 28 & 1 for line in expected)
+
+
+def test_left_bias_reaches_rule_boundaries():
+    seen = set()
+    for source, n_L, n_P, bias, outcome, plain in sources_of(cases.left_bias):
+        winner = outcome[1] if outcome[0] == RESOLVED else None
+        if n_L == n_P and n_L + n_P > 0:
+            assert winner in ("L", None)
+            seen.add((source, "tie", winner))
+        if bias and n_P > 0 and n_L + (n_P >> 3) - n_P in (0, -1):
+            seen.add((source, n_L + (n_P >> 3) - n_P, winner))
+        if outcome != plain:
+            seen.add((source, "bias"))
+    for source in ("RAW", "L"):
+        assert {(source, "tie", "L"), (source, 0, "L"), (source, -1, "P"), (source, "bias")} <= seen
+    assert {("P", "tie", "L"), ("P", "bias")} <= seen

@@ -2,8 +2,9 @@ import pytest
 
 from bench import StreamBench, column_image
 from mpi_model import (
-    CONFIDENCE, CTRL, EDGE, FRAME_SIZE, ID, INVALID, LINE_PERIOD, PLAIN, RANGE_SCALE, RESET_VALUES,
-    STATUS, STATUS_BUSY, STATUS_CONFIG_ERR, STATUS_CONTRACT_ERR, THRESHOLD, Engine, depth, pack,
+    CONFIDENCE, CTRL, CTRL_LEFT_BIAS, EDGE, FRAME_SIZE, ID, INVALID, LEFT_BIAS, LINE_PERIOD, PLAIN,
+    RANGE_SCALE, RESET_VALUES, RESOLVED, STATUS, STATUS_BUSY, STATUS_CONFIG_ERR, STATUS_CONTRACT_ERR,
+    THRESHOLD, Engine, depth, pack,
 )
 
 F = (1000, 0, 1000, 0)
@@ -308,3 +309,36 @@ def test_status_set_wins_over_clear_in_same_cycle():
     bench.step()
     assert not bench.engine.write(STATUS, STATUS_CONTRACT_ERR)
     assert bench.engine.read(STATUS)[0] == 0
+
+
+# CTRL.LEFT_BIAS of the ECO revision
+
+def test_left_bias_bit_exists_only_in_the_eco_revision():
+    base = StreamBench().engine
+    changed = StreamBench(rule=LEFT_BIAS).engine
+    for engine in (base, changed):
+        assert not engine.write(CTRL, 0xFFFF_FFFF)
+    assert base.read(CTRL) == (0x3, False)
+    assert changed.read(CTRL) == (0x3 | CTRL_LEFT_BIAS, False)
+    with pytest.raises(ValueError, match="dominance rule"):
+        Engine(rule="right_bias")
+
+
+# Z2 lies in the bias window of L = F: n_L = 0.48 n_P / 0.52, which is more than 7/8 n_P. Each
+# write lands before the triggers of the frame's last row.
+def test_left_bias_is_copied_at_in_sof():
+    z2 = (480, 520, 480, 520)
+    image = column_image(HEIGHT, [F, F, z2, B, B, B])
+    bench = StreamBench(rule=LEFT_BIAS)
+    bench.configure(WIDTH, HEIGHT, PERIOD, registers=[(THRESHOLD, 100), (EDGE, (100 << 16) | 512)])
+    bench.idle(64)
+    frames = []
+    for ctrl in (1 | CTRL_LEFT_BIAS, 1, None):
+        start = bench.frame(image, PERIOD, tail=False)
+        if ctrl is not None:
+            assert not bench.engine.write(CTRL, ctrl)
+        bench.idle(2 * PERIOD + 32)
+        frames.append(bench.results(start, WIDTH, HEIGHT, PERIOD))
+    assert frames[0] == frames[2] != frames[1]
+    shown = [frame[(2, r)][3:] for frame in frames[:2] for r in (0, HEIGHT - 1)]
+    assert shown == [depth(value, RESOLVED, RESET_VALUES[RANGE_SCALE], 0, 0xFFFF) for value in (B, B, F, F)]

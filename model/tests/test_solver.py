@@ -4,7 +4,7 @@ import pytest
 
 from bench import StreamBench, classes, column_image
 from mpi_model import (
-    DISCARDED, RESOLVED, THRESHOLD, decide, depth, dot, normal_equations, solve_pixel,
+    DISCARDED, LEFT_BIAS, RESOLVED, THRESHOLD, decide, depth, dot, normal_equations, solve_pixel,
 )
 
 F = (1000, 0, 1000, 0)
@@ -159,6 +159,41 @@ def test_ties_and_degenerate_terms():
     assert decide(5, 5, 0, 0) is None
     assert decide(5, -5, 1, 0) is None
     assert decide(-7, 5, 1, 0) is None
+
+
+# Changed dominance rule of the ECO revision
+
+def test_changed_rule_gives_ties_to_left():
+    assert decide(5, 5, 1, 0, LEFT_BIAS) == "L"
+    assert decide(5, 5, 1, 128, LEFT_BIAS) == "L"
+    assert decide(5, 6, 1, 0, LEFT_BIAS) == "P"
+    assert decide(5, 5, 0, 0, LEFT_BIAS) is None
+
+
+def test_left_bias_window_is_an_eighth_of_n_P():
+    n_P = 8000
+    assert decide(7000, n_P, 1, 0, LEFT_BIAS, left_bias=True) == "L"
+    assert decide(6999, n_P, 1, 0, LEFT_BIAS, left_bias=True) == "P"
+    assert decide(7000, n_P, 1, 0, LEFT_BIAS, left_bias=False) == "P"
+    assert decide(7000, n_P, 1, 0, left_bias=True) == "P"
+
+
+# n_P >>> 3 rounds down, so an n_P of 8001 needs the same n_L as 8000, and a negative n_P never
+# needs the bias.
+def test_left_bias_shift_is_arithmetic():
+    assert decide(7001, 8001, 1, 0, LEFT_BIAS, left_bias=True) == "L"
+    assert decide(7000, 8001, 1, 0, LEFT_BIAS, left_bias=True) == "P"
+    assert decide(9, -7, 1, 0, LEFT_BIAS, left_bias=True) == "L"
+
+
+def test_left_bias_winner_still_meets_the_threshold():
+    assert decide(7000, 8000, 1, 119, LEFT_BIAS, left_bias=True) == "L"
+    assert decide(7000, 8000, 1, 120, LEFT_BIAS, left_bias=True) is None
+
+
+def test_unknown_rule_is_refused():
+    with pytest.raises(ValueError, match="unknown dominance rule"):
+        decide(5, 5, 1, 0, "right_bias")
 
 
 def test_threshold_zero_keeps_and_full_threshold_discards():

@@ -45,7 +45,7 @@ resolved stack and the macro inputs. Every failing item stands in
 | Coverage | 90% of lines and branches | passes (3 of 3) | signoff (e2a947a and later) |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | signoff mutants (b1775d9) |
 | Equivalence | netlist equals synthesis and RTL | equiv 6 of 6; rtl passes (770 of 20,051 points on random runs) | pass 2 (e2a947a) |
-| Dominance-rule change | at most 150 cells | about 109 cells, measured at ed5d564 | trial synthesis (ed5d564) |
+| Dominance-rule change | at most 150 cells | 109 cells, measured at e0cd956 as at ed5d564; its own bench passes 16 of 16 items | trial synthesis (e0cd956) |
 | Routing | no DRC marker, no antenna violation | router 0 violations, antenna check 0, routing check passes | pass 2 (e2a947a) |
 | Electrical | slew, capacitance and fanout limits | 67 slew and 43 capacitance pins over at the slow corner, all on the resolved stack's nets | pass 2 (e2a947a) |
 | Static IR drop | 3% per rail, fed where the chip's TopMetal2 straps cross the pins (200 um) | 0.12% VDD, 0.09% VSS (fed at 468 of the 521 points) | pass 2 (e2a947a) |
@@ -96,9 +96,10 @@ Open:
   because both run east-west.
 - The partner choice ignores L (the specification, section Known limitations),
   kept as a failing model test.
-- The dominance-rule change's own bench, expected outputs and sign-off
-  configuration are not done, and its cell count was last measured at ed5d564
-  (the patch still applies).
+- The dominance-rule change has its own bench, cases and sign-off
+  configuration (`make eco-test`), but no ECO script on the routed database
+  yet, so its frozen items, timing and the decision cycle's slack with the
+  change are unchecked.
 
 ## Layout of the repository
 
@@ -111,7 +112,8 @@ Open:
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration, floorplan generator, grid, scan and report scripts |
 | `scripts/` | floorplan, clock-tree and IR feed-point scripts |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `signoff/` | sign-off configurations of both revisions and the specification's limits |
+| `eco/` | the ECO revision's RTL and bench changes as patches |
 | `runs/` | table of runs and a record of each run that decided something |
 | `doc/` | specification, interface, integration notes, design review |
 
@@ -130,6 +132,7 @@ SG13G2 kit in `$PDK_ROOT`, Python 3 with pytest, and GNU make.
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth floorplan place route gds views` | the flow stage by stage into `build/flow` |
 | `make signoff` | the flow to GDS and views, a whole sign-off run, then `make own-checks` |
+| `make eco-test` | the ECO revision: the sources with the patches of `eco/` in `build/eco/src`, its cases from the model with the changed rule, and the lock, design and bench checks of `signoff/mpi_engine_eco.toml` |
 | `make own-checks` | floorplan check on the routed database, clock-tree insertion, skew and leaf fanout, IR feed points, scan shift and four-state simulations of the final netlist |
 
 `build/` is where every run writes. CI calls `.ci/run`, which installs
