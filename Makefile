@@ -2,7 +2,7 @@
 SIGNOFF := signoff run signoff/mpi_engine.toml
 FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 
-.PHONY: ci test model-test cases eco-copy eco-test synth floorplan place early check-floorplan picture route gds views signoff own-checks
+.PHONY: ci test model-test cases eco-copy eco-test eco eco-synth eco-layout synth floorplan place early check-floorplan picture route gds views signoff own-checks
 
 # CI entry point
 ci: model-test test place early check-floorplan
@@ -35,6 +35,20 @@ eco-copy:
 eco-test: eco-copy
 	signoff run signoff/mpi_engine_eco.toml --only lock,design --out build/signoff/eco_lock
 	cd $(ECO_COPY) && signoff run signoff/mpi_engine_eco.toml --only lock,design,bench --out build/signoff/eco_test
+
+# ECO revision's layout: the patched copy through the flow's own synthesis into
+# build/eco/flow, whose netlist the ECO configuration proves against, then the ECO
+# script on this build's routed base, written there as the eco variant.
+ECO_WORK_HOME := $(abspath build/eco/flow)
+
+eco: eco-copy
+	$(MAKE) --no-print-directory eco-synth eco-layout
+
+eco-synth:
+	$(MAKE) --no-print-directory -C $(ECO_COPY) -f flow/flow.mk synth WORK_HOME=$(ECO_WORK_HOME)
+
+eco-layout:
+	$(FLOW) eco ECO_WORK_HOME=$(ECO_WORK_HOME)
 
 # Flow stages
 synth:

@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/co
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place cts route route-eco finish views early check check-final clock-tree power-sources gate-sims picture congestion-map congestion timing
+.PHONY: synth floorplan place cts route route-eco gap-net-names finish eco views early check check-final clock-tree power-sources gate-sims picture congestion-map congestion timing
 
 # SRAM views
 # The kit's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF, which stops the
@@ -57,6 +57,11 @@ route:
 	$(ORFS) do-5_2_route do-5_3_fillcell
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk route-eco WORK_HOME=$(WORK_HOME)
 
+# Renames the mouth nets of a database finished before flow/gap.tcl named them apart
+# from their buffers (the third pass)
+gap-net-names:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/gap_net_names.tcl RUN_LOG_NAME_STEM=6_2_gap_net_names
+
 # Repair on the extracted routed database, a stage of its own after fill. It writes
 # 5_4_route_eco.odb, which stands in for 5_3_fillcell.odb as 5_route.odb.
 route-eco:
@@ -65,6 +70,30 @@ route-eco:
 	test -f $(RESULTS)/5_4_route_eco.odb
 	cp $(RESULTS)/5_4_route_eco.odb $(RESULTS)/5_route.odb
 	$(ORFS) do-5_route.sdc
+
+# ECO revision's layout, the eco variant of ECO_WORK_HOME, edited from this base's
+# routed database. The changed outcome bit is mapped on its own, and the nets that it
+# replaces are found by function in the base netlist.
+ECO_WORK_HOME ?= $(PROJECT_ROOT)/build/eco/flow
+ECO_RESULTS = $(ECO_WORK_HOME)/results/ihp-sg13g2/mpi_engine/eco
+ECO_OBJECTS = $(ECO_WORK_HOME)/objects/ihp-sg13g2/mpi_engine/eco
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(ECO_WORK_HOME) FLOW_VARIANT=eco NUM_CORES=4
+
+eco: $(SRAM_VIEWS)
+	mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS) $(ECO_WORK_HOME)/views
+	cp $(SRAM_VIEWS) $(ECO_WORK_HOME)/views/
+	yosys -q -l $(ECO_OBJECTS)/left_dominant.log -p "read_verilog -sv $(PROJECT_ROOT)/eco/left_dominant.sv; synth -top left_dominant -flatten; \
+	  abc -D $$(cat $(RESULTS)/clock_period.txt) -liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
+	  opt_clean; stat; write_verilog -noattr $(ECO_OBJECTS)/left_dominant.v"
+	python3 $(FLOW_DIR)/eco_nets.py --netlist $(RESULTS)/6_final.v --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --logic $(ECO_OBJECTS)/left_dominant.v --out $(ECO_OBJECTS)/eco_nets.tcl
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	ECO_BASE_ODB=$(RESULTS)/6_final.odb ECO_BASE_SDC=$(RESULTS)/6_final.sdc ECO_NETS_TCL=$(ECO_OBJECTS)/eco_nets.tcl \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report do-gds
 
 finish:
 	$(ORFS) do-finish do-gds

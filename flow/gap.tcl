@@ -161,5 +161,23 @@ proc place_resolved_gap {halo_um} {
             -buffer_name gap_mouth -net_name gap_mouth
         incr buffers
     }
+    rename_gap_mouth_nets
     utl::info FLW 823 "Resolved gap: [llength $moved] cells and $ties ties moved under [$upper getName], $buffers mouth buffers."
+}
+
+# insert_buffer gives a buffer and its output net the same name, which a Verilog netlist
+# cannot hold (one scope), so the nets take their own prefix.
+proc rename_gap_mouth_nets {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![regexp {^gap_mouth([0-9]+)$} $name -> number]} continue
+        if {[$block findNet gap_mouth_net$number] ne "NULL"} {
+            utl::error FLW 824 "Net gap_mouth_net$number exists already."
+        }
+        $net rename gap_mouth_net$number
+        incr renamed
+    }
+    return $renamed
 }

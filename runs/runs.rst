@@ -43,3 +43,4 @@ Records:
 * The solver's recurrence: slack before and after restructuring
 * Sizing: NUM_CANDIDATES
 * Dominance rule change: trial synthesis against the base
+* Dominance rule change on the routed second pass

@@ -97,9 +97,10 @@ Open:
 - The partner choice ignores L (the specification, section Known limitations),
   kept as a failing model test.
 - The dominance-rule change has its own bench, cases and sign-off
-  configuration (`make eco-test`), but no ECO script on the routed database
-  yet, so its frozen items, timing and the decision cycle's slack with the
-  change are unchecked.
+  configuration (`make eco-test`), and `make eco` applies it to the routed
+  base database. It has been rehearsed only on the second pass's database
+  (run record "Dominance rule change on the routed second pass"), not on a
+  routed base of the current RTL.
 
 ## Layout of the repository
 
@@ -133,6 +134,7 @@ SG13G2 kit in `$PDK_ROOT`, Python 3 with pytest, and GNU make.
 | `make synth floorplan place route gds views` | the flow stage by stage into `build/flow` |
 | `make signoff` | the flow to GDS and views, a whole sign-off run, then `make own-checks` |
 | `make eco-test` | the ECO revision: the sources with the patches of `eco/` in `build/eco/src`, its cases from the model with the changed rule, and the lock, design and bench checks of `signoff/mpi_engine_eco.toml` |
+| `make eco` | the ECO revision's layout: `make eco-copy`, the patched copy through the flow's synthesis into `build/eco/flow` (`eco-synth`), then `flow/eco.tcl` on the routed base of `build/flow`, written as the `eco` variant of `build/eco/flow` and taken to GDS (`eco-layout`) |
 | `make own-checks` | floorplan check on the routed database, clock-tree insertion, skew and leaf fanout, IR feed points, scan shift and four-state simulations of the final netlist |
 
 `build/` is where every run writes. CI calls `.ci/run`, which installs
