@@ -1,6 +1,7 @@
 # Left-bias ECO on the base revision's routed and filled database
 # The base is read from its own results folder, which load_design cannot name.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] reroute.tcl]
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_BASE_ODB)
@@ -429,45 +430,6 @@ foreach inst $added {
     }
   }
 }
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] ni {POWER GROUND}
-      && (![dict exists $pins_before $name] || [dict get $pins_before $name] != [$net getITermCount])} {
-    dict set touched $name $net
-  }
-}
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "Nets to reroute: [dict size $touched], wires removed: $destroyed"
-
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# Detailed route and antennas
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
-append_env_var route_args OR_SEED -or_seed 1
-detailed_route {*}$route_args
-for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
-  if {![check_antennas]} {
-    break
-  }
-  repair_antennas
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  error "Design has unrouted nets."
-}
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-report_design_area
+reroute_changed_nets $touched $pins_before 6_0_eco {}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -3,6 +3,7 @@
 # detour round the resolved stack made setup 1.9 ns worse, and the reroute stopped at
 # about 100 shorts beside the stack's supply pins.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] reroute.tcl]
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -185,46 +186,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] ni {POWER GROUND}
-      && (![dict exists $pins_before $name] || [dict get $pins_before $name] != [$net getITermCount])} {
-    dict set touched $name $net
-  }
-}
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "Nets to reroute: [dict size $touched], wires removed: $destroyed"
-
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
-
-# Detailed route and antennas
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt -verbose 1]
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
-for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
-  if {![check_antennas]} {
-    break
-  }
-  repair_antennas
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/route_eco_antennas.log
-if {![design_is_routed]} {
-  error "Design has unrouted nets."
-}
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-report_design_area
+set route_extra {}
+append_env_var route_extra DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+reroute_changed_nets $touched $pins_before 5_4_route_eco $route_extra
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_route_eco.odb
