@@ -30,7 +30,7 @@ Findings
        without L or a partner is discarded, pixel 0 always has choice RAW,
        and row 0 never reads the resolved store.
      - bench run ``borders`` (passes); four-state simulation of the routed
-       netlist after reset (first and second full passes, pass)
+       netlist after reset (first, second and third full passes, pass)
    * - DR2
      - ``presetn`` is asserted while the core's first synchronizer stage
        holds ``req``. The bridge resets its held address and data, and the
@@ -75,8 +75,8 @@ Findings
      - Resolved-store macros stacked at the north-east, the south edge
        holds two macros, its eastern part the pins and the register file.
      - trial placements 1 to 9 and both full passes at the 53% outline;
-       the floorplan check passes on the routed database (second full pass)
-       and was seen to fail on a moved pin
+       the floorplan check passes on the routed database (second and third
+       full passes) and was seen to fail on a moved pin
    * - DR8
      - The dominance-rule change adds a flop to a clock leaf that is
        already at the fanout limit of eight in a frozen tree.
@@ -84,8 +84,10 @@ Findings
      - The control register and its frame copy have clock gates of their
        own, so their leaves keep at most seven sinks.
      - leaf fanout check of the clock-tree script on the routed database
-       (first and second full passes: one sink on each leaf, passes; seen to fail on a
-       database without a tree)
+       (first, second and third full passes: one sink on each leaf, passes;
+       seen to fail on a database without a tree). The ECO script put the two
+       new flops on those leaves of the second pass's database (run record
+       "Dominance rule change on the routed second pass")
    * - DR9
      - The changed dominance rule cannot meet both 150 cells and the
        decision-cycle reserve.
@@ -108,9 +110,13 @@ Findings
      - clock-tree script on the routed database (first full pass: every
        macro clock within 0.191 ns of its capture flops, passes; second full
        pass: the line-store macros within 0.194 ns, the resolved stack's
-       capture flops up to 0.522 ns off, fails); the second pass's setup
-       misses are led by the resolved store's read data, and the stack's
-       ``A_DOUT`` pins carry up to 323 fF against 64 (open, electrical)
+       capture flops up to 0.522 ns off, fails; third full pass: the upper
+       resolved macro within 0.106 ns, the lower one's capture flops up to
+       0.785 ns and ``u_line_mem3``'s up to 0.375 ns off, fails). With the
+       upper macro's capture flops placed in the gap, its ``A_DOUT`` load fell
+       from 323 fF to under the limit, but 32 data-output pins of the lower
+       macro and the line-store macros still carry up to 102 fF against 64
+       (third full pass, open, electrical)
    * - DR11
      - With n_L = n_P = 5,000,000 a 24-bit sum wraps and the pixel is
        discarded.

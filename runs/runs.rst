@@ -24,6 +24,8 @@ pass 2   e2a947a  placed      -0.434    -9.3        -0.636    not run       none
 pass 2   e2a947a  routed      -1.773    -78.5       -0.231    18            0      3.881      91,128
 CI       3744d69  placed      -0.482    -36.6       not read  not run       none   3.881      not counted
 trial 10 e628318  placed      -0.192    -2.4        -0.657    not run       none   3.899      90,697
+pass 3   e628318  placed      -0.13     -0.13       not read  not run       none   3.899      90,697
+pass 3   e628318  routed      -0.542    -16.8       -0.064    0             0      3.899      90,697
 =======  =======  ==========  ========  ==========  ========  ============  =====  =========  =============
 
 (a) the working tree shortly before ad3dd6e, solver in the straight form.
@@ -40,6 +42,7 @@ Records:
 * Trials 7 to 9: the lanes' dot products
 * Second full pass: carry-save solver to GDS
 * Trial 10: registered lane-1 operands
+* Third full pass: registered lane-1 operands and the resolved gap
 * The solver's recurrence: slack before and after restructuring
 * Sizing: NUM_CANDIDATES
 * Dominance rule change: trial synthesis against the base

@@ -9,7 +9,7 @@ a 2-bit class to the depth post-filter on its east edge. It is one flat level
 with six 512x64 SRAM macros (line store and resolved-row store) and an APB
 register file on its own clock.
 
-![routed layout](runs/pass2_routed.png)
+![routed layout](runs/pass3_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), what the
@@ -17,40 +17,41 @@ chip must provide is in [doc/integration.rst](doc/integration.rst), and the
 review findings with the tests that cover them are in
 [doc/design_review.rst](doc/design_review.rst).
 
-**Status: routed twice, not signed off.** The RTL is frozen at e2a947a
-(the specification says so in its opening). The second full pass took it to
-GDS and through a whole sign-off run (run record "Second full pass"). Setup
-misses by 1.77 ns on one path class, the resolved-row store's read data on
-its way to the solver, and electrical, hold and clock-slew items fail at the
-resolved stack and the macro inputs. Every failing item stands in
-`signoff/pending` with its figure and cause.
+**Status: routed three times, not signed off.** The RTL was frozen at e2a947a
+(the specification says so in its opening), and two changes since cite the
+reports that called for them. The third full pass took the head's RTL to GDS
+and through sign-off with every check but drc, which runs on its own (run
+record "Third full pass"). Setup misses by 0.54 ns in lane 1's shift stage,
+hold by 0.064 ns at one macro input at the fast corner, and 32 macro
+data-output pins carry more than their 64 fF limit. Every failing item stands
+in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 8.695 ns with OCV and 260 ps; placed WNS no worse than -0.43 ns (5% of the period), routed slack positive | placed -0.192 ns (trial 10, 21 endpoints); routed -1.773 ns in pass 2, 221 endpoints, all but 24 of them behind the resolved store's read data | trial 10 (e628318), pass 2 (e2a947a) |
+| Core clock, setup at the slow corner | 8.695 ns with OCV and 260 ps; placed WNS no worse than -0.43 ns (5% of the period), routed slack positive | placed -0.192 ns (trial 10, 21 endpoints) and -0.13 ns (pass 3); routed -0.542 ns, 94 endpoints, all in lane 1's shift stage | trial 10, pass 3 (e628318) |
 | Recurrence, decision cycle | fits one cycle, 3 ns reserve for the change | +4.80 ns placed, +4.55 ns routed (flow extraction) | trial 6, pass 1 (ed5d564) |
-| Hold, every corner | no negative slack | -0.231 ns (slow) at the line-store macro inputs; the routed repair stage was not in the pass | pass 2 (e2a947a) |
+| Hold, every corner | no negative slack | slow passes; -0.064 ns (fast) and -0.004 ns (typical) at `u_resolved_mem1` A_WEN, 6 endpoints | pass 3 (e628318) |
 | Throughput | 2.0 cycles a pixel at most | 2.000 | bench workload (e2a947a and later) |
 | Latency over one line | 32 cycles at most | 31 | bench workload (e2a947a and later) |
 | Latency spread | 0 | 0 | bench workload (e2a947a and later) |
-| Size | about 31,000 cells (an estimate); the size check allows 93,000 logic cells | 91,128 logic cells, size check passes | pass 2 synthesis (e2a947a) |
-| Outline | 2:1, 53% utilization at floorplan | die 2774.88 x 1398.60 um | pass 2 (e2a947a) |
-| Macros and pins | as the floorplan section says, none north | `scripts/check_floorplan.py` PASS on the routed database | pass 2 (e2a947a) |
-| Scan | 8 chains on clk, 1 on pclk, shift through every chain | 9 chains (706 to 710 flops, 86 on pclk), scan shift simulation PASS | pass 2 (e2a947a) |
-| Reset from unknown state | no control output unknown | four-state simulation PASS | pass 2 (e2a947a) |
-| Clock tree | flops within 0.5 ns, macros within 0.3 ns of their capture flops, control leaves at most 7 sinks | clk skew 0.591 ns (miss); resolved-stack capture flops up to 0.522 ns off (miss), line-store macros within 0.194 ns; leaves of 1 sink | pass 2 (e2a947a) |
-| Bench | every run passes | 15 of 15 items | signoff (e2a947a and later) |
+| Size | about 31,000 cells (an estimate); the size check allows 93,000 logic cells | 90,697 logic cells, size check passes | pass 3 synthesis (e628318) |
+| Outline | 2:1, 53% utilization at floorplan | die 2780.16 x 1402.38 um | pass 3 (e628318) |
+| Macros and pins | as the floorplan section says, none north | `scripts/check_floorplan.py` PASS on the routed database | pass 3 (e628318) |
+| Scan | 8 chains on clk, 1 on pclk, shift through every chain | 9 chains (728 to 736 flops, 86 on pclk), scan shift simulation PASS | pass 3 (e628318) |
+| Reset from unknown state | no control output unknown | four-state simulation PASS | pass 3 (e628318) |
+| Clock tree | flops within 0.5 ns, macros within 0.3 ns of their capture flops, control leaves at most 7 sinks | clk skew 0.659 ns (miss); capture flops of `u_resolved_mem1` up to 0.785 ns and of `u_line_mem3` up to 0.375 ns off (miss), the other macros within 0.22 ns; leaves of 1 sink | pass 3 (e628318) |
+| Bench | every run passes | 15 of 15 items | signoff (e2a947a and later, pass 3) |
 | Coverage | 90% of lines and branches | passes (3 of 3) | signoff (e2a947a and later) |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | signoff mutants (b1775d9) |
-| Equivalence | netlist equals synthesis and RTL | equiv 6 of 6; rtl passes (770 of 20,051 points on random runs) | pass 2 (e2a947a) |
+| Equivalence | netlist equals synthesis and RTL | equiv 6 of 6; rtl passes (483 of 20,684 points on random runs) | pass 3 (e628318) |
 | Dominance-rule change | at most 150 cells | 109 cells, measured at e0cd956 as at ed5d564; its own bench passes 16 of 16 items | trial synthesis (e0cd956) |
-| Routing | no DRC marker, no antenna violation | router 0 violations, antenna check 0, routing check passes | pass 2 (e2a947a) |
-| Electrical | slew, capacitance and fanout limits | 67 slew and 43 capacitance pins over at the slow corner, all on the resolved stack's nets | pass 2 (e2a947a) |
-| Static IR drop | 3% per rail, fed where the chip's TopMetal2 straps cross the pins (200 um) | 0.12% VDD, 0.09% VSS (fed at 468 of the 521 points) | pass 2 (e2a947a) |
-| LVS | clean | passes, 10 of 10 (SRAMs as black boxes) | pass 2 (e2a947a) |
-| DRC | clean | passes, main and extra decks 0 errors (SRAMs as black boxes, density not checked) | pass 2 (e2a947a) |
+| Routing | no DRC marker, no antenna violation | router 0 violations, antenna check 0, routing check passes | pass 3 (e628318) |
+| Electrical | slew, capacitance and fanout limits | 5 slew and 32 capacitance pins over at the slow corner, on the data outputs of `u_resolved_mem1` and three line-store macros and two of their inputs | pass 3 (e628318) |
+| Static IR drop | 3% per rail, fed where the chip's TopMetal2 straps cross the pins (200 um) | 0.094% VDD, 0.096% VSS (fed at 259 points a rail) | pass 3 (e628318) |
+| LVS | clean | passes, 10 of 10 (SRAMs as black boxes) | pass 3 (e628318) |
+| DRC | clean | passes, main and extra decks 0 errors (SRAMs as black boxes, density not checked) on pass 2; pass 3 not yet judged | pass 2 (e2a947a) |
 
 ## What is closed and what is open
 
@@ -59,33 +60,26 @@ reference model and its tests, the full-size RTL with the restructured
 recurrence, carry-save dot products and a placed slack within 5% of the
 period, the RTL freeze, the testbench with its three figures, the constraints
 for both modes, the flow to GDS and hand-off views with the floorplan, pin,
-grid, scan, clock-tree, global-route and routed repair scripts, two whole
-sign-off runs, the scan shift and four-state simulations, and the trial
+grid, scan, clock-tree, resolved-gap, global-route and routed repair scripts,
+three routed passes with sign-off runs, the scan shift and four-state simulations, and the trial
 synthesis of the dominance-rule change.
 
 Open:
 
-- Setup misses by 1.773 ns routed. The cause is the resolved store's read
-  data: the half select beside the stack drives a 0.234 pF route to the
-  solver's above-pixel dot product. An output register for the store, placed
-  beside the solver, is in the RTL after the freeze (its change cites this
-  run) and still needs a routed pass. Lane stage 1 and the lane-1 dot
-  products miss by up to 0.21 ns by the flow's extraction.
-- Electrical misses (67 slew and 43 capacitance pins) and the clock-slew
-  miss sit on the resolved stack's nets, which reach its pins round the
-  lower macro because the stack faces its pins into its own gap. The stack
-  needs to face the logic.
-- Hold misses by 0.231 ns at the macro inputs. The routed repair stage
-  (`flow/route_eco.tcl`, hold and clock slew) was not part of the pass. On a
-  copy of it the stage routed clean, cleared the clock-slew miss and left 10
-  hold endpoints (-0.110 ns at the fast corner) on the resolved stack's nets.
-- The resolved store's output register placed at -0.482 ns in CI (3744d69),
-  led by the lane-1 dot products; with their operands registered (e628318)
-  the head places at -0.192 ns (run record "Trial 10"), within 5% of the
-  period, but neither change has been routed yet.
-- Clock skew on clk is 0.591 ns against 0.5, and the resolved stack's capture
-  flops are up to 0.522 ns from their macro's clock against 0.3.
-- The design is about three times the planned cell estimate (91,128 logic
+- Setup misses by 0.542 ns routed (94 endpoints), all in lane 1's shift
+  stage: the decision's choice selects the dot-product pair, which a ripple
+  adder completes before the shift. The placed estimate had 0.13 ns of it.
+- Electrical: 32 data-output pins of `u_resolved_mem1` and of three
+  line-store macros carry up to 102 fF against 64, and two address pins of
+  `u_resolved_mem1` and one write enable have up to 0.866 ns of slew. The
+  routed repair stage does no slew or capacitance repair.
+- Hold misses by 0.064 ns at the fast corner on `u_resolved_mem1` A_WEN,
+  where the routed repair stage reported +0.030 ns.
+- Clock skew on clk is 0.659 ns against 0.5, and the capture flops of
+  `u_resolved_mem1` and `u_line_mem3` are up to 0.785 and 0.375 ns from their
+  macro's clock against 0.3.
+- DRC of the third pass has not been judged yet (the second pass's was clean).
+- The design is about three times the planned cell estimate (90,697 logic
   cells), within the size check. The candidates count stays at 3, because 2
   would remove most of the correction (run record "Sizing: NUM_CANDIDATES").
 - One mutant survivor: the Booth digit over bits 11 to 9 of b_P in lane 0's
