@@ -122,5 +122,35 @@ Scan shift                  PASS, every chain
 Four-state reset            PASS
 ==========================  ======================================================
 
-Not run on this pass when this record was written: the drc check (started on
-its own), and the ECO revision.
+DRC
+---
+
+``signoff run signoff/mpi_engine.toml --only drc``, on its own beside the
+other checks::
+
+    PASS  drc          3 of 3 items passed, 6220 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist
+          note: density was not checked
+
+Dominance rule change on this pass
+----------------------------------
+
+``make eco`` on this pass's routed database (the ECO script of 4563771):
+123 cells added, 11 removed, 0 moved, 228 nets to reroute, detailed route 0
+violations after two antenna rounds. From the patched copy,
+``signoff run signoff/mpi_engine_eco.toml`` with a subset of checks::
+
+    PASS  placement    3 of 3
+    PASS  structure    7 of 7
+    PASS  frozen       8 of 8 (clock_tree: frozen.except allows 2 changes)
+    FAIL  equiv        5 of 6: 1 of 6277 registers' next states differ from
+                       the synthesised netlist: u_solver.left_partner_wins
+    FAIL  slack        setup -0.54169 ns (95 endpoints), hold fast -0.061248 ns
+    FAIL  electrical   the base's misses, unchanged
+
+So on this database the script leaves one outcome register on the old rule.
+In the second pass's rehearsal equiv passed. The nets that the script
+replaces are found by function, and here ``left_partner_wins`` must read a
+form of n_L - n_P > 0 that the search did not find. That is open. The ECO's
+rtl, routing, antenna, bench, lvs and drc were not run on this pass, and the
+slack and electrical misses are the base's.

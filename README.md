@@ -20,8 +20,8 @@ review findings with the tests that cover them are in
 **Status: routed three times, not signed off.** The RTL was frozen at e2a947a
 (the specification says so in its opening), and two changes since cite the
 reports that called for them. The third full pass took the head's RTL to GDS
-and through sign-off with every check but drc, which runs on its own (run
-record "Third full pass"). Setup misses by 0.54 ns in lane 1's shift stage,
+and through sign-off; drc, run on its own, passes (run record "Third full
+pass"). Setup misses by 0.54 ns in lane 1's shift stage,
 hold by 0.064 ns at one macro input at the fast corner, and 32 macro
 data-output pins carry more than their 64 fF limit. Every failing item stands
 in `signoff/pending` with its figure and cause.
@@ -51,7 +51,7 @@ in `signoff/pending` with its figure and cause.
 | Electrical | slew, capacitance and fanout limits | 5 slew and 32 capacitance pins over at the slow corner, on the data outputs of `u_resolved_mem1` and three line-store macros and two of their inputs | pass 3 (e628318) |
 | Static IR drop | 3% per rail, fed where the chip's TopMetal2 straps cross the pins (200 um) | 0.094% VDD, 0.096% VSS (fed at 259 points a rail) | pass 3 (e628318) |
 | LVS | clean | passes, 10 of 10 (SRAMs as black boxes) | pass 3 (e628318) |
-| DRC | clean | passes, main and extra decks 0 errors (SRAMs as black boxes, density not checked) on pass 2; pass 3 not yet judged | pass 2 (e2a947a) |
+| DRC | clean | passes, main and extra decks 0 errors (SRAMs as black boxes, density not checked) | pass 3 (e628318) |
 
 ## What is closed and what is open
 
@@ -78,7 +78,6 @@ Open:
 - Clock skew on clk is 0.659 ns against 0.5, and the capture flops of
   `u_resolved_mem1` and `u_line_mem3` are up to 0.785 and 0.375 ns from their
   macro's clock against 0.3.
-- DRC of the third pass has not been judged yet (the second pass's was clean).
 - The design is about three times the planned cell estimate (90,697 logic
   cells), within the size check. The candidates count stays at 3, because 2
   would remove most of the correction (run record "Sizing: NUM_CANDIDATES").
@@ -92,9 +91,11 @@ Open:
   kept as a failing model test.
 - The dominance-rule change has its own bench, cases and sign-off
   configuration (`make eco-test`), and `make eco` applies it to the routed
-  base database. It has been rehearsed only on the second pass's database
-  (run record "Dominance rule change on the routed second pass"), not on a
-  routed base of the current RTL.
+  base database (123 cells added, 0 moved on the third pass). On the second
+  pass equiv and rtl passed; on the third pass equiv fails on one register,
+  `u_solver.left_partner_wins`, which the script leaves on the old rule, and
+  frozen, placement and structure pass (run record "Third full pass"). Its
+  rtl, routing, bench, lvs and drc were not run on the third pass.
 
 ## Layout of the repository
 
