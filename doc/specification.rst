@@ -15,11 +15,15 @@ contract, the pipeline, clocking and resets, and the floorplan.
 
 The RTL is frozen at commit e2a947a, the source of the second full pass. A
 later RTL change must cite the report, review finding or failing test that
-calls for it. Two changes came since. The resolved store's output register
+calls for it. Four changes came since. The resolved store's output register
 cites the second pass's setup report (1.773 ns short on the store's read data).
 The registered lane-1 operands cite the placed setup report of that change
 (0.482 ns short, where the stage select of the lane-1 dot products passed a
-buffer tree of up to 2.8 ns before the multipliers).
+buffer tree of up to 2.8 ns before the multipliers). Lane 1's completed sums
+cite the third pass's sign-off slack report (0.542 ns short on 94 endpoints,
+where the choice selected a carry-save pair ahead of a 28-bit completion adder).
+The check on the sign of b_P cites the mutation draw's survivor. It is
+simulation code only and leaves the netlist unchanged.
 
 Stream and framing
 ------------------
@@ -265,8 +269,11 @@ with every candidate (A, R and AR as ``NUM_CANDIDATES`` allows), and the shift
 stage takes the product of the chosen one. The branch has the same problem
 with L itself, because the decision of pixel x-1 loads the resolved register in
 that cycle. It multiplies each of the register's three next values (its kept
-value, P_(x-1) and z_(x-1)) with P and z of pixel x+1, and the choice of pixel
-x-1 picks the pair in the shift stage. The operands of these products
+value, P_(x-1) and z_(x-1)) with P and z of pixel x+1. Each of these products
+is completed before the choice of pixel x-1 selects one in the shift stage, so
+the choice drives only the select, the scale shift and the sums after it. The
+products with z are completed in the second cycle of the slot and registered,
+and those with P in the shift stage itself. The operands of these products
 alternate between the two cycles of the slot (z and P of pixel x+1, and
 P_(x-1) or z_(x-1) from the stage that holds them), so each operand is a
 register loaded in both cycles with its select ahead of it, and the

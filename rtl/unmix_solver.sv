@@ -663,8 +663,8 @@ module unmix_solver #(
   logic                      lane0_dot_clk;
   logic [1:0]                lane_stage1_clk;
   logic [1:0]                lane_stage2_clk;
-  logic [1:0][1:0][27:0]     lane_lp_pair;
-  logic [1:0][1:0][27:0]     lane_lz_pair;
+  logic [1:0][27:0]          lane_lp_dot;
+  logic [1:0][27:0]          lane_lz_dot;
   logic [1:0][27:0]          lane_self;
   logic [1:0]                lane_left_wins;
   logic [1:0]                lane_partner_wins;
@@ -686,6 +686,7 @@ module unmix_solver #(
   // the product. A, R and AR of pixel x+1 stay in their registers for both passes.
   logic [1:0][27:0] lane0_dot_a;
   logic [1:0][27:0] lane0_dot_z;
+  logic [1:0][27:0] lane0_lp_pair;
   logic [27:0]      lane0_self;
 
   clock_gate u_lane0_dot_gate (
@@ -703,7 +704,7 @@ module unmix_solver #(
 
   generate
     if (NUM_CANDIDATES == 2) begin : g_lane0_partner
-      assign lane_lp_pair[0] = lane0_dot_a;
+      assign lane0_lp_pair = lane0_dot_a;
     end else if (NUM_CANDIDATES == 3) begin : g_lane0_partner
       logic [1:0][27:0] lane0_dot_r;
 
@@ -711,7 +712,7 @@ module unmix_solver #(
         lane0_dot_r <= dot(left_operand, z10);
       end
 
-      assign lane_lp_pair[0] = partner_r13 ? lane0_dot_r : lane0_dot_a;
+      assign lane0_lp_pair = partner_r13 ? lane0_dot_r : lane0_dot_a;
     end else begin : g_lane0_partner
       logic [1:0][27:0] lane0_dot_r;
       logic [1:0][27:0] lane0_dot_ar;
@@ -721,11 +722,12 @@ module unmix_solver #(
         lane0_dot_ar <= dot(left_operand, a10);
       end
 
-      assign lane_lp_pair[0] = partner_r13 ? lane0_dot_r : partner_ar13 ? lane0_dot_ar : lane0_dot_a;
+      assign lane0_lp_pair = partner_r13 ? lane0_dot_r : partner_ar13 ? lane0_dot_ar : lane0_dot_a;
     end
   endgenerate
 
-  assign lane_lz_pair[0] = lane0_dot_z;
+  assign lane_lp_dot[0] = lane0_lp_pair[0] + lane0_lp_pair[1];
+  assign lane_lz_dot[0] = lane0_dot_z[0] + lane0_dot_z[1];
   assign lane_self[0] = lane0_self;
 
   clock_gate u_lane0_stage1_gate (
@@ -746,10 +748,10 @@ module unmix_solver #(
   // in the cycle in which P of pixel x+1 is formed, so each of the register's
   // three next values (kept, and P and z of pixel x-1) is multiplied with z of
   // pixel x+1 in the first cycle of the slot and with its P in the second. The
-  // choice of pixel x-1 picks the pair in the shift stage.
-  logic [1:0][27:0] kept_dot_p, kept_dot_z;
-  logic [1:0][27:0] partner_dot_p, partner_dot_z;
-  logic [1:0][27:0] raw_dot_p, raw_dot_z;
+  // choice of pixel x-1 picks among completed sums in the shift stage.
+  logic [1:0][27:0] kept_dot_pair, partner_dot_pair, raw_dot_pair;
+  logic [27:0]      kept_sum, partner_sum, raw_sum;
+  logic [27:0]      kept_lz, partner_lz, raw_lz;
   logic [51:0]      lane1_right;
   logic [51:0]      lane1_partner;
   logic [51:0]      lane1_raw;
@@ -774,20 +776,28 @@ module unmix_solver #(
   assign partner_dot = dot(lane1_partner, lane1_right);
   assign raw_dot = dot(lane1_raw, lane1_right);
 
-  always_ff @(posedge stage13_clk) begin
-    kept_dot_z <= kept_dot;
-    partner_dot_z <= partner_dot;
-    raw_dot_z <= raw_dot;
+  // The pair registers take the z product in the first cycle and the P product
+  // in the second, on lane 0's dot gate (same enable). One adder per source
+  // completes the z pair into a register in the second cycle and the P pair in
+  // the shift stage, which keeps the adders off the path from the choice.
+  always_ff @(posedge lane0_dot_clk) begin
+    kept_dot_pair <= kept_dot;
+    partner_dot_pair <= partner_dot;
+    raw_dot_pair <= raw_dot;
   end
+
+  assign kept_sum = kept_dot_pair[0] + kept_dot_pair[1];
+  assign partner_sum = partner_dot_pair[0] + partner_dot_pair[1];
+  assign raw_sum = raw_dot_pair[0] + raw_dot_pair[1];
 
   always_ff @(posedge stage14_clk) begin
-    kept_dot_p <= kept_dot;
-    partner_dot_p <= partner_dot;
-    raw_dot_p <= raw_dot;
+    kept_lz <= kept_sum;
+    partner_lz <= partner_sum;
+    raw_lz <= raw_sum;
   end
 
-  assign lane_lp_pair[1] = choice_left ? kept_dot_p : choice_partner ? partner_dot_p : raw_dot_p;
-  assign lane_lz_pair[1] = choice_left ? kept_dot_z : choice_partner ? partner_dot_z : raw_dot_z;
+  assign lane_lp_dot[1] = choice_left ? kept_sum : choice_partner ? partner_sum : raw_sum;
+  assign lane_lz_dot[1] = choice_left ? kept_lz : choice_partner ? partner_lz : raw_lz;
   assign lane_self[1] = res_self;
   assign lane_stage1_clk[1] = stage15_clk;
   assign lane_stage2_clk[1] = stage16_clk;
@@ -811,9 +821,9 @@ module unmix_solver #(
       logic               left_kept;
       logic               partner_kept;
 
-      // Dot products completed, scaled, and the sums that the numerators factor into
-      assign lp_dot = lane_lp_pair[lane][0] + lane_lp_pair[lane][1];
-      assign lz_dot = lane_lz_pair[lane][0] + lane_lz_pair[lane][1];
+      // Dot products scaled, and the sums that the numerators factor into
+      assign lp_dot = lane_lp_dot[lane];
+      assign lz_dot = lane_lz_dot[lane];
       assign shift = scale_shift(lane_self[lane] | pz_or13);
       assign lp_scaled = 12'(lp_dot >>> shift);
       assign pp_scaled = 12'(pp13 >> shift);
@@ -864,6 +874,33 @@ module unmix_solver #(
 
       assign lane_left_wins[lane] = solvable & left_dominant & left_kept;
       assign lane_partner_wins[lane] = solvable & ~left_dominant & partner_kept;
+
+      // Sign of b_P
+      // A partner is chosen only with dot(P, z) > 0, so b_P is never negative
+      // where stage 2 reads it. No output shows a fault in the Booth rows over its
+      // top bits, so we check the sign itself. The falling edge samples b_p1
+      // between its loads, and a run that streams pixels must reach a partner.
+      let stage2_read = valid[15] | (lane == 0 && valid[14]);
+      let partner_read = stage2_read & (valid[14] ? partner13 : partner15);
+
+      int stage2_reads = 0;
+      int partner_reads = 0;
+
+      always @(negedge clk) begin
+        assert (!(partner_read & b_p1[11])) begin
+          stage2_reads += int'(stage2_read);
+          partner_reads += int'(partner_read);
+        end else begin
+          $error("lane %0d: b_P is %0d for a pixel with a partner", lane, b_p1);
+        end
+      end
+
+      final begin
+        assert (stage2_reads == 0 || partner_reads > 0)
+          $info("lane %0d: b_P checked in %0d of %0d stage 2 reads", lane, partner_reads, stage2_reads);
+        else
+          $error("lane %0d: no pixel with a partner in %0d stage 2 reads", lane, stage2_reads);
+      end
     end
   endgenerate
 
