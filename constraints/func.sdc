@@ -11,11 +11,9 @@ set_clock_uncertainty -setup 0.6 [get_clocks pclk]
 set_clock_uncertainty -hold 0.6 [get_clocks pclk]
 
 # Test controls
-# Sign-off holds scan_en and scan_mode low. The flow leaves them switching, so that
-# the shift paths are timed and the scan enable gets a buffer tree.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    set_case_analysis 0 [get_ports {scan_en scan_mode}]
-}
+# Functional mode holds scan_en and scan_mode low: every scan mux selects its data
+# input and the reset synchronizers are in use.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -48,24 +46,10 @@ set_output_delay {*}$bus_edge -max 10.0 $bus_outputs
 set_output_delay {*}$bus_edge -min 0.0 $bus_outputs
 
 # Scan ports
-# Sign-off times the chains in shift mode. With scan_en low their ends carry no data, so
-# they only get a bound here. The flow reads this SDC alone and times them at a quarter
-# of the period instead, for the shift paths to get hold repair.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    set_max_delay 8.0 -from [get_ports {scan_in[*]}]
-    set_max_delay 8.0 -to [get_ports {scan_out[*]}]
-} else {
-    set core_test_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-    set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-    set_input_delay {*}$core_edge -max 2.2 $core_test_inputs
-    set_input_delay {*}$core_edge -min 0.0 $core_test_inputs
-    set_output_delay {*}$core_edge -max 2.2 $core_chain_outputs
-    set_output_delay {*}$core_edge -min 0.0 $core_chain_outputs
-    set_input_delay {*}$bus_edge -max 5.0 [get_ports {scan_in[8]}]
-    set_input_delay {*}$bus_edge -min 0.0 [get_ports {scan_in[8]}]
-    set_output_delay {*}$bus_edge -max 5.0 [get_ports {scan_out[8]}]
-    set_output_delay {*}$bus_edge -min 0.0 [get_ports {scan_out[8]}]
-}
+# With scan_en low the chains' ends carry no data, so they get a bound instead of a
+# budget. Shift mode times them.
+set_max_delay 8.0 -from [get_ports {scan_in[*]}]
+set_max_delay 8.0 -to [get_ports {scan_out[*]}]
 
 # Resets
 # rst_n and presetn are asserted at any time and only released through the reset

@@ -496,15 +496,33 @@ Clock gates (``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, test
 enable on ``scan_en``) gate the line-store capture registers, the window,
 the solver and depth pipelines and the register file.
 
+Each mode has its own constraints (``constraints/func.sdc`` and
+``constraints/shift.sdc``), which sign-off reads as they stand. In ``func``
+they hold ``scan_en`` and ``scan_mode`` low and give the scan ports only a
+bound. The flow optimizes against ``flow/flow.sdc``, which reads the ``func``
+constraints and then frees the two test controls and times the scan ports at a
+quarter of the period. Repair then sees the shift paths together with the
+functional ones, so the chains get their hold buffers and ``scan_en`` its
+buffer tree in the same passes.
+
 Floorplan
 ---------
 
-The block is a rectangle twice as wide as it is high. Its core is sized so
-that standard cells and macros fill 53% of it after synthesis, which is how
-the flow counts core utilization. The six macros take 0.90 mm2 (each is
-784.5 um by 191.3 um), and about 31,000 cells with scan flops come to 0.61 to
-0.69 mm2, so the core is near 2,390 um by 1,195 um. The outline is settled
-from the trial synthesis area.
+The block is a rectangle twice as wide as it is high. The six macros take
+0.90 mm2 (each is 784.5 um by 191.3 um). The plan counted about 31,000 cells
+and a core near 2,390 um by 1,195 um, but at three candidates the engine
+synthesizes to 90,697 logic cells without buffers and ties (third pass, commit
+e628318), so the planned size is now about 91,000 logic cells (run record
+"Sizing: NUM_CANDIDATES").
+
+The outline was frozen with the RTL, at the third pass's synthesis, so that
+standard cells and macros fill 53% of the core (which is how the flow counts
+core utilization). The die is 2780.16 um by 1402.38 um and the core 2760.00 um
+by 1379.70 um, inside a margin of about 10 um on the site and row grid. The
+flow takes this outline as fixed. Later RTL changes move the utilization
+instead: with lane 1's completed sums (645 more logic cells) the floorplan
+check measures 53.05%. The size check's limit of 93,000 logic cells would give
+about 54.3%.
 
 Every signal pin of a macro is on one long edge, so the macros sit along the
 north and south edges with their pins facing a west-to-east channel. The
@@ -536,6 +554,21 @@ macro, so their routes went round it. The gap is therefore kept free during
 global placement. Afterwards the upper macro's capture flops are placed under
 their pins, and every net that crosses the gap's edge gets a buffer at the
 mouth, so that each part of such a net is as long as its estimate.
+
+The other five macros face the channel, but the placer still put their capture
+flops and the drivers of their address and control pins where the logic pulled
+them, and in the third pass the data outputs of four of them carried up to
+102 fF against the limit of 64. After global placement every capture flop is
+therefore placed in the two rows just beyond the halo under its ``A_DOUT`` pin,
+with its clock gate in the third row. An address or control pin whose net has
+no other load gets its driver moved under it, and a shared one gets a buffer of
+its own there.
+
+Each macro's ``A_CLK`` is taken off the clock net before the tree is built and
+joined afterwards to the tree where it arrives with the macro's capture flops,
+directly or behind up to four buffers of its own. Left to the tree builder, the
+macros formed a tree of their own that clocked them 0.4 to 0.8 ns after their
+capture flops.
 
 The channel is about 810 um high in the west, between the line-store rows,
 and about 760 um in the east, under the resolved stack. The line store and

@@ -1,4 +1,4 @@
-# Names that match nothing and check_setup findings, for one mode's SDC on one database
+# Names that match nothing and check_setup findings of an SDC on one database
 foreach library $::env(CHECK_LIBS) {
     read_liberty $library
 }
@@ -8,13 +8,9 @@ utl::redirectStringBegin
 read_sdc $::env(CHECK_SDC)
 set unmatched [regexp -all -inline -line {^.*STA-\d+.* not found.*$} [utl::redirectStringEnd]]
 
-# Only the flow's SDC times every port: the other modes leave some ports to it.
-set findings ""
-if {$::env(CHECK_SDC) eq $::env(SDC_FILE)} {
-    utl::redirectStringBegin
-    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
-    set findings [string trim [utl::redirectStringEnd]]
-}
+utl::redirectStringBegin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set findings [string trim [utl::redirectStringEnd]]
 
 if {[llength $unmatched] || $findings ne ""} {
     puts [join $unmatched "\n"]

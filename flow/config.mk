@@ -8,7 +8,10 @@ export DESIGN_NICKNAME = mpi_engine
 
 # Sources and views
 export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
-export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+# The flow's SDC reads sign-off's functional constraints and adds what only the flow
+# needs (flow/flow.sdc).
+export SDC_FILE = $(FLOW_DIR)/flow.sdc
+export MPI_FUNC_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 
 # The SRAM views are run-time copies from flow.mk with the output load limit in pF.
 SRAM = $(WORK_HOME)/views/RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -39,11 +42,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# floorplan.py sizes the outline from these, counting cells and macros without the ABC
-# buffers, and flow.mk hands ORFS the result as DIE_AREA and CORE_AREA.
-export CORE_UTILIZATION ?= 53
-export CORE_ASPECT_RATIO = 0.5
-export CORE_MARGIN = 10
+# The outline was frozen with the RTL: 53% utilization of the core at the third pass's
+# synthesis, aspect 0.5 and a 10 um margin, on the site and row grid.
+export DIE_AREA = 0 0 2780.16 1402.38
+export CORE_AREA = 10.08 11.34 2770.08 1391.04
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -69,7 +71,8 @@ export CTS_CLUSTER_SIZE = 7
 export CTS_CLUSTER_DIAMETER = 200
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export MPI_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+export MPI_SDC = $(FLOW_DIR)/flow.sdc
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
 # Setup repair works on the worst tenth of the failing endpoints. On the trial-5

@@ -1,6 +1,4 @@
-# Outline, macro and pin placement of mpi_engine
-import math
-import os
+# Macro and pin placement of mpi_engine
 import re
 import sys
 
@@ -70,45 +68,6 @@ def add_pin(block, name, layer, box):
     odb.dbBox.create(pin, layer, *box)
     pin.setPlacementStatus("FIRM")
 
-
-def setting(config, name):
-    if name in os.environ and os.environ[name]:
-        return float(os.environ[name])
-    for line in open(config):
-        found = re.match(rf"\s*export\s+{name}\s*\??=\s*(\S+)", line)
-        if found:
-            return float(found.group(1))
-    fail(f"{name} is not set in {config}")
-
-
-def size_outline(config, source, target):
-    """Die and core for the planned utilization of cells and macros, written as make variables."""
-    db = odb.dbDatabase.create()
-    odb.read_db(db, source)
-    block = db.getChip().getBlock()
-    dbu = block.getDbUnitsPerMicron()
-    site = next(lib.findSite("CoreSite") for lib in db.getLibs() if lib.findSite("CoreSite"))
-    site_width, row_height = site.getWidth() / dbu, site.getHeight() / dbu
-    # The floorplan step removes every buffer that ABC added, so they are left out of the area.
-    area = sum(inst.getMaster().getArea() for inst in block.getInsts()
-               if not inst.getMaster().getName().startswith("sg13g2_buf_")) / dbu / dbu
-    utilization = setting(config, "CORE_UTILIZATION") / 100
-    aspect = setting(config, "CORE_ASPECT_RATIO")
-    margin = setting(config, "CORE_MARGIN")
-    width = math.sqrt(area / utilization / aspect)
-    columns = round(width / site_width)
-    rows = round(width * aspect / row_height)
-    x0 = math.ceil(margin / site_width) * site_width
-    y0 = math.ceil(margin / row_height) * row_height
-    x1, y1 = x0 + columns * site_width, y0 + rows * row_height
-    with open(target, "w") as fragment:
-        fragment.write(f"0 0 {x1 + x0:.2f} {y1 + y0:.2f}\n{x0:.2f} {y0:.2f} {x1:.2f} {y1:.2f}\n")
-    print(f"cells and macros {area:.0f} um2 at {100 * utilization:.0f}%: core {x1 - x0:.2f} x {y1 - y0:.2f} um")
-
-
-if sys.argv[1] == "outline":
-    size_outline(*sys.argv[2:5])
-    sys.exit(0)
 
 source, target = sys.argv[2:4]
 db = odb.dbDatabase.create()

@@ -8,14 +8,12 @@ LOGS = $(WORK_HOME)/logs/ihp-sg13g2/mpi_engine/base
 OPENROAD_PYTHON = openroad -no_splash -exit -threads 8 -python
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECK_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(WORK_HOME)/views/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-MODES = func shift
-
+# The flow's SDC on a stage's database: names that match nothing and check_setup.
+# Sign-off judges its own modes.
 define check_constraints
-	for mode in $(MODES); do \
-	  SDC_FILE=$(PROJECT_ROOT)/constraints/func.sdc CHECK_LIBS="$(CHECK_LIBS)" CHECK_ODB=$(RESULTS)/$(1) CHECK_SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc \
-	    openroad -no_splash -exit $(FLOW_DIR)/check_constraints.tcl > $(LOGS)/$(basename $(1))_$$mode.sdc.log 2>&1 \
-	    || { tail -40 $(LOGS)/$(basename $(1))_$$mode.sdc.log; exit 1; }; \
-	done
+	MPI_FUNC_SDC=$(PROJECT_ROOT)/constraints/func.sdc CHECK_LIBS="$(CHECK_LIBS)" CHECK_ODB=$(RESULTS)/$(1) CHECK_SDC=$(FLOW_DIR)/flow.sdc \
+	  openroad -no_splash -exit $(FLOW_DIR)/check_constraints.tcl > $(LOGS)/$(basename $(1))_flow.sdc.log 2>&1 \
+	  || { tail -40 $(LOGS)/$(basename $(1))_flow.sdc.log; exit 1; }
 endef
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(WORK_HOME)
@@ -39,8 +37,7 @@ synth: $(SRAM_VIEWS)
 
 floorplan:
 	$(call check_constraints,1_synth.odb)
-	$(OPENROAD_PYTHON) $(FLOW_DIR)/floorplan.py outline $(FLOW_DIR)/config.mk $(RESULTS)/1_synth.odb $(WORK_HOME)/outline.txt
-	$(ORFS) do-2_1_floorplan CORE_UTILIZATION= DIE_AREA="$$(sed -n 1p $(WORK_HOME)/outline.txt)" CORE_AREA="$$(sed -n 2p $(WORK_HOME)/outline.txt)"
+	$(ORFS) do-2_1_floorplan
 	$(OPENROAD_PYTHON) $(FLOW_DIR)/floorplan.py place $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_2_floorplan_macro.odb > $(LOGS)/2_2_floorplan_macro.log 2>&1 || (tail -20 $(LOGS)/2_2_floorplan_macro.log; exit 1)
 	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 

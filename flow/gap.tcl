@@ -42,6 +42,40 @@ proc gap_row_ys {block y0 y1 height} {
     return [lsort -integer -unique $ys]
 }
 
+# Capture flops of a macro in the two rows nearest its pins (rows listed nearest first),
+# alternating by bit, and their clock gate in the third. Returns the moved cells.
+proc place_capture_flops {macro rows x_low x_high} {
+    set moved {}
+    set gate "NULL"
+    foreach iterm [$macro getITerms] {
+        if {![string match "A_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        foreach sink [[$iterm getNet] getITerms] {
+            set inst [$sink getInst]
+            if {$inst eq $macro || [[$sink getMTerm] getName] ne "D"} continue
+            set width [[$inst getMaster] getWidth]
+            $inst setLocation [expr {max($x_low, min($x_high - $width, $pin_x - $width / 2))}] \
+                [lindex $rows [expr {[llength $moved] % 2}]]
+            $inst setPlacementStatus PLACED
+            lappend moved $inst
+            set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+            if {$driver ne "NULL" && [string match "sg13g2_*lgcp*" [[[$driver getInst] getMaster] getName]]} {
+                set gate [$driver getInst]
+            }
+        }
+    }
+    if {[llength $moved] == 0} {
+        utl::error FLW 822 "No capture flop found on the A_DOUT pins of [$macro getName]."
+    }
+    if {$gate ne "NULL"} {
+        set xs [lsort -integer [lmap inst $moved {lindex [$inst getLocation] 0}]]
+        $gate setLocation [lindex $xs [expr {[llength $xs] / 2}]] [lindex $rows 2]
+        $gate setPlacementStatus PLACED
+        lappend moved $gate
+    }
+    return $moved
+}
+
 proc place_resolved_gap {halo_um} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -61,37 +95,7 @@ proc place_resolved_gap {halo_um} {
     }
 
     # Capture flops, two rows under the pins, alternating by bit
-    set moved {}
-    set gate "NULL"
-    set index 0
-    foreach iterm [$upper getITerms] {
-        if {![string match "A_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        foreach sink [[$iterm getNet] getITerms] {
-            set inst [$sink getInst]
-            if {$inst eq $upper || [[$sink getMTerm] getName] ne "D"} continue
-            set width [[$inst getMaster] getWidth]
-            set y [lindex $rows [expr {[llength $rows] - 1 - ($index % 2)}]]
-            $inst setLocation [expr {max($gx0, min($gx1 - $width, $pin_x - $width / 2))}] $y
-            $inst setPlacementStatus PLACED
-            lappend moved $inst
-            incr index
-            set clock_net [[$inst findITerm CLK] getNet]
-            set driver [$clock_net getFirstOutput]
-            if {$driver ne "NULL" && [string match "sg13g2_*lgcp*" [[[$driver getInst] getMaster] getName]]} {
-                set gate [$driver getInst]
-            }
-        }
-    }
-    if {[llength $moved] == 0} {
-        utl::error FLW 822 "No capture flop found on the A_DOUT pins of [$upper getName]."
-    }
-    if {$gate ne "NULL"} {
-        set xs [lsort -integer [lmap inst $moved {lindex [$inst getLocation] 0}]]
-        $gate setLocation [lindex $xs [expr {[llength $xs] / 2}]] [lindex $rows end-2]
-        $gate setPlacementStatus PLACED
-        lappend moved $gate
-    }
+    set moved [place_capture_flops $upper [lreverse $rows] $gx0 $gx1]
 
     set inside [dict create [$upper getName] 1]
     foreach inst $moved {
@@ -180,4 +184,78 @@ proc rename_gap_mouth_nets {} {
         incr renamed
     }
     return $renamed
+}
+
+# Macros that face the channel
+# The capture flops of the other five macros and the drivers of their address and
+# control pins went where their other pins pulled them, up to a few hundred microns
+# from the macro: in the third pass the data outputs of four macros carried up to
+# 102 fF against 64, and an address pin 0.87 ns of slew. Each capture flop now moves
+# to the nearest two rows beyond the halo under its A_DOUT pin, with its clock gate
+# beside them. A control or address pin whose net has no other load gets its driver
+# moved under it; a shared one gets a buffer of its own there.
+proc place_macro_pins {name halo_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set halo [expr {round($halo_um * $dbu)}]
+    set macro [gap_macro $block $name]
+    set box [$macro getBBox]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set core [$block getCoreArea]
+
+    # Pin side, from the data outputs
+    set sum_y 0
+    set count 0
+    foreach iterm [$macro getITerms] {
+        if {[string match "A_DOUT*" [[$iterm getMTerm] getName]]} {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_y $y
+            incr count
+        }
+    }
+    if {$count == 0} {
+        utl::error FLW 825 "[$macro getName] has no A_DOUT pins."
+    }
+    if {$sum_y / $count < ([$box yMin] + [$box yMax]) / 2} {
+        set rows [lsort -integer -decreasing [gap_row_ys $block [$core yMin] [expr {[$box yMin] - $halo}] $row_height]]
+    } else {
+        set rows [gap_row_ys $block [expr {[$box yMax] + $halo}] [$core yMax] $row_height]
+    }
+    if {[llength $rows] < 4} {
+        utl::error FLW 826 "[llength $rows] rows beside the pins of [$macro getName], fewer than 4."
+    }
+    set x_low [$box xMin]
+    set x_high [$box xMax]
+
+    # Capture flops and their clock gate
+    set moved [place_capture_flops $macro $rows $x_low $x_high]
+
+    # Address and control drivers
+    set drivers 0
+    set buffers 0
+    foreach iterm [$macro getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![regexp {^A_(ADDR|WEN|REN|MEN)} $pin] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set y [lindex $rows [expr {2 + ($drivers + $buffers) % 2}]]
+        set loads 0
+        foreach load [$net getITerms] {
+            incr loads [$load isInputSignal]
+        }
+        if {$loads == 1 && [llength [$net getBTerms]] == 0} {
+            set inst [$driver getInst]
+            $inst setLocation [expr {max($x_low, min($x_high - [[$inst getMaster] getWidth], $pin_x))}] $y
+            $inst setPlacementStatus PLACED
+            incr drivers
+        } else {
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$macro getName]/$pin] \
+                -location [list [expr {double(max($x_low, min($x_high, $pin_x))) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name macro_pin_buffer -net_name macro_pin_net
+            incr buffers
+        }
+    }
+    utl::info FLW 828 "[$macro getName]: [llength $moved] capture flops and gate under its pins, $drivers drivers moved, $buffers pin buffers."
 }

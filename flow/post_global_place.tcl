@@ -5,6 +5,11 @@ source [file join [file dirname [info script]] gap.tcl]
 # (the macro halo of floorplan.py)
 place_resolved_gap 10
 
+# The other macros' capture flops and pin drivers under their pins
+foreach macro {u_line_mem0 u_line_mem1 u_line_mem2 u_line_mem3 u_resolved_mem1} {
+    place_macro_pins $macro 10
+}
+
 # Scan chains
 stitch_scan_chains
 

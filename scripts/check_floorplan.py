@@ -6,13 +6,15 @@ import sys
 import odb
 
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-UTILIZATION = 53.0
+# Frozen outline, sized at 53% for the third pass's synthesis. Growth up to the size
+# check's cell count keeps it under 55%.
+UTILIZATION = (52.0, 55.0)
 ASPECT = 2.0
 STACK_GAP = (40.0, 60.0)
 MIN_HALO = 5.0
 CHAINS = {**{index: "clk" for index in range(8)}, 8: "pclk"}
 SOUTH_PORTS = ("apb_", "scan_", "clk", "pclk", "rst_n", "presetn")
-SETTINGS = {"CORE_UTILIZATION": "53", "CORE_ASPECT_RATIO": "0.5", "MAX_ROUTING_LAYER": "Metal5",
+SETTINGS = {"DIE_AREA": "0 0 2780.16 1402.38", "CORE_AREA": "10.08 11.34 2770.08 1391.04", "MAX_ROUTING_LAYER": "Metal5",
             "MIN_ROUTING_LAYER": "Metal2", "IO_PLACER_V": "Metal2", "IO_PLACER_H": "Metal3"}
 PIN_LAYERS = {"Metal2", "Metal3"}
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -123,7 +125,11 @@ def check_outline(block, synth_block, settings):
     ratio = width / height
     expect(abs(ratio - ASPECT) < 0.02 * ASPECT, f"core is {width:.1f} x {height:.1f} um, not 2:1")
     planned = 100.0 * planned_area(synth_block) / (core.dx() * core.dy())
-    expect(abs(planned - UTILIZATION) < 0.5, f"floorplan utilization {planned:.2f}%, not {UTILIZATION}%")
+    expect(UTILIZATION[0] <= planned <= UTILIZATION[1],
+           f"floorplan utilization {planned:.2f}%, not within {UTILIZATION[0]} to {UTILIZATION[1]}%")
+    die = block.getDieArea()
+    expect((round(microns(die.dx(), dbu), 2), round(microns(die.dy(), dbu), 2)) == (2780.16, 1402.38),
+           f"die is {microns(die.dx(), dbu):.2f} x {microns(die.dy(), dbu):.2f} um, not the frozen 2780.16 x 1402.38")
     print(f"core {width:.2f} x {height:.2f} um, floorplan utilization {planned:.2f}%")
 
 
