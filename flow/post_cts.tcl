@@ -4,8 +4,8 @@
 # buffer (0.3 ns late, with over 300 ps of slew). We move each flop that arrives more
 # than 0.1 ns after the median of its own clock gate or port, or outside a window
 # round the clock's median, onto a net of the same root that passes within 200 um,
-# has a free place and arrives, directly or behind a buffer of the flop's own, close
-# to that median. Buffers left without loads are removed.
+# has a free place and arrives close to that median, directly or behind up to three
+# buffers of the flop's own. Buffers left without loads are removed.
 proc input_term {inst} {
     foreach term [$inst getITerms] {
         if {[$term isInputSignal]} {
@@ -70,13 +70,14 @@ proc drives_only_flops {net} {
 
 # Net among points, each {net x y arrival}, that passes within reach of (x, y) with a free
 # place, and a number of joining buffers up to most, whose arrival comes closest to
-# target. Returns {net error arrival buffers}, or {} where no net is in reach.
+# target. The net skip is taken only behind a buffer. Returns {net error arrival
+# buffers}, or {} where no net is in reach.
 proc closest_clock_point {points x y reach target most skip} {
     set best {}
     foreach point $points {
         lassign $point net point_x point_y point_arrival
-        if {abs($x - $point_x) + abs($y - $point_y) > $reach || $net eq $skip || ![has_free_place $net]} continue
-        for {set buffers 0} {$buffers <= $most} {incr buffers} {
+        if {abs($x - $point_x) + abs($y - $point_y) > $reach || ![has_free_place $net]} continue
+        for {set buffers [expr {$net eq $skip}]} {$buffers <= $most} {incr buffers} {
             set error [expr {abs($point_arrival + $buffers * $::clock_join_delay - $target)}]
             if {$best eq {} || $error < [lindex $best 1] - 0.01} {
                 set best [list $net $error $point_arrival $buffers]
@@ -103,6 +104,7 @@ proc join_clock_net {term net buffers} {
         insert_buffer -buffer_cell $::clock_join_buffer -load_pins $pin \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name clkbuf_join -net_name clknet_join
+        [$term getNet] setSigType CLOCK
     }
 }
 
@@ -153,7 +155,7 @@ proc move_stray_clock_sinks {late_margin window reach} {
                 continue
             }
             lassign [$term getAvgXY] found x y
-            set choice [closest_clock_point [dict get $points $root] $x $y $reach $target 1 [$term getNet]]
+            set choice [closest_clock_point [dict get $points $root] $x $y $reach $target 3 [$term getNet]]
             if {$choice eq {} || [lindex $choice 1] > $late_margin / 2} continue
             lassign $choice best error best_arrival buffers
             set old [$term getNet]
@@ -266,6 +268,7 @@ proc delay_early_gates {window rounds} {
             if {$earliest >= $median - $window || $latest + $::clock_join_delay > $median + $window} continue
             insert_buffer -buffer_cell $::clock_join_buffer -load_pins [get_pins $root/CLK] \
                 -buffer_name clkbuf_gate_delay -net_name clknet_gate_delay
+            [[$gate findITerm CLK] getNet] setSigType CLOCK
             puts [format "round %d: %s flops %.3f to %.3f ns, median %.3f ns, buffer added" \
                 $round $root $earliest $latest $median]
             incr delayed
