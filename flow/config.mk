@@ -24,6 +24,10 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SR
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ADDITIONAL_LIBS = $(SRAM)_slow_1p08V_125C.lib
 
+# Wire RC of the estimates before routing, fitted to the third pass's routed extraction
+# at the slow corner (flow/calibrate_rc.py)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # Run
 export NUM_CORES = 8
 export OR_SEED = 1151
@@ -75,6 +79,10 @@ export MPI_SDC = $(FLOW_DIR)/flow.sdc
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
+# Setup repair after the tree keeps 0.34 ns in hand: with flow/layer_rc.tcl the tree
+# stage still read the third pass's 20 worst endpoints up to 0.333 ns better than
+# sign-off did (run record "Parasitics correlation on the third pass").
+export SETUP_SLACK_MARGIN = 0.34
 # Setup repair works on the worst tenth of the failing endpoints. On the trial-5
 # tree a full repair ran 20 minutes without moving the worst slack, which is set
 # by the solver's lane products.

@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/co
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place cts route route-eco gap-net-names finish eco views early check check-final clock-tree power-sources gate-sims picture congestion-map congestion timing
+.PHONY: synth floorplan place cts route route-eco gap-net-names finish eco views early check check-final clock-tree power-sources gate-sims picture congestion-map congestion timing calibrate-rc correlation
 
 # SRAM views
 # The kit's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF, which stops the
@@ -52,6 +52,8 @@ route:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -f $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell
+	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
+	$(ORFS) do-5_route.sdc do-finish
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk route-eco WORK_HOME=$(WORK_HOME)
 
 # Renames the mouth nets of a database finished before flow/gap.tcl named them apart
@@ -59,14 +61,21 @@ route:
 gap-net-names:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/gap_net_names.tcl RUN_LOG_NAME_STEM=6_2_gap_net_names
 
-# Repair on the extracted routed database, a stage of its own after fill. It writes
-# 5_4_route_eco.odb, which stands in for 5_3_fillcell.odb as 5_route.odb.
+# Repair on the finished database with sign-off's parasitics of each corner, a stage of
+# its own. It writes 5_4_route_eco.odb, which stands in for 5_3_fillcell.odb as
+# 5_route.odb, and the database is finished again. Sign-off reads build/flow, so this
+# runs only where WORK_HOME is that folder.
+ROUTE_ECO_SPEF = $(WORK_HOME)/route_eco_parasitics
 route-eco:
-	rm -f $(RESULTS)/5_4_route_eco.odb
-	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
+	test "$$(realpath $(PROJECT_ROOT)/build/flow)" = "$$(realpath $(WORK_HOME))" || { echo "route-eco: build/flow is not $(WORK_HOME)"; exit 1; }
+	rm -rf $(ROUTE_ECO_SPEF) $(RESULTS)/5_4_route_eco.odb
+	cd $(PROJECT_ROOT) && signoff run signoff/mpi_engine.toml --only parasitics --out $(ROUTE_ECO_SPEF) > $(LOGS)/5_4_route_eco_parasitics.log 2>&1; \
+	  for corner in slow fast typ; do test -s $(ROUTE_ECO_SPEF)/parasitics/$${corner}_*.spef || { tail -20 $(LOGS)/5_4_route_eco_parasitics.log; exit 1; }; done
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco CORNERS="slow fast typ" \
+	  SIGNOFF_SPEF_DIR=$(ROUTE_ECO_SPEF)/parasitics ROUTE_ECO_HOLD_MARGIN=0.05 ROUTE_ECO_ELECTRICAL_MARGIN=10
 	test -f $(RESULTS)/5_4_route_eco.odb
 	cp $(RESULTS)/5_4_route_eco.odb $(RESULTS)/5_route.odb
-	$(ORFS) do-5_route.sdc
+	$(ORFS) do-5_route.sdc do-finish
 
 # ECO revision's layout, the eco variant of ECO_WORK_HOME, edited from this base's
 # routed database. The changed outcome bit is mapped on its own, and the nets that it
@@ -93,7 +102,43 @@ eco: $(SRAM_VIEWS)
 	$(ECO_ORFS) do-6_report do-gds
 
 finish:
-	$(ORFS) do-finish do-gds
+	$(ORFS) do-gds
+
+# Wire RC of the placement and tree-stage estimates, fitted to sign-off's slow extraction
+# of this run's routed database: make -f flow/flow.mk calibrate-rc RC_RUN="third full pass (e628318)"
+# Sign-off reads build/flow, so this runs only where WORK_HOME is that folder.
+RC_DIR ?= $(WORK_HOME)/rc
+RC_SPEF = $(RC_DIR)/parasitics/slow_1p08V_125C.spef
+calibrate-rc:
+	test -n "$(RC_RUN)" || { echo "calibrate-rc: name the run in RC_RUN"; exit 1; }
+	test "$$(realpath $(PROJECT_ROOT)/build/flow)" = "$$(realpath $(WORK_HOME))" || { echo "calibrate-rc: build/flow is not $(WORK_HOME)"; exit 1; }
+	rm -rf $(RC_DIR)/parasitics
+	cd $(PROJECT_ROOT) && signoff run signoff/mpi_engine.toml --only parasitics --out $(RC_DIR) -j 4 > $(RC_DIR).log 2>&1; \
+	  test -s $(RC_SPEF) || { tail -20 $(RC_DIR).log; exit 1; }
+	python3 $(FLOW_DIR)/calibrate_rc.py --results $(RESULTS) --spef $(RC_SPEF) --flow-spef $(RESULTS)/6_final.spef \
+	  --run "$(RC_RUN), sign-off's slow extraction of 6_final.odb" --work $(RC_DIR)/fit --out $(FLOW_DIR)/layer_rc.tcl
+
+# Setup slack of sign-off's worst endpoints at each stage, with the kit's wire RC and with
+# flow/layer_rc.tcl, one table a column in $(RC_DIR)/correlation (after calibrate-rc)
+CORRELATION = $(RC_DIR)/correlation
+define correlate
+	CHECK_LIBS="$(CHECK_LIBS)" PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/pre_global_route.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  CORR_ODB=$(RESULTS)/$(1).odb CORR_SDC=$(RESULTS)/$(1).sdc CORR_RC=$(2) CORR_PARASITICS=$(3) CORR_CLOCK=$(4) \
+	  CORR_ENDPOINTS=$(CORRELATION)/endpoints.txt CORR_OUT=$(CORRELATION)/$(5) \
+	  openroad -no_splash -exit -threads 4 $(FLOW_DIR)/correlation.tcl > $(CORRELATION)/$(5).log 2>&1 \
+	  || { tail -20 $(CORRELATION)/$(5).log; exit 1; }
+endef
+correlation:
+	mkdir -p $(CORRELATION)
+	tail -n +2 $(RC_DIR)/fit/paths.paths.tsv | cut -f1 > $(CORRELATION)/endpoints.txt
+	$(call correlate,6_final,$(PLATFORM_DIR)/setRC.tcl,$(RC_SPEF),propagated,signoff)
+	$(call correlate,6_final,$(PLATFORM_DIR)/setRC.tcl,$(RESULTS)/6_final.spef,propagated,routed)
+	$(call correlate,3_place,$(PLATFORM_DIR)/setRC.tcl,placement,ideal,place_kit)
+	$(call correlate,3_place,$(FLOW_DIR)/layer_rc.tcl,placement,ideal,place_fitted)
+	$(call correlate,4_cts,$(PLATFORM_DIR)/setRC.tcl,placement,propagated,tree_kit)
+	$(call correlate,4_cts,$(FLOW_DIR)/layer_rc.tcl,placement,propagated,tree_fitted)
+	$(call correlate,5_1_grt,$(PLATFORM_DIR)/setRC.tcl,global_route,propagated,global_route_kit)
+	$(call correlate,5_1_grt,$(FLOW_DIR)/layer_rc.tcl,global_route,propagated,global_route_fitted)
 
 # Hand-off views, one corner a session: with several corners loaded the fast view gets
 # the slow corner's clock-to-output.
@@ -110,7 +155,7 @@ check-final:
 	cd $(PROJECT_ROOT) && $(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/6_final.odb --synth $(RESULTS)/1_synth.odb --config $(FLOW_DIR)/config.mk
 
 clock-tree:
-	cd $(PROJECT_ROOT) && CHECK_LIBS="$(CHECK_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef \
+	cd $(PROJECT_ROOT) && CHECK_LIBS="$(CHECK_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) CHECK_RC=$(FLOW_DIR)/layer_rc.tcl CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef \
 	  CHECK_SDC=$(PROJECT_ROOT)/constraints/func.sdc openroad -no_splash -exit scripts/check_clock_tree.tcl
 
 # Scan shift through every chain and four-state reset, on the final netlist
@@ -146,6 +191,6 @@ congestion:
 	grep -A14 "Final congestion report" $(WORK_HOME)/congestion.log
 
 timing:
-	CHECK_LIBS="$(CHECK_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) TIMING_ODB=$(RESULTS)/3_place.odb TIMING_SDC=$(RESULTS)/3_place.sdc \
+	CHECK_LIBS="$(CHECK_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) TIMING_RC=$(FLOW_DIR)/layer_rc.tcl TIMING_ODB=$(RESULTS)/3_place.odb TIMING_SDC=$(RESULTS)/3_place.sdc \
 	  openroad -no_splash -exit -threads 8 $(FLOW_DIR)/timing.tcl > $(WORK_HOME)/timing.rpt 2>&1
 	grep -m3 "^worst slack\|^tns" $(WORK_HOME)/timing.rpt

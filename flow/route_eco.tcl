@@ -1,39 +1,26 @@
-# Hold and clock-slew repair on the routed and filled database
-# Slew and capacitance repair is left out. On the first pass its buffers on nets that
-# detour round the resolved stack made setup 1.9 ns worse, and the reroute stopped at
-# about 100 shorts beside the stack's supply pins.
+# Repair on the finished database, with sign-off's parasitics
+# The third pass repaired hold on the flow's own extraction (+0.030 ns) and sign-off
+# then measured -0.064 ns at the fast corner, and no stage repaired slew or capacitance
+# on routed wires. This stage reads the SPEF that sign-off extracted from 6_final.odb
+# for each corner that it times, repairs electrical misses and hold on them, and
+# reroutes what changed.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] reroute.tcl]
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# Extracted parasitics
-# Extraction drops the wires' patches from the database it runs on, so it runs in a
-# session of its own on the input. The kit's rules are nominal only, and the slow and
-# fast corners take their capacitance times 1.12 and 0.88, as sign-off does.
-set nominal_spef $::env(OBJECTS_DIR)/5_4_route_eco.spef
-exec openroad -no_splash -exit -threads $::env(NUM_CORES) >@ stdout 2>@ stderr << "
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $nominal_spef
-"
-set stream [open $nominal_spef]
-set nominal [read $stream]
-close $stream
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set corner_spef $::env(OBJECTS_DIR)/5_4_route_eco_$corner.spef
-  if {![regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF" scaled]} {
-    error "$nominal_spef has no C_UNIT of 1 PF"
+# Sign-off's parasitics
+# Sign-off names each file by its corner's Liberty (slow_1p08V_125C.spef).
+foreach corner $::env(CORNERS) {
+  set spef [glob -nocomplain $::env(SIGNOFF_SPEF_DIR)/${corner}_*.spef]
+  if {[llength $spef] != 1} {
+    error "[llength $spef] SPEF files for $corner in $::env(SIGNOFF_SPEF_DIR): sign-off extracts each corner before this stage."
   }
-  set stream [open $corner_spef w]
-  puts -nonewline $stream $scaled
-  close $stream
-  read_spef -corner $corner $corner_spef
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  read_spef -corner $corner $spef
 }
-unset nominal scaled
 
 proc report_repair_state {} {
   report_worst_slack -max -digits 3
@@ -117,37 +104,50 @@ dict for {net_name net} $slow_clock_nets {
   }
 }
 
-# Hold at the slow and fast corners
-set hold_margin $::env(HOLD_SLACK_MARGIN)
-# repair_timing switches a routed design to the global router's parasitics, so it is
-# told for this call that the design is not routed.
+# Repairs
+# repair_design and repair_timing switch a routed design to the global router's
+# parasitics, so they are told for these calls that the design is not routed. Nets
+# that they change are then estimated from placement, and the rest keep sign-off's.
 rename design_is_routed routed_design_check
 proc design_is_routed {args} {
   return 0
 }
+
+# Slew and capacitance, with a margin for the reroute
+repair_design -slew_margin $::env(ROUTE_ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ROUTE_ECO_ELECTRICAL_MARGIN) -verbose
+
+# No setup repair here. On the third pass it strung 26 rebuffer cells along lane 1's
+# worst path, which its placement estimate read at -0.158 ns and sign-off, once they
+# were placed and routed, at -0.659 ns (the base was at -0.542 ns).
+
+# Hold at every corner
+set hold_margin $::env(ROUTE_ECO_HOLD_MARGIN)
 repair_timing -hold -hold_margin $hold_margin -verbose
 rename design_is_routed {}
 rename routed_design_check design_is_routed
 
 # Hold endpoints that repair_timing leaves (RSZ-0064)
 # Each gets a delay cell right ahead of it, for at most three rounds. Endpoints with
-# little setup slack are left alone.
+# little setup slack, and ports, are left alone. The path ends are read out before the
+# first insertion, which invalidates them.
 set delay_cell sg13g2_dlygate4sd3_1
 for {set round 1} {$round <= 3} {incr round} {
-  set ends [sta::find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1]
+  set ends {}
+  foreach end [sta::find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    lappend ends [list [get_full_name $pin] [get_property $end slack] [get_property $pin slack_max] [$pin is_top_level_port]]
+  }
   if {[llength $ends] == 0} {
     break
   }
   foreach end $ends {
-    set pin [get_property $end endpoint]
-    set name [get_full_name $pin]
-    set setup_slack [get_property $pin slack_max]
-    if {$setup_slack < 0.5} {
-      puts "Hold at $name: [format %.3f [get_property $end slack]] ns left, setup slack [format %.3f $setup_slack] ns"
+    lassign $end name hold_slack setup_slack is_port
+    if {$is_port || $setup_slack < 0.5} {
+      puts "Hold at $name: [format %.3f $hold_slack] ns left, setup slack [format %.3f $setup_slack] ns"
       continue
     }
-    puts "Hold at $name: [format %.3f [get_property $end slack]] ns, $delay_cell added"
-    insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name hold_eco -net_name hold_eco_net
+    puts "Hold at $name: [format %.3f $hold_slack] ns, $delay_cell added"
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] -buffer_name hold_eco -net_name hold_eco_net
   }
 }
 

@@ -4,7 +4,7 @@ foreach library $::env(CHECK_LIBS) {
 }
 read_db $::env(TIMING_ODB)
 read_sdc $::env(TIMING_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TIMING_RC)
 estimate_parasitics -placement
 
 report_worst_slack -max -digits 3

@@ -47,3 +47,4 @@ Records:
 * Sizing: NUM_CANDIDATES
 * Dominance rule change: trial synthesis against the base
 * Dominance rule change on the routed second pass
+* Parasitics correlation on the third pass

@@ -13,7 +13,7 @@ foreach lib $::env(CHECK_LIBS) {
     read_liberty $lib
 }
 read_db $::env(CHECK_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(CHECK_RC)
 set ::clock_tree_built 1
 source $::env(CHECK_SDC)
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
