@@ -217,21 +217,30 @@ for {set lane 0} {$lane < 2} {incr lane} {
     }
   }
 
-  set old_net [find_net [dict get $eco_nets left_dominant_$lane]]
-  if {![dict get $eco_nets left_dominant_${lane}_inverted]} {
-    set inverted $output
-    set output [new_net $prefix.eco_left_dominant]
+  # Pins where the old test enters, each given the new bit or its inverse
+  set pins [dict get $eco_nets left_dominant_${lane}_pins]
+  set dominant_n $output
+  if {0 in [lmap {sink pin old_name inverted} $pins {set inverted}]} {
+    set dominant [new_net $prefix.eco_left_dominant]
     set inverter [new_inst sg13g2_inv_1 $prefix.eco_left_dominant_inverter]
-    connect $inverter A $inverted
-    connect $inverter Y $output
+    connect $inverter A $dominant_n
+    connect $inverter Y $dominant
   }
-  foreach {sink pin} [dict get $eco_nets left_dominant_${lane}_sinks] {
-    connect [find_inst $sink] $pin $output
+  set old_nets {}
+  foreach {sink pin old_name inverted} $pins {
+    set inst [find_inst $sink]
+    set old_net [pin_net $inst $pin]
+    if {$old_net ne [find_net $old_name]} {
+      error "$sink/$pin is on [$old_net getName], not on $old_name"
+    }
+    lappend old_nets $old_net
+    connect $inst $pin [expr {$inverted ? $dominant_n : $dominant}]
   }
-  if {[load_count $old_net] != 0} {
-    error "[$old_net getName] still has [load_count $old_net] loads"
+  foreach old_net [lsort -unique $old_nets] {
+    if {[load_count $old_net] == 0 && [$old_net getFirstOutput] ne "NULL"} {
+      lappend dead_drivers [[$old_net getFirstOutput] getInst]
+    }
   }
-  lappend dead_drivers [[$old_net getFirstOutput] getInst]
 }
 
 # Old sign tests

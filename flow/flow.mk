@@ -78,8 +78,9 @@ route-eco:
 	$(ORFS) do-5_route.sdc do-finish
 
 # ECO revision's layout, the eco variant of ECO_WORK_HOME, edited from this base's
-# routed database. The changed outcome bit is mapped on its own, and the nets that it
-# replaces are found by function in the base netlist.
+# routed database. The changed outcome bit is mapped on its own. The pins where the old
+# test enters the outcome logic are found by function in the base netlist, and the edit
+# is checked against the patched synthesis in ECO_WORK_HOME before the database is touched.
 ECO_WORK_HOME ?= $(PROJECT_ROOT)/build/eco/flow
 ECO_RESULTS = $(ECO_WORK_HOME)/results/ihp-sg13g2/mpi_engine/eco
 ECO_OBJECTS = $(ECO_WORK_HOME)/objects/ihp-sg13g2/mpi_engine/eco
@@ -92,7 +93,8 @@ eco: $(SRAM_VIEWS)
 	  abc -D $$(cat $(RESULTS)/clock_period.txt) -liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
 	  opt_clean; stat; write_verilog -noattr $(ECO_OBJECTS)/left_dominant.v"
 	python3 $(FLOW_DIR)/eco_nets.py --netlist $(RESULTS)/6_final.v --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  --logic $(ECO_OBJECTS)/left_dominant.v --out $(ECO_OBJECTS)/eco_nets.tcl
+	  --logic $(ECO_OBJECTS)/left_dominant.v --reference $(ECO_WORK_HOME)/results/ihp-sg13g2/mpi_engine/base/1_2_yosys.v \
+	  --out $(ECO_OBJECTS)/eco_nets.tcl
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
 	ECO_BASE_ODB=$(RESULTS)/6_final.odb ECO_BASE_SDC=$(RESULTS)/6_final.sdc ECO_NETS_TCL=$(ECO_OBJECTS)/eco_nets.tcl \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
