@@ -114,7 +114,35 @@ proc design_is_routed {args} {
 }
 
 # Slew and capacitance, with a margin for the reroute
-repair_design -slew_margin $::env(ROUTE_ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ROUTE_ECO_ELECTRICAL_MARGIN) -verbose
+# Only nets over a slew or capacitance limit at some corner are repaired. Left free, the
+# fourth pass's repair also split nine nets over the flow's fanout limit with weak
+# buffers that the routed wires then made 0.94 ns slow on a setup path.
+set margin $::env(ROUTE_ECO_ELECTRICAL_MARGIN)
+utl::redirectStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set violators [utl::redirectStringEnd]
+set electrical_nets [dict create]
+foreach line [split $violators "\n"] {
+  if {![string match "*VIOLATED*" $line]} continue
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet [lindex $line 0]]
+  }
+  if {$pin eq ""} {
+    error "No pin or port [lindex $line 0] for the electrical repair: $line"
+  }
+  set net [get_nets -of_objects $pin]
+  dict set electrical_nets [get_full_name $net] $net
+}
+puts "Nets over a slew or capacitance limit: [dict size $electrical_nets]"
+if {[dict size $electrical_nets] > 0} {
+  set_dont_touch [get_nets *]
+  foreach net [dict values $electrical_nets] {
+    unset_dont_touch $net
+  }
+  repair_design -slew_margin $margin -cap_margin $margin -verbose
+  unset_dont_touch [get_nets *]
+}
 
 # No setup repair here. On the third pass it strung 26 rebuffer cells along lane 1's
 # worst path, which its placement estimate read at -0.158 ns and sign-off, once they
@@ -128,8 +156,9 @@ rename routed_design_check design_is_routed
 
 # Hold endpoints that repair_timing leaves (RSZ-0064)
 # Each gets a delay cell right ahead of it, for at most three rounds. Endpoints with
-# little setup slack, and ports, are left alone. The path ends are read out before the
-# first insertion, which invalidates them.
+# little setup slack are left alone, except ports: their budgets in the flow's SDC are
+# there for hold repair, and sign-off bounds them at 8 ns or more. The path ends are
+# read out before the first insertion, which invalidates them.
 set delay_cell sg13g2_dlygate4sd3_1
 for {set round 1} {$round <= 3} {incr round} {
   set ends {}
@@ -142,12 +171,19 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   foreach end $ends {
     lassign $end name hold_slack setup_slack is_port
-    if {$is_port || $setup_slack < 0.5} {
+    if {!$is_port && $setup_slack < 0.5} {
       puts "Hold at $name: [format %.3f $hold_slack] ns left, setup slack [format %.3f $setup_slack] ns"
       continue
     }
+    # An output port's delay cell goes ahead of the port buffer.
+    if {$is_port} {
+      set port_buffer [[[[$block findBTerm $name] getNet] getFirstOutput] getInst]
+      set load [get_pins -of_objects [get_cells [$port_buffer getName]] -filter "direction == input"]
+    } else {
+      set load [get_pins $name]
+    }
     puts "Hold at $name: [format %.3f $hold_slack] ns, $delay_cell added"
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] -buffer_name hold_eco -net_name hold_eco_net
+    insert_buffer -buffer_cell $delay_cell -load_pins $load -buffer_name hold_eco -net_name hold_eco_net
   }
 }
 
