@@ -179,3 +179,91 @@ Findings
        change needs is removed from the base.
      - trial synthesis of the changed rule against the base at ed5d564:
        about 109 cells
+Review of the third pass
+------------------------
+
+The third full pass was reviewed against its reports. Each finding below has
+its fix and the run that shows it (run records "Parasitics correlation on the
+third pass" and "Fourth and fifth full passes").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Lane 1's shift stage misses setup by 0.542 ns: after ``choice_partner``
+       one cycle holds the 3:1 pair select, a 28-bit completion adder, the
+       shift and the 13-bit sums.
+     - serious
+     - Each candidate's dot product is completed before the choice selects
+       it (a01206d, 645 logic cells).
+     - cycle-exact comparison with b4a4d6f on 300,000 random pixels at 2, 3
+       and 4 candidates (0 mismatches); bench 15 of 15; lane 1's shift stage
+       no longer fails at placement or sign-off (fourth and fifth passes)
+   * - T2
+     - Placed -0.13 ns became -0.542 ns routed and the global-route estimate
+       said -1.393 ns, so ideas were judged on parasitics that missed.
+     - serious
+     - Wire RC fitted per layer to sign-off's extraction of the third pass
+       (``flow/layer_rc.tcl``), a 0.34 ns setup margin after the tree, and a
+       table of sign-off's 20 worst endpoints at every stage.
+     - correlation record (tree-stage gap 0.258 ns mean, 0.333 ns largest,
+       from 0.479 and 0.585 ns); fifth pass: +0.132 ns at sign-off's slow
+       corner before the routed repair, from -0.451 ns in the fourth
+   * - T3
+     - Macro data outputs carry up to 102 fF against 64, and macro inputs up
+       to 0.866 ns of slew.
+     - serious
+     - Every macro's capture flops and address and control drivers are
+       placed at its pins after global placement, and the routed repair
+       stage repairs slew and capacitance on sign-off's parasitics.
+     - fourth pass: no capacitance miss, one slew pin at 0.631 ns on
+       ``u_resolved_mem1`` A_DIN[0] (open); fifth pass in sign-off below
+   * - T4
+     - The routed repair stage read +0.030 ns of hold where sign-off read
+       -0.064 ns at the fast corner.
+     - serious
+     - The stage reads sign-off's own SPEF of every corner it times (slow,
+       fast, typical) and keeps a 0.05 ns hold margin.
+     - rebuilt third pass: the stage's first reading equalled sign-off's,
+       and sign-off then read +0.019 ns on every hold item; fourth pass: hold
+       passes at every corner in func mode
+   * - T5
+     - The capture flops of ``u_resolved_mem1`` and ``u_line_mem3`` are 0.785
+       and 0.375 ns from their macro's clock, and clk skew is 0.659 ns.
+     - serious
+     - The macro clock pins are taken off the clock net before the tree and
+       joined afterwards where they arrive with their capture flops; early
+       gated branches and outlying flops are moved or delayed.
+     - own clock-tree check after the tree: fourth pass skew 0.421 ns, macros
+       within 0.106 ns; fifth pass skew 0.315 ns, macros within 0.165 ns
+   * - T6
+     - ``constraints/func.sdc`` changed on an environment variable, so the
+       flow optimized against constraints that sign-off never reads.
+     - serious
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc`` are exactly what
+       sign-off reads; ``flow/flow.sdc`` reads the first and adds what only the
+       flow needs, with its reason.
+     - the flow's constraint check on ``flow/flow.sdc`` at synthesis and
+       placement (fourth and fifth passes, clean; seen to fail on
+       ``constraints/func.sdc``, whose scan inputs only have a bound)
+   * - T7
+     - The mutant survivor on the Booth digit of b_P rests on a reading and a
+       probe.
+     - minor
+     - An RTL assertion checks on every bench run that b_P is not negative
+       where a partner exists, and fails a run that never reaches one.
+     - bench 15 of 15 with the assertion; it fired in 10 of 11 runs on a
+       sign-flipped b_P. The survivor stays listed.
+   * - T8
+     - The counts at 2 and 4 candidates are estimates.
+     - minor
+     - Synthesized with the flow's own synthesis and counted by the size
+       check.
+     - run record "Sizing: NUM_CANDIDATES" (82,862 and 106,191 logic cells;
+       4 fails the size check)

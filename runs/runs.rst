@@ -48,3 +48,4 @@ Records:
 * Dominance rule change: trial synthesis against the base
 * Dominance rule change on the routed second pass
 * Parasitics correlation on the third pass
+* Fourth and fifth full passes: completed sums, macro pins, calibrated wire RC

@@ -1,0 +1,84 @@
+Fourth and fifth full passes: completed sums, macro pins, calibrated wire RC
+=============================================================================
+
+Both passes take the RTL of a01206d, where lane 1 completes each candidate's dot
+product before the decision's choice selects it (91,342 logic cells by the size
+check, 645 more than the third pass). The outline is the frozen one, at 53.05%
+floorplan utilization. Both run ``make -f flow/flow.mk synth floorplan place cts
+route finish`` at NUM_CORES 8, in copies of the working tree whose ``build`` is
+their own.
+
+The fourth pass has the flow of cb6d82c and e4c7609: every macro's capture flops
+and pin drivers under its pins, the macros' clock pins joined to the tree by
+arrival, and the constraints as sign-off reads them. It estimates wires with the
+kit's RC. The fifth pass adds the wire RC fitted to the third pass
+(``flow/layer_rc.tcl``) and a setup margin of 0.34 ns after the tree (312fc71,
+run record "Parasitics correlation on the third pass"). It starts from the fourth
+pass's synthesis.
+
+Before and after
+----------------
+
+==============================  ==================  ==================  ==================
+Figure                          Third pass          Fourth pass         Fifth pass
+==============================  ==================  ==================  ==================
+Logic cells (size check)        90,697              91,342              91,342
+Placed WNS / TNS                -0.13 / -0.13 ns    -0.142 / -0.41 ns   -0.275 / -0.452 ns
+Wire RC of the estimate         kit                 kit                 fitted
+After the tree, WNS             -0.065 ns           +0.045 ns           +0.193 ns
+clk skew after the tree         0.558 ns            0.421 ns            0.315 ns
+Macro clock to capture flops    up to 0.404 ns      up to 0.106 ns      up to 0.165 ns
+Hold buffers after the tree     719                 677                 575
+Global-route overflow           0                   0                   0
+Global-route estimate           -1.393 ns           -0.887 ns           -0.506 ns
+Detailed route                  1 h 20 min, 0       53 min, 0           45 min, 0
+Setup on sign-off's parasitics  -0.542 ns           -0.451 ns           +0.132 ns
+  before the routed repair
+==============================  ==================  ==================  ==================
+
+The tree-stage figures are the own clock-tree check on ``4_cts.odb`` with the
+placement estimate. The last row is the routed repair stage's first reading,
+with sign-off's SPEF of each corner loaded.
+
+The third pass's failing stage is gone: at placement the fourth pass's four
+failing endpoints are lane 0's dot product (``lane0_dot_a``), and lane 1's shift
+stage no longer appears. With the fitted RC the placed estimate is more
+pessimistic (-0.275 ns), as the correlation record predicts, and repair after the
+tree then works against the margin. The fifth pass reached routing with +0.132 ns
+of setup at sign-off's slow corner, where the fourth had -0.451 ns.
+
+Macro pins and clocks
+---------------------
+
+In both passes the gap script reported each line-store macro and the lower
+resolved macro with 53 or 54 capture cells under its pins, 1 to 7 drivers moved
+and 5 to 11 pin buffers. The macro clocks joined the tree within 0.17 ns of their
+capture flops (``u_line_mem0`` and ``u_line_mem1`` behind four buffers of their own,
+the others directly). Skew after the tree fell to 0.315 ns in the fifth pass.
+
+The routed repair stage
+-----------------------
+
+The routed repair now reads sign-off's own SPEF for slow, fast and typical. It
+was first run on the rebuilt third pass. Its reading before repair equalled
+sign-off's (setup -0.542 ns), and afterwards sign-off measured hold +0.019 ns on
+every item, 3 slew and 14 capacitance pins over (from 5 and 32), and clocks,
+routing, antenna and placement passing. Its setup repair, however, had strung 26
+``rebuffer`` cells along lane 1's worst path, which its estimate read at -0.158 ns
+and sign-off at -0.659 ns, so setup repair was taken out of the stage.
+
+On the fourth pass the first version of the stage also fixed nine nets over the
+flow's fanout limit with ``sg13g2_buf_1`` cells. One of them drove 182 fF with a
+slew of 1.15 ns after routing, and sign-off setup fell from -0.451 to -1.04 ns.
+With electrical repair limited to the nets over a slew or capacitance limit, the
+stage left::
+
+    OPEN  slack        setup/func/slow -0.48804 ns, lane1_right[7] to
+                       kept_dot_pair[47], 59 of 12535 endpoints;
+                       output_hold/shift/fast -0.20645 ns at scan_out[8]
+    OPEN  electrical   1 slew pin, u_resolved_mem1 A_DIN[0] 0.6314 ns (at most 0.5952)
+
+The macros' capacitance misses are gone in both passes. Hold at the macros passes
+at every corner. The one hold miss is in shift mode at ``scan_out[8]``, which
+repair_timing left after 200 buffers in the fourth pass and 15 in the fifth. The
+stage now gives that port a delay cell ahead of its output buffer.
