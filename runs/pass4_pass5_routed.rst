@@ -82,3 +82,52 @@ The macros' capacitance misses are gone in both passes. Hold at the macros passe
 at every corner. The one hold miss is in shift mode at ``scan_out[8]``, which
 repair_timing left after 200 buffers in the fourth pass and 15 in the fifth. The
 stage now gives that port a delay cell ahead of its output buffer.
+
+Sign-off of the fifth pass
+--------------------------
+
+``signoff run signoff/mpi_engine.toml --only`` with every check but drc and
+record, ``build/flow`` pointing at the fifth pass::
+
+    OPEN  slack        33 of 39; hold/func/slow -0.18323 ns, in_data_q[35] to
+                       u_line_mem0 A_DIN[35], 2 endpoints; typical -0.12212 ns,
+                       fast -0.10523 ns (3 endpoints); the same in shift mode
+    OPEN  electrical   17 of 19; slew 1 pin, u_resolved_mem1 A_DIN[0] 0.7753 ns
+                       (at most 0.5952)
+    figures: setup_slack_ns=0.12928 hold_slack_ns=-0.18332 power_mw=86.56
+    SIGNOFF PARTIAL mpi_engine (not signed off): 26 passed; open: slack,
+    electrical; not applicable: frozen, rebuilt, levels, faults; not run: drc,
+    record
+
+Setup passes at every corner and in both modes. Everything else passed: lock,
+design, bench 15/15, coverage, mutants (29 of 30 and 20 of 20, the known
+survivor), gatesim 22/22, size (91,342), equiv 6/6, rtl (483 of 20,450 compare
+points rest on random cycles), structure, crossings, placement, macros, grid,
+routing, antenna, power (86.6 mW), ir (0.104% VDD, 0.124% VSS), lvs 10/10,
+corners, parasitics, clocks, sdc, constrained, exceptions and goals.
+
+The hold misses are on ``u_line_mem0``'s write data, whose library hold time is
+0.97 ns. Its clock pin was joined to the tree behind four buffers, so it arrives
+with the capture flops (2.81 ns) and after the write-data flops (2.50 ns). The
+routed repair stage read +0.050 ns on these paths after its 15 buffers, but it
+estimates the nets it changes from placement, and after the reroute sign-off
+read -0.183 ns. A second round of the stage, reading sign-off's extraction of
+the repaired database, is the next run.
+
+Own checks on the fifth pass (``make own-checks``):
+
+==========================  ======================================================
+Check                       Result
+==========================  ======================================================
+Floorplan and scan targets  PASS (53.05%, nine chains, 723 to 726 flops on clk)
+Clock tree                  FAIL: clk skew 0.460 ns (target 0.5, passes);
+                            capture flops of ``u_resolved_mem0`` up to 0.327 ns and
+                            of ``u_line_mem2`` up to 0.311 ns before their macro's
+                            clock (target 0.3); the other four within 0.103 ns
+IR feed points              PASS
+Scan shift                  PASS, every chain
+Four-state reset            PASS
+==========================  ======================================================
+
+Not run on the fifth pass when this was written: drc (running on its own), the
+record of figures, and the hand-off views.

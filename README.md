@@ -9,7 +9,7 @@ a 2-bit class to the depth post-filter on its east edge. It is one flat level
 with six 512x64 SRAM macros (line store and resolved-row store) and an APB
 register file on its own clock.
 
-![routed layout](runs/pass3_routed.png)
+![routed layout](runs/pass5_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), what the
@@ -17,41 +17,42 @@ chip must provide is in [doc/integration.rst](doc/integration.rst), and the
 review findings with the tests that cover them are in
 [doc/design_review.rst](doc/design_review.rst).
 
-**Status: routed three times, not signed off.** The RTL was frozen at e2a947a
-(the specification says so in its opening), and two changes since cite the
-reports that called for them. The third full pass took the head's RTL to GDS
-and through sign-off; drc, run on its own, passes (run record "Third full
-pass"). Setup misses by 0.54 ns in lane 1's shift stage,
-hold by 0.064 ns at one macro input at the fast corner, and 32 macro
-data-output pins carry more than their 64 fF limit. Every failing item stands
-in `signoff/pending` with its figure and cause.
+**Status: routed five times, not signed off.** The RTL was frozen at e2a947a
+(the specification says so in its opening), and four changes since cite the
+reports or findings that called for them. The fifth full pass meets setup at
+every corner (+0.129 ns at the slow corner) and passes 26 of sign-off's
+checks. Hold misses by 0.183 ns on three macro data inputs of `u_line_mem0`,
+and one macro input of `u_resolved_mem1` has 0.775 ns of slew against 0.595
+(run record "Fourth and fifth full passes"). Both stand in `signoff/pending`
+with their figure and cause. drc on the fifth pass runs on its own and is
+recorded there when it ends.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 8.695 ns with OCV and 260 ps; placed WNS no worse than -0.43 ns (5% of the period), routed slack positive | placed -0.192 ns (trial 10, 21 endpoints) and -0.13 ns (pass 3); routed -0.542 ns, 94 endpoints, all in lane 1's shift stage | trial 10, pass 3 (e628318) |
+| Core clock, setup at the slow corner | 8.695 ns with OCV and 260 ps; placed WNS no worse than -0.43 ns (5% of the period), routed slack positive | placed -0.142 ns (pass 4, kit wire RC) and -0.275 ns (pass 5, fitted wire RC); routed +0.129 ns, every corner and mode met | passes 4 and 5 (a01206d RTL) |
 | Recurrence, decision cycle | fits one cycle, 3 ns reserve for the change | +4.80 ns placed, +4.55 ns routed (flow extraction) | trial 6, pass 1 (ed5d564) |
-| Hold, every corner | no negative slack | slow passes; -0.064 ns (fast) and -0.004 ns (typical) at `u_resolved_mem1` A_WEN, 6 endpoints | pass 3 (e628318) |
+| Hold, every corner | no negative slack | -0.183 ns (slow), -0.122 ns (typical), -0.105 ns (fast) on `u_line_mem0` A_DIN, 2 to 3 endpoints; every other endpoint passes | pass 5 (761104e) |
 | Throughput | 2.0 cycles a pixel at most | 2.000 | bench workload (e2a947a and later) |
 | Latency over one line | 32 cycles at most | 31 | bench workload (e2a947a and later) |
 | Latency spread | 0 | 0 | bench workload (e2a947a and later) |
-| Size | about 31,000 cells (an estimate); the size check allows 93,000 logic cells | 90,697 logic cells, size check passes | pass 3 synthesis (e628318) |
-| Outline | 2:1, 53% utilization at floorplan | die 2780.16 x 1402.38 um | pass 3 (e628318) |
-| Macros and pins | as the floorplan section says, none north | `scripts/check_floorplan.py` PASS on the routed database | pass 3 (e628318) |
-| Scan | 8 chains on clk, 1 on pclk, shift through every chain | 9 chains (728 to 736 flops, 86 on pclk), scan shift simulation PASS | pass 3 (e628318) |
-| Reset from unknown state | no control output unknown | four-state simulation PASS | pass 3 (e628318) |
-| Clock tree | flops within 0.5 ns, macros within 0.3 ns of their capture flops, control leaves at most 7 sinks | clk skew 0.659 ns (miss); capture flops of `u_resolved_mem1` up to 0.785 ns and of `u_line_mem3` up to 0.375 ns off (miss), the other macros within 0.22 ns; leaves of 1 sink | pass 3 (e628318) |
-| Bench | every run passes | 15 of 15 items | signoff (e2a947a and later, pass 3) |
-| Coverage | 90% of lines and branches | passes (3 of 3) | signoff (e2a947a and later) |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | signoff mutants (b1775d9) |
-| Equivalence | netlist equals synthesis and RTL | equiv 6 of 6; rtl passes (483 of 20,684 points on random runs) | pass 3 (e628318) |
+| Size | about 31,000 cells (an estimate), now about 91,000 from the measured count; the size check allows 93,000 logic cells | 91,342 logic cells, size check passes | pass 5 (761104e) |
+| Outline | frozen at 2780.16 x 1402.38 um (goal die_area_um2 at most 3,900,000) | die 2780.16 x 1402.38 um, 53.05% at floorplan, goals pass | pass 5 (761104e) |
+| Macros and pins | as the floorplan section says, none north | `scripts/check_floorplan.py` PASS on the routed database | pass 5 (761104e) |
+| Scan | 8 chains on clk, 1 on pclk, shift through every chain | 9 chains (723 to 726 flops, 86 on pclk), scan shift simulation PASS | pass 5 (761104e) |
+| Reset from unknown state | no control output unknown | four-state simulation PASS | pass 5 (761104e) |
+| Clock tree | flops within 0.5 ns, macros within 0.3 ns of their capture flops, control leaves at most 7 sinks | clk skew 0.460 ns; capture flops of `u_resolved_mem0` up to 0.327 ns and of `u_line_mem2` up to 0.311 ns from their macro's clock (miss), the others within 0.103 ns; leaves of 1 sink | pass 5 (761104e) (routed, flow extraction) |
+| Bench | every run passes | 15 of 15 items, with the b_P sign assertion | signoff, pass 5 (761104e) |
+| Coverage | 90% of lines and branches | passes (3 of 3) | signoff, pass 5 (761104e) |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | signoff, pass 5 (761104e) |
+| Equivalence | netlist equals synthesis and RTL | equiv 6 of 6; rtl passes (483 of 20,450 points on random runs) | pass 5 (761104e) |
 | Dominance-rule change | at most 150 cells | 109 cells, measured at e0cd956 as at ed5d564; its own bench passes 16 of 16 items | trial synthesis (e0cd956) |
-| Routing | no DRC marker, no antenna violation | router 0 violations, antenna check 0, routing check passes | pass 3 (e628318) |
-| Electrical | slew, capacitance and fanout limits | 5 slew and 32 capacitance pins over at the slow corner, on the data outputs of `u_resolved_mem1` and three line-store macros and two of their inputs | pass 3 (e628318) |
-| Static IR drop | 3% per rail, fed where the chip's TopMetal2 straps cross the pins (200 um) | 0.094% VDD, 0.096% VSS (fed at 259 points a rail) | pass 3 (e628318) |
-| LVS | clean | passes, 10 of 10 (SRAMs as black boxes) | pass 3 (e628318) |
-| DRC | clean | passes, main and extra decks 0 errors (SRAMs as black boxes, density not checked) | pass 3 (e628318) |
+| Routing | no DRC marker, no antenna violation | router 0 violations, antenna check 0, routing check passes | pass 5 (761104e) |
+| Electrical | slew, capacitance and fanout limits | one slew pin over, `u_resolved_mem1` A_DIN[0] 0.775 ns (at most 0.595); no capacitance or fanout miss | pass 5 (761104e) |
+| Static IR drop | 3% per rail, fed where the chip's TopMetal2 straps cross the pins (200 um) | 0.104% VDD, 0.124% VSS (259 points a rail); power 86.6 mW | pass 5 (761104e) |
+| LVS | clean | passes, 10 of 10 (SRAMs as black boxes) | pass 5 (761104e) |
+| DRC | clean | third pass: passes, main and extra decks 0 errors (SRAMs as black boxes, density not checked); fifth pass running on its own | pass 3 (e628318) |
 
 ## What is closed and what is open
 
@@ -61,41 +62,45 @@ recurrence, carry-save dot products and a placed slack within 5% of the
 period, the RTL freeze, the testbench with its three figures, the constraints
 for both modes, the flow to GDS and hand-off views with the floorplan, pin,
 grid, scan, clock-tree, resolved-gap, global-route and routed repair scripts,
-three routed passes with sign-off runs, the scan shift and four-state simulations, and the trial
-synthesis of the dominance-rule change.
+five routed passes with sign-off runs, the routed repair on sign-off's own
+parasitics, the wire RC fitted to a routed extraction, the scan shift and
+four-state simulations, and the trial synthesis of the dominance-rule change.
 
 Open:
 
-- Setup misses by 0.542 ns routed (94 endpoints), all in lane 1's shift
-  stage: the decision's choice selects the dot-product pair, which a ripple
-  adder completes before the shift. The placed estimate had 0.13 ns of it.
-- Electrical: 32 data-output pins of `u_resolved_mem1` and of three
-  line-store macros carry up to 102 fF against 64, and two address pins of
-  `u_resolved_mem1` and one write enable have up to 0.866 ns of slew. The
-  routed repair stage does no slew or capacitance repair.
-- Hold misses by 0.064 ns at the fast corner on `u_resolved_mem1` A_WEN,
-  where the routed repair stage reported +0.030 ns.
-- Clock skew on clk is 0.659 ns against 0.5, and the capture flops of
-  `u_resolved_mem1` and `u_line_mem3` are up to 0.785 and 0.375 ns from their
-  macro's clock against 0.3.
-- The design is about three times the planned cell estimate (90,697 logic
-  cells), within the size check. The candidates count stays at 3, because 2
-  would remove most of the correction (run record "Sizing: NUM_CANDIDATES").
+- Hold misses by 0.183 ns at the slow corner (0.122 typical, 0.105 fast) on
+  three data inputs of `u_line_mem0`, whose library hold time is 0.97 ns and
+  whose clock pin was joined to the tree behind four buffers. The routed
+  repair stage read +0.050 ns there after its buffers, on nets it estimates
+  from placement once it has changed them, so the gap is in its estimate of
+  rerouted nets. A second round of the stage on the fifth pass's database is
+  the next run.
+- One slew miss, `u_resolved_mem1` A_DIN[0] at 0.775 ns against 0.595.
+- The own clock-tree check fails by up to 0.027 ns: the capture flops of
+  `u_resolved_mem0` and `u_line_mem2` are 0.327 and 0.311 ns before their
+  macro's clock on the routed database (target 0.3). clk skew is 0.460 ns.
+- The flow's SDC times `scan_out[8]` against a 5 ns output budget that only the
+  flow reads, so the routed repair stage's own setup figure shows it negative
+  after its hold delay cells. Sign-off bounds that port at 8 ns in func mode
+  and times it at 40 ns in shift mode.
+- The design is about three times the planned cell estimate (91,342 logic
+  cells), within the size check. The candidates count stays at 3 (run record
+  "Sizing: NUM_CANDIDATES", now measured at 2 and 4).
 - One mutant survivor: the Booth digit over bits 11 to 9 of b_P in lane 0's
-  n_L + n_P. b_P is never negative when a partner exists, so the mutant cannot
-  change an output; a probe that corrupts the sum whenever that bit is set
-  passes the bench. This is a reading with a probe, not a proof.
+  n_L + n_P. An RTL assertion now checks on every bench run that b_P is not
+  negative where a partner exists, which is why the mutant cannot change an
+  output. The survivor stays listed, and the gate-level runs do not carry the
+  assertion.
 - The core's Metal5 straps are tied to TopMetal1 only, not to the rails,
   because both run east-west.
 - The partner choice ignores L (the specification, section Known limitations),
   kept as a failing model test.
 - The dominance-rule change has its own bench, cases and sign-off
   configuration (`make eco-test`), and `make eco` applies it to the routed
-  base database (123 cells added, 0 moved on the third pass). On the second
-  pass equiv and rtl passed; on the third pass equiv fails on one register,
-  `u_solver.left_partner_wins`, which the script leaves on the old rule, and
-  frozen, placement and structure pass (run record "Third full pass"). Its
-  rtl, routing, bench, lvs and drc were not run on the third pass.
+  base database. Its net search now works at each outcome register's input
+  cone and checks the whole edit against the patched synthesis. On the
+  rebuilt third pass equiv, frozen, structure and placement pass (124 cells
+  added, 0 moved). Its other checks were not run there.
 
 ## Layout of the repository
 
@@ -130,6 +135,8 @@ SG13G2 kit in `$PDK_ROOT`, Python 3 with pytest, and GNU make.
 | `make signoff` | the flow to GDS and views, a whole sign-off run, then `make own-checks` |
 | `make eco-test` | the ECO revision: the sources with the patches of `eco/` in `build/eco/src`, its cases from the model with the changed rule, and the lock, design and bench checks of `signoff/mpi_engine_eco.toml` |
 | `make eco` | the ECO revision's layout: `make eco-copy`, the patched copy through the flow's synthesis into `build/eco/flow` (`eco-synth`), then `flow/eco.tcl` on the routed base of `build/flow`, written as the `eco` variant of `build/eco/flow` and taken to GDS (`eco-layout`) |
+| `make -f flow/flow.mk route-eco` | the routed repair stage on its own: sign-off's extraction of `build/flow`'s finished database for every corner, slew, capacitance and hold repair on it, reroute and finish (the route stage runs it once) |
+| `make -f flow/flow.mk calibrate-rc correlation RC_RUN=...` | fits the estimate's wire RC to sign-off's slow extraction of the routed database in `build/flow` and writes `flow/layer_rc.tcl`, then times sign-off's worst endpoints at every stage |
 | `make own-checks` | floorplan check on the routed database, clock-tree insertion, skew and leaf fanout, IR feed points, scan shift and four-state simulations of the final netlist |
 
 `build/` is where every run writes. CI calls `.ci/run`, which installs
