@@ -26,9 +26,16 @@ CI       3744d69  placed      -0.482    -36.6       not read  not run       none
 trial 10 e628318  placed      -0.192    -2.4        -0.657    not run       none   3.899      90,697
 pass 3   e628318  placed      -0.13     -0.13       not read  not run       none   3.899      90,697
 pass 3   e628318  routed      -0.542    -16.8       -0.064    0             0      3.899      90,697
+pass 4   cb6d82c  placed      -0.142    -0.41       not read  not run       none   3.899      91,342
+pass 4   761104e  routed      -0.488    -9.3        -0.206    0             0      3.899      91,342
+pass 5   312fc71  placed (b)  -0.275    -0.452      not read  not run       none   3.899      91,342
+pass 5   761104e  routed      +0.129    0           -0.183    0             0      3.899      91,342
 =======  =======  ==========  ========  ==========  ========  ============  =====  =========  =============
 
 (a) the working tree shortly before ad3dd6e, solver in the straight form.
+(b) with the fitted wire RC, which reads placement about 0.2 ns more pessimistically
+than the kit's values. Pass 4's routed row is sign-off's slack and electrical run
+after the second version of the routed repair stage (761104e's repair on that pass).
 
 Records:
 
