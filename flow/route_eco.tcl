@@ -30,6 +30,18 @@ proc report_repair_state {} {
 }
 report_repair_state
 
+# Hold endpoints on sign-off's parasitics
+# The first repair switches every net to the placement estimate, after which the
+# fifth pass's worst hold paths (u_line_mem0 A_DIN, -0.183 ns) looked met and were
+# left as they were. They are listed here, before any change.
+set hold_margin $::env(ROUTE_ECO_HOLD_MARGIN)
+set signoff_hold_ends {}
+foreach end [sta::find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [get_property $end endpoint]
+  lappend signoff_hold_ends [list $pin [get_property $end slack] [get_property $pin slack_max] [$pin is_top_level_port]]
+}
+puts "Hold endpoints under the margin on sign-off's parasitics: [llength $signoff_hold_ends]"
+
 # Cells and pin counts before the change
 remove_fillers
 set placed_before [dict create]
@@ -122,6 +134,7 @@ utl::redirectStringBegin
 report_check_types -max_slew -max_capacitance -violators
 set violators [utl::redirectStringEnd]
 set electrical_nets [dict create]
+set slow_inputs [dict create]
 foreach line [split $violators "\n"] {
   if {![string match "*VIOLATED*" $line]} continue
   set pin [get_pins -quiet [lindex $line 0]]
@@ -133,6 +146,19 @@ foreach line [split $violators "\n"] {
   }
   set net [get_nets -of_objects $pin]
   dict set electrical_nets [get_full_name $net] $net
+  if {[get_property $pin direction] eq "input"} {
+    dict set slow_inputs [get_full_name $pin] $pin
+  }
+}
+
+# An input pin over the slew limit gets a buffer of its own at the pin. repair_design
+# left the fifth pass's u_resolved_mem1 A_DIN[0] (0.775 ns) as it was.
+dict for {name pin} $slow_inputs {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  puts "Slew at $name: sg13g2_buf_4 added at the pin"
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name slew_eco -net_name slew_eco_net
 }
 puts "Nets over a slew or capacitance limit: [dict size $electrical_nets]"
 if {[dict size $electrical_nets] > 0} {
@@ -149,7 +175,15 @@ if {[dict size $electrical_nets] > 0} {
 # were placed and routed, at -0.659 ns (the base was at -0.542 ns).
 
 # Hold at every corner
-set hold_margin $::env(ROUTE_ECO_HOLD_MARGIN)
+# The endpoints that sign-off's parasitics put under the margin get a delay cell first,
+# then repair_timing takes what is left.
+set delay_cell sg13g2_dlygate4sd3_1
+foreach end $signoff_hold_ends {
+  lassign $end pin hold_slack setup_slack is_port
+  if {$is_port || $setup_slack < 0.5} continue
+  puts "Hold at [get_full_name $pin] on sign-off's parasitics: [format %.3f $hold_slack] ns, $delay_cell added"
+  insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name hold_eco -net_name hold_eco_net
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
 rename design_is_routed {}
 rename routed_design_check design_is_routed
@@ -159,7 +193,6 @@ rename routed_design_check design_is_routed
 # little setup slack are left alone, except ports: their budgets in the flow's SDC are
 # there for hold repair, and sign-off bounds them at 8 ns or more. The path ends are
 # read out before the first insertion, which invalidates them.
-set delay_cell sg13g2_dlygate4sd3_1
 for {set round 1} {$round <= 3} {incr round} {
   set ends {}
   foreach end [sta::find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
