@@ -35,10 +35,15 @@ report_repair_state
 # fifth pass's worst hold paths (u_line_mem0 A_DIN, -0.183 ns) looked met and were
 # left as they were. They are listed here, before any change.
 set hold_margin $::env(ROUTE_ECO_HOLD_MARGIN)
+# A pin's own timing query invalidates the path ends, so they are read out first.
 set signoff_hold_ends {}
+set found {}
 foreach end [sta::find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
-  set pin [get_property $end endpoint]
-  lappend signoff_hold_ends [list $pin [get_property $end slack] [get_property $pin slack_max] [$pin is_top_level_port]]
+  lappend found [list [get_property $end endpoint] [get_property $end slack]]
+}
+foreach end $found {
+  lassign $end pin hold_slack
+  lappend signoff_hold_ends [list $pin $hold_slack [get_property $pin slack_max] [$pin is_top_level_port]]
 }
 puts "Hold endpoints under the margin on sign-off's parasitics: [llength $signoff_hold_ends]"
 
@@ -194,10 +199,14 @@ rename routed_design_check design_is_routed
 # there for hold repair, and sign-off bounds them at 8 ns or more. The path ends are
 # read out before the first insertion, which invalidates them.
 for {set round 1} {$round <= 3} {incr round} {
-  set ends {}
+  set found {}
   foreach end [sta::find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
-    set pin [get_property $end endpoint]
-    lappend ends [list [get_full_name $pin] [get_property $end slack] [get_property $pin slack_max] [$pin is_top_level_port]]
+    lappend found [list [get_property $end endpoint] [get_property $end slack]]
+  }
+  set ends {}
+  foreach end $found {
+    lassign $end pin hold_slack
+    lappend ends [list [get_full_name $pin] $hold_slack [get_property $pin slack_max] [$pin is_top_level_port]]
   }
   if {[llength $ends] == 0} {
     break

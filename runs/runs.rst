@@ -56,3 +56,4 @@ Records:
 * Dominance rule change on the routed second pass
 * Parasitics correlation on the third pass
 * Fourth and fifth full passes: completed sums, macro pins, calibrated wire RC
+* Dominance rule change on the fifth pass

@@ -47,7 +47,7 @@ recorded there when it ends.
 | Coverage | 90% of lines and branches | passes (3 of 3) | signoff, pass 5 (761104e) |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | signoff, pass 5 (761104e) |
 | Equivalence | netlist equals synthesis and RTL | equiv 6 of 6; rtl passes (483 of 20,450 points on random runs) | pass 5 (761104e) |
-| Dominance-rule change | at most 150 cells | 109 cells, measured at e0cd956 as at ed5d564; its own bench passes 16 of 16 items | trial synthesis (e0cd956) |
+| Dominance-rule change | at most 150 cells | 123 cells added and 0 moved on the routed fifth pass, goals pass; its own bench passes 16 of 16 items | `make eco` on pass 5 (8c30ee9) |
 | Routing | no DRC marker, no antenna violation | router 0 violations, antenna check 0, routing check passes | pass 5 (761104e) |
 | Electrical | slew, capacitance and fanout limits | one slew pin over, `u_resolved_mem1` A_DIN[0] 0.775 ns (at most 0.595); no capacitance or fanout miss | pass 5 (761104e) |
 | Static IR drop | 3% per rail, fed where the chip's TopMetal2 straps cross the pins (200 um) | 0.104% VDD, 0.124% VSS (259 points a rail); power 86.6 mW | pass 5 (761104e) |
@@ -98,9 +98,11 @@ Open:
 - The dominance-rule change has its own bench, cases and sign-off
   configuration (`make eco-test`), and `make eco` applies it to the routed
   base database. Its net search now works at each outcome register's input
-  cone and checks the whole edit against the patched synthesis. On the
-  rebuilt third pass equiv, frozen, structure and placement pass (124 cells
-  added, 0 moved). Its other checks were not run there.
+  cone and checks the whole edit against the patched synthesis. On the fifth
+  pass it added 123 cells and moved none, and its sign-off passes 26 checks
+  (bench 16 of 16, equiv, rtl, frozen, routing, lvs, goals among them). It
+  fails only on the base's hold and slew misses; drc was not run on it (run
+  record "Dominance rule change on the fifth pass").
 
 ## Layout of the repository
 
