@@ -129,5 +129,11 @@ Scan shift                  PASS, every chain
 Four-state reset            PASS
 ==========================  ======================================================
 
-Not run on the fifth pass when this was written: drc (running on its own), the
-record of figures, and the hand-off views.
+``signoff run signoff/mpi_engine.toml --only drc``, on its own beside the other
+checks::
+
+    PASS  drc          3 of 3 items passed, 2828 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist
+          note: density was not checked
+
+Not run on the fifth pass: the record of figures and the hand-off views.

@@ -24,8 +24,8 @@ every corner (+0.129 ns at the slow corner) and passes 26 of sign-off's
 checks. Hold misses by 0.183 ns on three macro data inputs of `u_line_mem0`,
 and one macro input of `u_resolved_mem1` has 0.775 ns of slew against 0.595
 (run record "Fourth and fifth full passes"). Both stand in `signoff/pending`
-with their figure and cause. drc on the fifth pass runs on its own and is
-recorded there when it ends.
+with their figure and cause. drc, run on its own, passes on the fifth pass. A
+CI dry run of 44a84bf (clean clone, empty HOME) exited 0 in 759 s.
 
 ## Targets and results
 
@@ -52,7 +52,7 @@ recorded there when it ends.
 | Electrical | slew, capacitance and fanout limits | one slew pin over, `u_resolved_mem1` A_DIN[0] 0.775 ns (at most 0.595); no capacitance or fanout miss | pass 5 (761104e) |
 | Static IR drop | 3% per rail, fed where the chip's TopMetal2 straps cross the pins (200 um) | 0.104% VDD, 0.124% VSS (259 points a rail); power 86.6 mW | pass 5 (761104e) |
 | LVS | clean | passes, 10 of 10 (SRAMs as black boxes) | pass 5 (761104e) |
-| DRC | clean | third pass: passes, main and extra decks 0 errors (SRAMs as black boxes, density not checked); fifth pass running on its own | pass 3 (e628318) |
+| DRC | clean | passes, 3 of 3 items, 2,828 s (SRAMs as black boxes, density not checked) | pass 5 (761104e), drc on its own |
 
 ## What is closed and what is open
 
