@@ -137,3 +137,41 @@ checks::
           note: density was not checked
 
 Not run on the fifth pass: the record of figures and the hand-off views.
+
+Two more rounds of the routed repair
+------------------------------------
+
+The fifth pass's hold misses were then attacked twice more on its finished
+database, each time with ``make -f flow/flow.mk route-eco`` in a copy of the
+previous round's flow folder.
+
+==========================  ==================  ==================  ==================
+Figure (sign-off)           Fifth pass          Second round        Third round
+==========================  ==================  ==================  ==================
+Stage's script              761104e             761104e             44a84bf
+Setup, slow corner          +0.129 ns           +0.129 ns           +0.129 ns
+Hold, worst corner          -0.183 ns           -0.183 ns           +0.049 ns
+Slew pins over              1 (0.775 ns)        1 (0.775 ns)        0
+Capacitance pins over       0                   0                   0
+==========================  ==================  ==================  ==================
+
+The second round read -0.183 ns before its repair, like sign-off, but its
+repair_timing then reported the paths met after 14 buffers on other endpoints and
+left them unchanged. After the first change the stage estimates every net from
+placement, and there the paths to ``u_line_mem0``'s write data looked met. The
+third round's script (44a84bf) lists the endpoints under the hold margin and the
+input pins over the slew limit on sign-off's parasitics before it changes
+anything, and gives them delay cells and pin buffers first::
+
+    Hold endpoints under the margin on sign-off's parasitics: 6
+    Slew at u_solver.u_resolved.u_resolved_mem1.u_macro/A_DIN[0]: sg13g2_buf_4 added at the pin
+    Hold at u_line_store.u_line_mem0.u_macro/A_DIN[35] on sign-off's parasitics: -0.183 ns, sg13g2_dlygate4sd3_1 added
+
+Sign-off's slack and electrical run on the third round's database::
+
+    figures: period_ns=8.695 setup_slack_ns=0.12882 hold_slack_ns=0.049248
+
+Both checks then failed only on their pending rows, which were removed. The
+release database is this one: the fifth pass, finished, with the routed repair
+run twice more (the stage of 761104e, then that of 44a84bf). A rebuild from the
+committed flow runs the stage once, with the script of 44a84bf.
