@@ -223,7 +223,8 @@ third pass" and "Fourth and fifth full passes").
        placed at its pins after global placement, and the routed repair
        stage repairs slew and capacitance on sign-off's parasitics.
      - fourth pass: no capacitance miss, one slew pin at 0.631 ns on
-       ``u_resolved_mem1`` A_DIN[0] (open); fifth pass in sign-off below
+       ``u_resolved_mem1`` A_DIN[0]; fifth pass after the third round of the
+       routed repair: electrical passes, 19 of 19 items
    * - T4
      - The routed repair stage read +0.030 ns of hold where sign-off read
        -0.064 ns at the fast corner.
@@ -231,8 +232,9 @@ third pass" and "Fourth and fifth full passes").
      - The stage reads sign-off's own SPEF of every corner it times (slow,
        fast, typical) and keeps a 0.05 ns hold margin.
      - rebuilt third pass: the stage's first reading equalled sign-off's,
-       and sign-off then read +0.019 ns on every hold item; fourth pass: hold
-       passes at every corner in func mode
+       and sign-off then read +0.019 ns on every hold item; fifth pass: -0.183
+       ns on ``u_line_mem0`` A_DIN until the stage took its hold endpoints from
+       sign-off's parasitics before any change (44a84bf), then +0.049 ns
    * - T5
      - The capture flops of ``u_resolved_mem1`` and ``u_line_mem3`` are 0.785
        and 0.375 ns from their macro's clock, and clk skew is 0.659 ns.
@@ -241,7 +243,10 @@ third pass" and "Fourth and fifth full passes").
        joined afterwards where they arrive with their capture flops; early
        gated branches and outlying flops are moved or delayed.
      - own clock-tree check after the tree: fourth pass skew 0.421 ns, macros
-       within 0.106 ns; fifth pass skew 0.315 ns, macros within 0.165 ns
+       within 0.106 ns; fifth pass skew 0.315 ns, macros within 0.165 ns.
+       Routed, the fifth pass has skew 0.461 ns, and the capture flops of
+       ``u_resolved_mem0`` and ``u_line_mem2`` are 0.328 and 0.311 ns before
+       their macro's clock against 0.3 (open, listed pending)
    * - T6
      - ``constraints/func.sdc`` changed on an environment variable, so the
        flow optimized against constraints that sign-off never reads.

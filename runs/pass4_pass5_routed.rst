@@ -175,3 +175,22 @@ Both checks then failed only on their pending rows, which were removed. The
 release database is this one: the fifth pass, finished, with the routed repair
 run twice more (the stage of 761104e, then that of 44a84bf). A rebuild from the
 committed flow runs the stage once, with the script of 44a84bf.
+
+Sign-off of the release database
+--------------------------------
+
+``signoff run signoff/mpi_engine.toml --record`` on the third round's database,
+every check::
+
+    PASS  slack        39 of 39 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  drc          3 of 3 items passed, 3098 s
+    figures: setup_slack_ns=0.12882 hold_slack_ns=0.049248 power_mw=86.562
+    SIGNOFF PASS mpi_engine: 29 passed; not applicable: frozen, rebuilt,
+    levels, faults, record
+
+The record wrote 16 figures to ``runs/signoff.csv``. The own checks on the same
+database: floorplan and scan targets PASS, IR feed points PASS, scan shift and
+four-state simulations PASS, clock tree FAIL (skew 0.461 ns passes; capture flops
+of ``u_resolved_mem0`` and ``u_line_mem2`` up to 0.328 and 0.311 ns before their
+macro's clock, against 0.3).

@@ -17,23 +17,24 @@ chip must provide is in [doc/integration.rst](doc/integration.rst), and the
 review findings with the tests that cover them are in
 [doc/design_review.rst](doc/design_review.rst).
 
-**Status: routed five times, not signed off.** The RTL was frozen at e2a947a
-(the specification says so in its opening), and four changes since cite the
-reports or findings that called for them. The fifth full pass meets setup at
-every corner (+0.129 ns at the slow corner) and passes 26 of sign-off's
-checks. Hold misses by 0.183 ns on three macro data inputs of `u_line_mem0`,
-and one macro input of `u_resolved_mem1` has 0.775 ns of slew against 0.595
-(run record "Fourth and fifth full passes"). Both stand in `signoff/pending`
-with their figure and cause. drc, run on its own, passes on the fifth pass. A
-CI dry run of 44a84bf (clean clone, empty HOME) exited 0 in 759 s.
+**Status: signed off (SIGNOFF PASS, base revision).** The RTL was frozen at
+e2a947a (the specification says so in its opening), and four changes since
+cite the reports or findings that called for them. The release database is
+the fifth full pass after three rounds of the routed repair stage. A whole
+`signoff run signoff/mpi_engine.toml --record` on it gave "SIGNOFF PASS
+mpi_engine: 29 passed" with setup +0.129 ns, hold +0.049 ns and drc passing
+(run record "Fourth and fifth full passes"). The own clock-tree check still
+misses its macro target by up to 0.028 ns and stands in `signoff/pending`. The
+ECO revision's whole sign-off on this database was running when this was
+written. A CI dry run of 44a84bf (clean clone, empty HOME) exited 0 in 759 s.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 8.695 ns with OCV and 260 ps; placed WNS no worse than -0.43 ns (5% of the period), routed slack positive | placed -0.142 ns (pass 4, kit wire RC) and -0.275 ns (pass 5, fitted wire RC); routed +0.129 ns, every corner and mode met | passes 4 and 5 (a01206d RTL) |
+| Core clock, setup at the slow corner | 8.695 ns with OCV and 260 ps; placed WNS no worse than -0.43 ns (5% of the period), routed slack positive | placed -0.142 ns (pass 4, kit wire RC) and -0.275 ns (pass 5, fitted wire RC); routed +0.129 ns, every corner and mode met | release (pass 5 after three repair rounds, e8eb76c) |
 | Recurrence, decision cycle | fits one cycle, 3 ns reserve for the change | +4.80 ns placed, +4.55 ns routed (flow extraction) | trial 6, pass 1 (ed5d564) |
-| Hold, every corner | no negative slack | -0.183 ns (slow), -0.122 ns (typical), -0.105 ns (fast) on `u_line_mem0` A_DIN, 2 to 3 endpoints; every other endpoint passes | pass 5 (761104e) |
+| Hold, every corner | no negative slack | +0.049 ns (every corner and mode passes) | release (pass 5 after three repair rounds, e8eb76c) |
 | Throughput | 2.0 cycles a pixel at most | 2.000 | bench workload (e2a947a and later) |
 | Latency over one line | 32 cycles at most | 31 | bench workload (e2a947a and later) |
 | Latency spread | 0 | 0 | bench workload (e2a947a and later) |
@@ -42,17 +43,17 @@ CI dry run of 44a84bf (clean clone, empty HOME) exited 0 in 759 s.
 | Macros and pins | as the floorplan section says, none north | `scripts/check_floorplan.py` PASS on the routed database | pass 5 (761104e) |
 | Scan | 8 chains on clk, 1 on pclk, shift through every chain | 9 chains (723 to 726 flops, 86 on pclk), scan shift simulation PASS | pass 5 (761104e) |
 | Reset from unknown state | no control output unknown | four-state simulation PASS | pass 5 (761104e) |
-| Clock tree | flops within 0.5 ns, macros within 0.3 ns of their capture flops, control leaves at most 7 sinks | clk skew 0.460 ns; capture flops of `u_resolved_mem0` up to 0.327 ns and of `u_line_mem2` up to 0.311 ns from their macro's clock (miss), the others within 0.103 ns; leaves of 1 sink | pass 5 (761104e) (routed, flow extraction) |
+| Clock tree | flops within 0.5 ns, macros within 0.3 ns of their capture flops, control leaves at most 7 sinks | clk skew 0.461 ns; capture flops of `u_resolved_mem0` up to 0.328 ns and of `u_line_mem2` up to 0.311 ns from their macro's clock (miss), the others within 0.103 ns; leaves of 1 sink | release (pass 5 after three repair rounds, e8eb76c), flow extraction |
 | Bench | every run passes | 15 of 15 items, with the b_P sign assertion | signoff, pass 5 (761104e) |
 | Coverage | 90% of lines and branches | passes (3 of 3) | signoff, pass 5 (761104e) |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | signoff, pass 5 (761104e) |
 | Equivalence | netlist equals synthesis and RTL | equiv 6 of 6; rtl passes (483 of 20,450 points on random runs) | pass 5 (761104e) |
 | Dominance-rule change | at most 150 cells | 123 cells added and 0 moved on the routed fifth pass, goals pass; its own bench passes 16 of 16 items | `make eco` on pass 5 (8c30ee9) |
 | Routing | no DRC marker, no antenna violation | router 0 violations, antenna check 0, routing check passes | pass 5 (761104e) |
-| Electrical | slew, capacitance and fanout limits | one slew pin over, `u_resolved_mem1` A_DIN[0] 0.775 ns (at most 0.595); no capacitance or fanout miss | pass 5 (761104e) |
+| Electrical | slew, capacitance and fanout limits | passes, 19 of 19 items | release (pass 5 after three repair rounds, e8eb76c) |
 | Static IR drop | 3% per rail, fed where the chip's TopMetal2 straps cross the pins (200 um) | 0.104% VDD, 0.124% VSS (259 points a rail); power 86.6 mW | pass 5 (761104e) |
 | LVS | clean | passes, 10 of 10 (SRAMs as black boxes) | pass 5 (761104e) |
-| DRC | clean | passes, 3 of 3 items, 2,828 s (SRAMs as black boxes, density not checked) | pass 5 (761104e), drc on its own |
+| DRC | clean | passes, 3 of 3 items, 3,098 s (SRAMs as black boxes, density not checked) | release (pass 5 after three repair rounds, e8eb76c) |
 
 ## What is closed and what is open
 
@@ -68,17 +69,13 @@ four-state simulations, and the trial synthesis of the dominance-rule change.
 
 Open:
 
-- Hold misses by 0.183 ns at the slow corner (0.122 typical, 0.105 fast) on
-  three data inputs of `u_line_mem0`, whose library hold time is 0.97 ns and
-  whose clock pin was joined to the tree behind four buffers. The routed
-  repair stage read +0.050 ns there after its buffers, on nets it estimates
-  from placement once it has changed them, so the gap is in its estimate of
-  rerouted nets. A second round of the stage on the fifth pass's database is
-  the next run.
-- One slew miss, `u_resolved_mem1` A_DIN[0] at 0.775 ns against 0.595.
-- The own clock-tree check fails by up to 0.027 ns: the capture flops of
-  `u_resolved_mem0` and `u_line_mem2` are 0.327 and 0.311 ns before their
-  macro's clock on the routed database (target 0.3). clk skew is 0.460 ns.
+- The own clock-tree check misses by up to 0.028 ns: the capture flops of
+  `u_resolved_mem0` and `u_line_mem2` are 0.328 and 0.311 ns before their
+  macro's clock on the routed database (target 0.3). After the tree they were
+  within 0.165 ns; the routed clock wires moved them. clk skew is 0.461 ns.
+- The release database took the routed repair stage three times (the stage of
+  761104e twice, then that of 44a84bf). A rebuild from the committed flow runs
+  the stage once, with the script of 44a84bf, and has not been run.
 - The flow's SDC times `scan_out[8]` against a 5 ns output budget that only the
   flow reads, so the routed repair stage's own setup figure shows it negative
   after its hold delay cells. Sign-off bounds that port at 8 ns in func mode
