@@ -28,3 +28,21 @@ The two failures are the base's, unchanged by the edit: its slack and electrical
 items fail here because the ECO configuration has no pending list. drc and lock
 were not run on the ECO database (lock is judged from the base's root by ``make
 eco-test``).
+
+On the release database
+-----------------------
+
+``make eco`` on the release database (the fifth pass after three routed repair
+rounds): 123 cells added, 20 removed, 0 moved. From the patched copy,
+``signoff run signoff/mpi_engine_eco.toml`` with every check::
+
+    PASS  slack        39 of 39 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  drc          3 of 3 items passed, 3275 s
+    ERROR record       runs/signoff.csv has no row for mpi_engine_eco: run once
+                       with --record, and commit it
+    SIGNOFF FAIL mpi_engine_eco (not signed off): 29 passed; failed: record
+
+Every check of the design passed. The one failure is the figures record, which
+needs a run with ``--record`` that writes the ECO revision's row into
+``runs/signoff.csv``. That run was not made.

@@ -25,8 +25,9 @@ the fifth full pass after three rounds of the routed repair stage. A whole
 mpi_engine: 29 passed" with setup +0.129 ns, hold +0.049 ns and drc passing
 (run record "Fourth and fifth full passes"). The own clock-tree check still
 misses its macro target by up to 0.028 ns and stands in `signoff/pending`. The
-ECO revision's whole sign-off on this database was running when this was
-written. A CI dry run of 44a84bf (clean clone, empty HOME) exited 0 in 759 s.
+ECO revision's whole sign-off on this database passes 29 checks (drc
+included) and fails only its figures record, since no `--record` run of
+`signoff/mpi_engine_eco.toml` has written its row yet. A CI dry run of 44a84bf (clean clone, empty HOME) exited 0 in 759 s.
 
 ## Targets and results
 
@@ -73,6 +74,8 @@ Open:
   `u_resolved_mem0` and `u_line_mem2` are 0.328 and 0.311 ns before their
   macro's clock on the routed database (target 0.3). After the tree they were
   within 0.165 ns; the routed clock wires moved them. clk skew is 0.461 ns.
+- ECO revision: SIGNOFF FAIL only on `record` (no row for mpi_engine_eco in
+  `runs/signoff.csv`); a run with `--record` from the patched copy is the next step.
 - The release database took the routed repair stage three times (the stage of
   761104e twice, then that of 44a84bf). A rebuild from the committed flow runs
   the stage once, with the script of 44a84bf, and has not been run.
