@@ -2,7 +2,7 @@
 SIGNOFF := signoff run signoff/mpi_engine.toml
 FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 
-.PHONY: ci test model-test cases eco-copy eco-test eco eco-synth eco-layout synth floorplan place early check-floorplan picture route gds views signoff own-checks
+.PHONY: ci test model-test cases eco-copy eco-test eco eco-synth eco-layout synth floorplan place cts early check-floorplan picture route gds views signoff own-checks
 
 # CI entry point
 ci: model-test test place early check-floorplan
@@ -51,29 +51,77 @@ eco-layout:
 	$(FLOW) eco ECO_WORK_HOME=$(ECO_WORK_HOME)
 
 # Flow stages
-synth:
+# Each stage runs when the content of its inputs changed: build/stamps/STAGE.inputs holds
+# the stage before it and the hashes of its own files, and is rewritten only when that
+# differs, so a checkout laid anew over a kept build/ redoes nothing. The make recipes
+# themselves (this file and flow/flow.mk) are not hashed.
+STAMPS := build/stamps
+STAGE_FILES_synth := design.json $(wildcard rtl/*.sv) constraints/func.sdc flow/flow.sdc flow/config.mk
+STAGE_FILES_floorplan := flow/floorplan.py flow/post_floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/post_pdn.tcl flow/tracks.tcl flow/fastroute.tcl
+STAGE_FILES_place := flow/post_global_place.tcl flow/gap.tcl flow/layer_rc.tcl flow/check_constraints.tcl
+STAGE_FILES_cts := flow/pre_cts.tcl flow/post_cts.tcl
+STAGE_FILES_route := flow/global_route.tcl flow/pre_global_route.tcl flow/reroute.tcl flow/route_eco.tcl signoff/mpi_engine.toml
+STAGE_FILES_gds :=
+PREVIOUS_floorplan := synth
+PREVIOUS_place := floorplan
+PREVIOUS_cts := place
+PREVIOUS_route := cts
+PREVIOUS_gds := route
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/%.inputs: FORCE
+	@mkdir -p $(STAMPS)
+	@{ $(if $(PREVIOUS_$*),cat $(STAMPS)/$(PREVIOUS_$*).done;) $(if $(STAGE_FILES_$*),sha256sum $(STAGE_FILES_$*);) true; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
+$(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done
+$(STAMPS)/place.inputs: $(STAMPS)/floorplan.done
+$(STAMPS)/cts.inputs: $(STAMPS)/place.done
+$(STAMPS)/route.inputs: $(STAMPS)/cts.done
+$(STAMPS)/gds.inputs: $(STAMPS)/route.done
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.inputs
 	$(FLOW) synth
+	cp $< $@
 
-floorplan: synth
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 	$(FLOW) floorplan
+	cp $< $@
 
-place: floorplan
+$(STAMPS)/place.done: $(STAMPS)/place.inputs
 	$(FLOW) place
+	cp $< $@
 
-early:
+$(STAMPS)/cts.done: $(STAMPS)/cts.inputs
+	$(FLOW) cts
+	cp $< $@
+
+# Global and detailed routing, fill, finishing and the routed repair rounds
+$(STAMPS)/route.done: $(STAMPS)/route.inputs
+	$(FLOW) route
+	cp $< $@
+
+$(STAMPS)/gds.done: $(STAMPS)/gds.inputs
+	$(FLOW) finish
+	cp $< $@
+
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+gds: $(STAMPS)/gds.done
+
+early: place
 	$(FLOW) early
 
-check-floorplan:
+check-floorplan: place
 	$(FLOW) check
 
 picture:
 	$(FLOW) picture
-
-route: place
-	$(FLOW) cts route
-
-gds: route
-	$(FLOW) finish
 
 views: gds
 	$(FLOW) views

@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/co
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place cts route route-eco gap-net-names finish eco views early check check-final clock-tree power-sources gate-sims picture congestion-map congestion timing calibrate-rc correlation
+.PHONY: synth floorplan place cts route route-eco route-eco-round gap-net-names finish eco views early check check-final clock-tree power-sources gate-sims picture congestion-map congestion timing calibrate-rc correlation
 
 # SRAM views
 # The kit's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF, which stops the
@@ -62,20 +62,30 @@ gap-net-names:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/gap_net_names.tcl RUN_LOG_NAME_STEM=6_2_gap_net_names
 
 # Repair on the finished database with sign-off's parasitics of each corner, a stage of
-# its own. It writes 5_4_route_eco.odb, which stands in for 5_3_fillcell.odb as
-# 5_route.odb, and the database is finished again. Sign-off reads build/flow, so this
-# runs only where WORK_HOME is that folder.
+# its own. Each round writes 5_4_route_eco.odb, which stands in for 5_3_fillcell.odb as
+# 5_route.odb, and the database is finished again. A round that finds nothing to repair
+# writes no database (5_4_route_eco.state says "clean") and ends the stage; at most
+# ROUTE_ECO_ROUNDS rounds run. The release database of the fifth pass needed three.
+# Sign-off reads build/flow, so this runs only where WORK_HOME is that folder.
 ROUTE_ECO_SPEF = $(WORK_HOME)/route_eco_parasitics
+ROUTE_ECO_ROUNDS ?= 3
 route-eco:
 	test "$$(realpath $(PROJECT_ROOT)/build/flow)" = "$$(realpath $(WORK_HOME))" || { echo "route-eco: build/flow is not $(WORK_HOME)"; exit 1; }
-	rm -rf $(ROUTE_ECO_SPEF) $(RESULTS)/5_4_route_eco.odb
-	cd $(PROJECT_ROOT) && signoff run signoff/mpi_engine.toml --only parasitics --out $(ROUTE_ECO_SPEF) > $(LOGS)/5_4_route_eco_parasitics.log 2>&1; \
-	  for corner in slow fast typ; do test -s $(ROUTE_ECO_SPEF)/parasitics/$${corner}_*.spef || { tail -20 $(LOGS)/5_4_route_eco_parasitics.log; exit 1; }; done
-	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco CORNERS="slow fast typ" \
+	for round in $$(seq 1 $(ROUTE_ECO_ROUNDS)); do \
+	  $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk route-eco-round WORK_HOME=$(WORK_HOME) ROUND=$$round || exit 1; \
+	  grep -q '^clean' $(RESULTS)/5_4_route_eco.state && break; \
+	done; echo "route-eco: $$(cat $(RESULTS)/5_4_route_eco.state) after round $$round"
+
+route-eco-round:
+	rm -rf $(ROUTE_ECO_SPEF) $(RESULTS)/5_4_route_eco.odb $(RESULTS)/5_4_route_eco.state
+	cd $(PROJECT_ROOT) && signoff run signoff/mpi_engine.toml --only parasitics --out $(ROUTE_ECO_SPEF) > $(LOGS)/5_4_route_eco_parasitics_$(ROUND).log 2>&1; \
+	  for corner in slow fast typ; do test -s $(ROUTE_ECO_SPEF)/parasitics/$${corner}_*.spef || { tail -20 $(LOGS)/5_4_route_eco_parasitics_$(ROUND).log; exit 1; }; done
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco_$(ROUND) CORNERS="slow fast typ" \
 	  SIGNOFF_SPEF_DIR=$(ROUTE_ECO_SPEF)/parasitics ROUTE_ECO_HOLD_MARGIN=0.05 ROUTE_ECO_ELECTRICAL_MARGIN=10
-	test -f $(RESULTS)/5_4_route_eco.odb
-	cp $(RESULTS)/5_4_route_eco.odb $(RESULTS)/5_route.odb
-	$(ORFS) do-5_route.sdc do-finish
+	test -s $(RESULTS)/5_4_route_eco.state
+	if grep -q '^clean' $(RESULTS)/5_4_route_eco.state; then exit 0; fi; \
+	  test -f $(RESULTS)/5_4_route_eco.odb && cp $(RESULTS)/5_4_route_eco.odb $(RESULTS)/5_route.odb && \
+	  $(ORFS) do-5_route.sdc do-finish
 
 # ECO revision's layout, the eco variant of ECO_WORK_HOME, edited from this base's
 # routed database. The changed outcome bit is mapped on its own. The pins where the old

@@ -47,6 +47,39 @@ foreach end $found {
 }
 puts "Hold endpoints under the margin on sign-off's parasitics: [llength $signoff_hold_ends]"
 
+# Whether this round has anything to repair
+# The route target runs the stage up to ROUTE_ECO_ROUNDS times, each on sign-off's new
+# extraction of the last round's database, and stops after a round that finds no hold
+# miss below zero at a register or macro pin, no net over a slew or capacitance limit
+# and no clock pin over the clock slew limit. Ports are left out of this test: the
+# flow's SDC gives them budgets that only the flow reads.
+utl::redirectStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set round_violators [utl::redirectStringEnd]
+set round_electrical [llength [lsearch -all [split $round_violators "\n"] "*VIOLATED*"]]
+set round_hold 0
+foreach end $signoff_hold_ends {
+  lassign $end pin hold_slack setup_slack is_port
+  if {!$is_port && $hold_slack < 0} {
+    incr round_hold
+  }
+}
+set round_clock 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > 0.15} {
+    incr round_clock
+  }
+}
+set state [open $::env(RESULTS_DIR)/5_4_route_eco.state w]
+if {$round_electrical == 0 && $round_hold == 0 && $round_clock == 0} {
+  puts $state "clean"
+  close $state
+  puts "Nothing to repair on sign-off's parasitics: no database written."
+  exit
+}
+puts $state "repair hold=$round_hold electrical=$round_electrical clock_slew=$round_clock"
+close $state
+
 # Cells and pin counts before the change
 remove_fillers
 set placed_before [dict create]
