@@ -69,6 +69,7 @@ PREVIOUS_route := cts
 PREVIOUS_gds := route
 
 .PHONY: FORCE
+.PRECIOUS: $(STAMPS)/%.inputs $(STAMPS)/%.done
 FORCE:
 
 $(STAMPS)/%.inputs: FORCE
@@ -82,29 +83,11 @@ $(STAMPS)/cts.inputs: $(STAMPS)/place.done
 $(STAMPS)/route.inputs: $(STAMPS)/cts.done
 $(STAMPS)/gds.inputs: $(STAMPS)/route.done
 
-$(STAMPS)/synth.done: $(STAMPS)/synth.inputs
-	$(FLOW) synth
-	cp $< $@
-
-$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
-	$(FLOW) floorplan
-	cp $< $@
-
-$(STAMPS)/place.done: $(STAMPS)/place.inputs
-	$(FLOW) place
-	cp $< $@
-
-$(STAMPS)/cts.done: $(STAMPS)/cts.inputs
-	$(FLOW) cts
-	cp $< $@
-
-# Global and detailed routing, fill, finishing and the routed repair rounds
-$(STAMPS)/route.done: $(STAMPS)/route.inputs
-	$(FLOW) route
-	cp $< $@
-
-$(STAMPS)/gds.done: $(STAMPS)/gds.inputs
-	$(FLOW) finish
+# A stage's flow target: the route target is global and detailed routing, fill,
+# finishing and the routed repair rounds; gds streams the finished database.
+FLOW_TARGET_gds := finish
+$(STAMPS)/%.done: $(STAMPS)/%.inputs
+	$(FLOW) $(or $(FLOW_TARGET_$*),$*)
 	cp $< $@
 
 synth: $(STAMPS)/synth.done
