@@ -1,8 +1,9 @@
 # mpi_engine: model, bench, flow and sign-off
 SIGNOFF := signoff run signoff/mpi_engine.toml
 FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
+STAMPS := build/stamps
 
-.PHONY: ci test model-test cases eco-copy eco-test eco eco-synth eco-layout synth floorplan place cts early check-floorplan picture route gds views signoff own-checks
+.PHONY: ci test model-test cases eco-copy eco-test eco eco-synth eco-layout eco-views synth floorplan place cts early check-floorplan picture route gds views signoff own-checks
 
 # CI entry point
 ci: model-test test place early check-floorplan
@@ -41,8 +42,16 @@ eco-test: eco-copy
 # script on this build's routed base, written there as the eco variant.
 ECO_WORK_HOME := $(abspath build/eco/flow)
 
-eco: eco-copy
+eco: $(STAMPS)/eco.done
+
+# Redone when the base's finished database or the ECO's own files change
+STAGE_FILES_eco := $(ECO_PATCHES) eco/left_dominant.sv flow/eco.tcl flow/eco_nets.py flow/eco_cones.py
+PREVIOUS_eco := gds
+$(STAMPS)/eco.inputs: $(STAMPS)/gds.done
+$(STAMPS)/eco.done: $(STAMPS)/eco.inputs
+	$(MAKE) --no-print-directory eco-copy
 	$(MAKE) --no-print-directory eco-synth eco-layout
+	cp $< $@
 
 eco-synth:
 	$(MAKE) --no-print-directory -C $(ECO_COPY) -f flow/flow.mk synth WORK_HOME=$(ECO_WORK_HOME)
@@ -55,7 +64,6 @@ eco-layout:
 # the stage before it and the hashes of its own files, and is rewritten only when that
 # differs, so a checkout laid anew over a kept build/ redoes nothing. The make recipes
 # themselves (this file and flow/flow.mk) are not hashed.
-STAMPS := build/stamps
 STAGE_FILES_synth := design.json $(wildcard rtl/*.sv) constraints/func.sdc flow/flow.sdc flow/config.mk
 STAGE_FILES_floorplan := flow/floorplan.py flow/post_floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/post_pdn.tcl flow/tracks.tcl flow/fastroute.tcl
 STAGE_FILES_place := flow/post_global_place.tcl flow/gap.tcl flow/layer_rc.tcl flow/check_constraints.tcl
@@ -109,9 +117,19 @@ picture:
 views: gds
 	$(FLOW) views
 
-# Whole sign-off run, then the project's own checks of what signoff does not measure
-signoff: views
-	$(SIGNOFF); status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+eco-views: eco
+	$(FLOW) eco-views
+
+# Whole sign-off runs of both revisions side by side, then the project's own checks of
+# what signoff does not measure. SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
+signoff: views eco-views
+	status=0; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) > build/signoff_mpi_engine.log 2>&1 & base=$$!; \
+	(cd $(ECO_COPY) && signoff run signoff/mpi_engine_eco.toml $(SIGNOFF_FLAGS)) > build/signoff_mpi_engine_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	tail -1 build/signoff_mpi_engine.log build/signoff_mpi_engine_eco.log; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 own-checks:
-	$(FLOW) -k check-final clock-tree power-sources gate-sims
+	$(FLOW) -k check-final clock-tree power-sources gate-sims frozen-base eco-checks

@@ -86,3 +86,32 @@ Nine chains use muxed scan flops: ``scan_in[0]`` to ``scan_in[7]`` on
 are bypassed and every clock gate is open. Chain lengths are reported by the
 scan shift simulation of the final netlist (``make signoff``). In functional
 use both test inputs must be tied to 0.
+
+Delivered files
+---------------
+
+``make views`` writes the files of the base revision to
+``build/flow/views/handoff/base``, and ``make eco-views`` those of the ECO
+revision to ``build/eco/flow/views/handoff/eco``.
+
+==========================================  ==============================================
+File                                        Contents
+==========================================  ==============================================
+``mpi_engine.gds``                          layout
+``mpi_engine.lef``                          abstract with the signal pins, the ``VDD``
+                                            and ``VSS`` straps and obstructions on
+                                            Metal1 to TopMetal1
+``mpi_engine.v``                            final netlist, without fill cells
+``mpi_engine_CORNER.lib``                   timing view at the corner
+``mpi_engine_CORNER.spef``                  sign-off's extraction at the corner
+``mpi_engine_MODE.sdc``                     constraints of the mode (``func`` or
+                                            ``shift``) as sign-off reads them
+==========================================  ==============================================
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C`` (the SRAMs' fast view is at -55 C). Each timing view is
+written in a session of its own, from the functional constraints with
+propagated clocks and sign-off's parasitics of that corner. The driving cell
+of the inputs is left out, so that the chip's own drivers are not counted
+twice. The arcs carry no derate, so the chip applies its own. The SDC files
+source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``.

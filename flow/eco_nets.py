@@ -5,6 +5,8 @@ import random
 import re
 import sys
 
+from eco_cones import net_name, read_liberty
+
 WIDTH = 16384
 MASK = (1 << WIDTH) - 1
 LANES = 2
@@ -29,50 +31,6 @@ NEW_FLOPS = [
     ("u_regs.frm_left_bias$_DFF_PN0_", "frm_left_bias", "u_regs.ctrl_left_bias", "u_regs.frm_bypass$_DFF_PN0_"),
 ]
 BIAS_FLOP = "u_regs.frm_left_bias$_DFF_PN0_"
-
-
-def read_liberty(path):
-    cells = {}
-    cell = None
-    pin = None
-    direction = None
-    for line in open(path):
-        text = line.strip()
-        match = re.match(r'cell\s*\(\s*"?([\w]+)"?\s*\)', text)
-        if match:
-            cell = match.group(1)
-            cells[cell] = {"outputs": {}, "inputs": set(), "sequential": False}
-            continue
-        if cell is None:
-            continue
-        if re.match(r'(ff|latch|statetable|clock_gating_integrated_cell)\b', text):
-            cells[cell]["sequential"] = True
-        match = re.match(r'pin\s*\(\s*"?(\w+)"?\s*\)', text)
-        if match:
-            pin = match.group(1)
-            continue
-        match = re.match(r'direction\s*:\s*"?(\w+)"?', text)
-        if match and pin:
-            direction = match.group(1)
-            if direction == "input":
-                cells[cell]["inputs"].add(pin)
-            continue
-        match = re.match(r'function\s*:\s*"([^"]*)"', text)
-        if match and pin and direction == "output":
-            cells[cell]["outputs"][pin] = match.group(1)
-    # Assignments of the netlists are read as buffers
-    cells["assign"] = {"outputs": {"X": "A"}, "inputs": {"A"}, "sequential": False}
-    for cell in cells.values():
-        cell["code"] = {} if cell["sequential"] else {
-            pin: compile_function(function) for pin, function in cell["outputs"].items()}
-    return cells
-
-
-def compile_function(function):
-    expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
-    if expression.strip() == "1":
-        expression = "-1"
-    return compile(expression, function, "eval")
 
 
 def read_netlist(path):
@@ -100,10 +58,6 @@ def read_netlist(path):
                 pins[pin] = net_name(net)
         instances.append((master, name.lstrip("\\"), pins))
     return instances, assigns
-
-
-def net_name(text):
-    return text.strip().lstrip("\\").strip()
 
 
 class Netlist:

@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/co
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place cts route route-eco route-eco-round gap-net-names finish eco views early check check-final clock-tree power-sources gate-sims picture congestion-map congestion timing calibrate-rc correlation
+.PHONY: synth floorplan place cts route route-eco route-eco-round gap-net-names finish eco views eco-views early check check-final clock-tree power-sources gate-sims frozen-base eco-checks picture congestion-map congestion timing calibrate-rc correlation
 
 # SRAM views
 # The kit's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF, which stops the
@@ -112,6 +112,25 @@ eco: $(SRAM_VIEWS)
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds
+	python3 $(FLOW_DIR)/eco_cones.py --base $(RESULTS)/6_final.v --patched $(ECO_WORK_HOME)/results/ihp-sg13g2/mpi_engine/base/1_2_yosys.v \
+	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --check $(ECO_RESULTS)/6_final.v > $(ECO_OBJECTS)/eco_check.log 2>&1 \
+	  || { tail -30 $(ECO_OBJECTS)/eco_check.log; exit 1; }
+	tail -1 $(ECO_OBJECTS)/eco_check.log
+
+# The ECO revision's own checks: floorplan, clock tree, scan shift and four-state reset
+eco-checks:
+	cd $(PROJECT_ROOT) && $(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(ECO_RESULTS)/6_final.odb --synth $(RESULTS)/1_synth.odb --config $(FLOW_DIR)/config.mk
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk clock-tree RESULTS=$(ECO_RESULTS) CHECK_LIBS="$(CHECK_LIBS)"
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk gate-sims GATE_NETLIST=$(ECO_RESULTS)/6_final.v
+
+# SRAM placement and the supply grid's special wiring of the ECO revision against its
+# base, which sign-off's frozen check does not hold
+ECO_LOGS = $(ECO_WORK_HOME)/logs/ihp-sg13g2/mpi_engine/eco
+frozen-base:
+	mkdir -p $(ECO_LOGS)
+	cd $(PROJECT_ROOT) && openroad -no_splash -exit -threads 4 -python scripts/check_frozen.py --base $(RESULTS)/6_final.odb --eco $(ECO_RESULTS)/6_final.odb \
+	  > $(ECO_LOGS)/frozen_base.log 2>&1 || { tail -40 $(ECO_LOGS)/frozen_base.log; exit 1; }
+	tail -1 $(ECO_LOGS)/frozen_base.log
 
 finish:
 	$(ORFS) do-gds
@@ -152,10 +171,65 @@ correlation:
 	$(call correlate,5_1_grt,$(PLATFORM_DIR)/setRC.tcl,global_route,propagated,global_route_kit)
 	$(call correlate,5_1_grt,$(FLOW_DIR)/layer_rc.tcl,global_route,propagated,global_route_fitted)
 
-# Hand-off views, one corner a session: with several corners loaded the fast view gets
-# the slow corner's clock-to-output.
-views:
-	for corner in slow typ fast; do $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; done
+# Hand-off views of one revision in $(VIEWS)/handoff/REVISION: GDS, abstract LEF, netlist,
+# the modes' SDC, and sign-off's parasitics and a Liberty view at each corner. eco-views
+# below makes the ECO revision's. Sign-off's extraction is kept, and redone only when its
+# report names another database than the revision's. The timing views read the functional
+# SDC without set_driving_cell: write_timing_model would count the driver into every input
+# arc, and the chip adds its own.
+VIEWS_REVISION ?= base
+VIEWS_RESULTS ?= $(WORK_HOME)/results/ihp-sg13g2/mpi_engine/$(VIEWS_REVISION)
+VIEWS_SIGNOFF_CONFIG ?= signoff/mpi_engine.toml
+VIEWS_SIGNOFF_ROOT ?= $(PROJECT_ROOT)
+VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF = $(abspath $(VIEWS)/handoff/$(VIEWS_REVISION))
+HANDOFF_WORK = $(abspath $(VIEWS)/work/$(VIEWS_REVISION))
+HANDOFF_FILES = mpi_engine.gds mpi_engine.lef mpi_engine.v mpi_engine_func.sdc mpi_engine_shift.sdc \
+  $(foreach corner,$(VIEWS_CORNERS),mpi_engine_$(corner).lib mpi_engine_$(corner).spef)
+
+# Timing view of one corner (standard cells, SRAM, further settings). Each corner has a
+# session of its own: with slow and fast loaded together, the base revision's fast view
+# gave out_valid the slow clock-to-output (3.15 ns for 1.35).
+define timing_view
+	VIEWS_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(VIEWS)/RM_IHPSG13_1P_512x64_c2_bm_bist_$(2).lib" \
+	  VIEWS_ODB=$(VIEWS_RESULTS)/6_final.odb VIEWS_SPEF=$(HANDOFF)/mpi_engine_$(1).spef VIEWS_SDC=$(HANDOFF_WORK)/func_views.sdc \
+	  VIEWS_LIBRARY=mpi_engine_$(1) VIEWS_LIBERTY=$(HANDOFF)/mpi_engine_$(1).lib $(3) \
+	  openroad -no_splash -exit -threads 4 $(FLOW_DIR)/views.tcl > $(HANDOFF_WORK)/$(1).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1).log; exit 1; }
+endef
+
+views: $(SRAM_VIEWS)
+	for file in 6_final.odb 6_final.gds 6_final.v; do test -s $(VIEWS_RESULTS)/$$file || { echo "views: no $(VIEWS_RESULTS)/$$file"; exit 1; }; done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	cp $(VIEWS_RESULTS)/6_final.gds $(HANDOFF)/mpi_engine.gds
+	cp $(VIEWS_RESULTS)/6_final.v $(HANDOFF)/mpi_engine.v
+	! grep -qE '^ *sg13g2_(fill|decap)_' $(HANDOFF)/mpi_engine.v || { echo "views: the netlist holds fill or decap cells"; exit 1; }
+	cp $(VIEWS_SIGNOFF_ROOT)/constraints/func.sdc $(HANDOFF)/mpi_engine_func.sdc
+	cp $(VIEWS_SIGNOFF_ROOT)/constraints/shift.sdc $(HANDOFF)/mpi_engine_shift.sdc
+
+	odb_hash=$$(sha256sum $(VIEWS_RESULTS)/6_final.odb | cut -d' ' -f1); \
+	  if ! grep -qs $$odb_hash $(HANDOFF_WORK)/signoff/report.json; then \
+	    (cd $(VIEWS_SIGNOFF_ROOT) && signoff run $(VIEWS_SIGNOFF_CONFIG) --only parasitics --out $(HANDOFF_WORK)/signoff -j 4) > $(HANDOFF_WORK)/signoff.log 2>&1; \
+	  fi; \
+	  grep -qs $$odb_hash $(HANDOFF_WORK)/signoff/report.json || { tail -20 $(HANDOFF_WORK)/signoff.log; echo "views: sign-off did not extract $(VIEWS_RESULTS)/6_final.odb"; exit 1; }
+	for corner in $(VIEWS_CORNERS); do cp $(HANDOFF_WORK)/signoff/parasitics/$$corner.spef $(HANDOFF)/mpi_engine_$$corner.spef || exit 1; done
+
+	grep -v '^ *set_driving_cell' $(VIEWS_SIGNOFF_ROOT)/constraints/func.sdc > $(HANDOFF_WORK)/func_views.sdc
+	$(call timing_view,slow_1p08V_125C,slow_1p08V_125C,VIEWS_LEF=$(HANDOFF)/mpi_engine.lef)
+	$(call timing_view,typ_1p20V_25C,typ_1p20V_25C)
+	$(call timing_view,fast_1p32V_m40C,fast_1p32V_m55C)
+
+	for file in $(HANDOFF_FILES); do test -s $(HANDOFF)/$$file || { echo "views: no $(HANDOFF)/$$file"; exit 1; }; done
+	python3 $(FLOW_DIR)/check_views.py --cell mpi_engine --lef $(HANDOFF)/mpi_engine.lef --clock clk --clock pclk --output out_valid \
+	  $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(HANDOFF)/mpi_engine_$(corner).lib) > $(HANDOFF_WORK)/check_views.log 2>&1; \
+	  status=$$?; cat $(HANDOFF_WORK)/check_views.log; exit $$status
+
+# The ECO revision's views, extracted by sign-off from the patched copy
+ECO_COPY ?= $(PROJECT_ROOT)/build/eco/src
+eco-views:
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk views WORK_HOME=$(ECO_WORK_HOME) VIEWS_REVISION=eco \
+	  VIEWS_SIGNOFF_CONFIG=signoff/mpi_engine_eco.toml VIEWS_SIGNOFF_ROOT=$(ECO_COPY)
 
 early:
 	cd $(PROJECT_ROOT) && signoff run signoff/mpi_engine.toml --early $(RESULTS)/3_place.odb --out $(WORK_HOME)/early
