@@ -28,6 +28,8 @@ eco-copy:
 	rm -rf $(ECO_COPY)
 	mkdir -p $(ECO_COPY)
 	cp -R $(ECO_SOURCES) $(ECO_COPY)/
+	mkdir -p $(ECO_COPY)/runs
+	cp runs/signoff.csv $(ECO_COPY)/runs/
 	for file in $(ECO_PATCHES); do patch -d $(ECO_COPY) -p1 --forward --quiet < $$file || exit 1; done
 	python3 $(ECO_COPY)/model/cases.py --rule left_bias $(ECO_COPY)/tests/cases
 	ln -s ../.. $(ECO_COPY)/build

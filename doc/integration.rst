@@ -26,8 +26,11 @@ Pins                           Edge    Neighbor
 ``scan_*``, clocks, resets     south   tester and clock and reset generators
 =============================  ======  ===============================================
 
-No pin is on the north edge, and the chip may route over the block only on
-TopMetal2. Metal1 to Metal5 and TopMetal1 belong to the block.
+The LEF of either revision has 189 signal pins: 55 on the west edge and 29 on
+the east edge (Metal3), and 105 on the south edge (Metal2). No pin is on the
+north edge, and the chip may route over the block only on TopMetal2. Metal1
+to Metal5 and TopMetal1 belong to the block, and the LEF's obstructions cover
+them over the whole outline.
 
 Clocks and resets
 -----------------
@@ -77,6 +80,21 @@ rail is analysed with the supply fed only at those crossings, so a coarser
 TopMetal2 pitch is outside the block's analysis. The chip's own drop down to
 TopMetal2 comes on top of the block's share.
 
+The chip's budget for static drop is 3% of the supply per rail, from the pads
+to the cells. We take at most 1% of it inside the block, from the TopMetal2
+crossings to the cells, which leaves the chip 2% for its pads, rings and
+TopMetal2 straps. The block's own drop at sign-off is well inside its share
+(the README's table gives the figure of the release run).
+
+Fill and density
+----------------
+
+The block's GDS holds filler cells in every free row site but no metal or
+active fill, and sign-off's DRC of the block does not check density. The chip
+must fill the block's area on every layer (Activ, GatPoly, Metal1 to Metal5,
+TopMetal1 and TopMetal2) to the kit's density rules and run the density check
+on the whole chip.
+
 Scan
 ----
 
@@ -115,3 +133,35 @@ propagated clocks and sign-off's parasitics of that corner. The driving cell
 of the inputs is left out, so that the chip's own drivers are not counted
 twice. The arcs carry no derate, so the chip applies its own. The SDC files
 source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``.
+
+Revisions
+---------
+
+Two revisions are delivered. The ECO revision is the base's routed layout
+with the dominance-rule change (the specification, section Dominance rule
+change): ``CTRL.LEFT_BIAS`` (bit 2, reset 0) and its frame copy are two new
+flops, and the outcome logic of both solver lanes and the read-back of bit 2
+are changed in metal and new cells. The revisions share the outline, the
+pins and their order, the SRAM placement, the clock tree and the power grid,
+so their LEFs are the same and either can be placed in the same slot. Their
+netlists, timing views and parasitics differ, and the chip must take all
+views of one revision together.
+
+==================================  ==========================  ==========================
+Item                                Base                        ECO
+==================================  ==========================  ==========================
+``CTRL`` bit 2                      reads 0, writes ignored     ``LEFT_BIAS``, reset 0
+Ties between L and P                P wins                      L wins
+Cells against the base              none                        the README gives the counts
+==================================  ==========================  ==========================
+
+What the views rest on
+----------------------
+
+The SRAMs are the kit's macros, so the block's views rest on their models in
+three places. DRC and LVS see each SRAM as a black box: its pins are compared
+and spacing to its metal is checked, but nothing inside it. Power and the
+static IR drop use the SRAMs' Liberty power at the typical corner, which is
+where sign-off computes power. The timing views use the SRAMs' own slow,
+typical and fast Liberty, and the fast one is at -55 C while the standard
+cells' is at -40 C.

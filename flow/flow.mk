@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/co
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place cts route route-eco route-eco-round gap-net-names finish eco views eco-views early check check-final clock-tree power-sources gate-sims frozen-base eco-checks picture congestion-map congestion timing calibrate-rc correlation
+.PHONY: synth floorplan place cts route route-eco route-eco-round gap-net-names finish eco views eco-views early check check-final clock-tree power-sources gate-sims frozen-base eco-checks picture congestion-map congestion timing calibrate-rc correlation recurrence
 
 # SRAM views
 # The kit's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF, which stops the
@@ -280,3 +280,18 @@ timing:
 	CHECK_LIBS="$(CHECK_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) TIMING_RC=$(FLOW_DIR)/layer_rc.tcl TIMING_ODB=$(RESULTS)/3_place.odb TIMING_SDC=$(RESULTS)/3_place.sdc \
 	  openroad -no_splash -exit -threads 8 $(FLOW_DIR)/timing.tcl > $(WORK_HOME)/timing.rpt 2>&1
 	grep -m3 "^worst slack\|^tns" $(WORK_HOME)/timing.rpt
+
+# Setup slack of each stage of the solver's recurrence, with the functional SDC at the slow
+# corner: placement parasitics and ideal clocks by default, or an extraction of a routed
+# database with propagated clocks, e.g.
+# make -f flow/flow.mk recurrence RECURRENCE_ODB=$(RESULTS)/6_final.odb RECURRENCE_SPEF=<dir>/parasitics/slow_1p08V_125C.spef
+RECURRENCE_ODB ?= $(RESULTS)/3_place.odb
+RECURRENCE_SPEF ?=
+RECURRENCE_OUT ?= $(WORK_HOME)/recurrence.txt
+recurrence: $(SRAM_VIEWS)
+	rm -f $(RECURRENCE_OUT)
+	RECURRENCE_LIBS="$(CHECK_LIBS)" RECURRENCE_ODB=$(RECURRENCE_ODB) RECURRENCE_SPEF=$(RECURRENCE_SPEF) RECURRENCE_RC=$(FLOW_DIR)/layer_rc.tcl \
+	  RECURRENCE_SDC=$(PROJECT_ROOT)/constraints/func.sdc RECURRENCE_OUT=$(RECURRENCE_OUT) \
+	  openroad -no_splash -exit -threads 4 $(FLOW_DIR)/recurrence.tcl > $(RECURRENCE_OUT).log 2>&1 \
+	  || { tail -20 $(RECURRENCE_OUT).log; exit 1; }
+	cat $(RECURRENCE_OUT)
