@@ -100,7 +100,10 @@ Findings
        at e0cd956 (109 cells with the two CTRL flops and the read-back bit,
        as at ed5d564);
        decision cycle +4.80 ns placed (trial 6) and +4.55 ns routed by the
-       flow's extraction (first full pass)
+       flow's extraction (first full pass); with the RTL of a01206d, +3.30 ns
+       to ``sol_data`` on sign-off's extraction of the release database and
+       of its ECO, and +2.58 ns on the resolved register's gate enable, a
+       miss of the reserve (run record "The solver's recurrence")
    * - DR10
      - Budgets taken from the macro's best case leave less wire and skew
        margin than planned.

@@ -57,11 +57,45 @@ the subtractions) and the booth multiplier mapping.
 Commits: ad3dd6e and 85355f1 (straight form), d741ef0 (restructured),
 213a499 (second pass). The run records are Trial 3, Trial 4 and Trial 5.
 
+Routed, both revisions
+----------------------
+
+The loop as the RTL now has it (commit a01206d) has more stages than the
+table above, because lane 1 completes each candidate's dot product before
+the choice selects it. ``make -f flow/flow.mk recurrence`` reports the worst
+slack of each stage at the slow corner with the functional constraints:
+placement parasitics and ideal clocks on the placed database, and sign-off's
+slow extraction with propagated clocks on the routed ones. The ECO revision
+has no placed database of its own, since it is edited from the routed base.
+
+=====================================  ===========  ============  ===========
+Loop stage                             Placed base  Routed base   Routed ECO
+=====================================  ===========  ============  ===========
+Decision cycle to ``sol_data``         +3.493       +3.302        +3.303
+Decision cycle to ``res_self``         +3.412       +3.288        +3.289
+Decision cycle to the choice flops     +5.028       +2.580        +2.582
+and the resolved register's gate
+Branch dot products                    +0.852       +0.860        +0.860
+Branch z sum                           +2.338       +2.162        +2.162
+Lane 1 stage 1                         +0.267       +0.241        +0.241
+Lane 1 stage 2                         -0.275       +0.201        +0.206
+Outcome registers                      +1.991       +1.875        +1.881
+Whole design                           -0.275       +0.129        +0.129
+=====================================  ===========  ============  ===========
+
+Placed is pass 5 (312fc71, fitted wire RC), routed is the release database of
+the fifth pass after its routed repair rounds, and routed ECO is ``make eco`` on
+it (8c30ee9). The dominance-rule change sits in the outcome registers' stage,
+which has +1.88 ns with it in place, and leaves the decision cycle as it was.
+
+The decision cycle keeps its 3 ns reserve to ``sol_data`` and ``res_self``.
+The enable of the resolved register's clock gate has +2.58 ns routed: the
+gate's clock pin sees the edge 1.57 ns after the source, against 2.77 ns at
+``choice_left``, so the enable loses about 1.2 ns to skew. The change does not
+touch that path.
+
 Still open
 ----------
 
-* The branch's third cycle misses by 0.29 ns (trial 5).
-* The decision cycle has +0.07 ns placed (trial 5), far short of the 3 ns of
-  routed slack that the dominance-rule change needs (DR9). P's threshold
-  comparison, a 34-bit compare after the select, takes most of the cycle.
-* Routed figures are not measured yet.
+* The enable of the resolved register's clock gate is 0.42 ns short of the
+  3 ns reserve once routed, because its early clock takes about 1.2 ns.
