@@ -57,3 +57,4 @@ Records:
 * Parasitics correlation on the third pass
 * Fourth and fifth full passes: completed sums, macro pins, calibrated wire RC
 * Dominance rule change on the fifth pass
+* Dominance rule change: the edit's own checks

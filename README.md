@@ -133,13 +133,15 @@ SG13G2 kit in `$PDK_ROOT`, Python 3 with pytest, and GNU make.
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global and detailed placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make synth floorplan place route gds views` | the flow stage by stage into `build/flow` |
-| `make signoff` | the flow to GDS and views, a whole sign-off run, then `make own-checks` |
+| `make synth floorplan place cts route gds` | the flow stage by stage into `build/flow`; each stage runs again only when the content of its inputs changed (`build/stamps`) |
+| `make views` / `make eco-views` | hand-off views of a revision (GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC of each mode) into `build/flow/views/handoff/base` and `build/eco/flow/views/handoff/eco` |
+| `make signoff` | both revisions to GDS and views, the whole sign-off run of each side by side, then `make own-checks`; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make eco-test` | the ECO revision: the sources with the patches of `eco/` in `build/eco/src`, its cases from the model with the changed rule, and the lock, design and bench checks of `signoff/mpi_engine_eco.toml` |
-| `make eco` | the ECO revision's layout: `make eco-copy`, the patched copy through the flow's synthesis into `build/eco/flow` (`eco-synth`), then `flow/eco.tcl` on the routed base of `build/flow`, written as the `eco` variant of `build/eco/flow` and taken to GDS (`eco-layout`) |
-| `make -f flow/flow.mk route-eco` | the routed repair stage on its own: sign-off's extraction of `build/flow`'s finished database for every corner, slew, capacitance and hold repair on it, reroute and finish (the route stage runs it once) |
+| `make eco` | the ECO revision's layout: `make eco-copy`, the patched copy through the flow's synthesis into `build/eco/flow` (`eco-synth`), then `flow/eco.tcl` on the routed base of `build/flow`, written as the `eco` variant of `build/eco/flow`, taken to GDS and checked against the patched synthesis by `flow/eco_cones.py` (`eco-layout`) |
+| `make -f flow/flow.mk route-eco` | the routed repair stage on its own: sign-off's extraction of `build/flow`'s finished database for every corner, slew, capacitance and hold repair on it, reroute and finish, up to three rounds until one finds nothing to repair (the route stage runs it) |
+| `make -f flow/flow.mk recurrence` | setup slack of each stage of the solver's recurrence, on the placed database or, with `RECURRENCE_ODB` and `RECURRENCE_SPEF`, on a routed one |
 | `make -f flow/flow.mk calibrate-rc correlation RC_RUN=...` | fits the estimate's wire RC to sign-off's slow extraction of the routed database in `build/flow` and writes `flow/layer_rc.tcl`, then times sign-off's worst endpoints at every stage |
-| `make own-checks` | floorplan check on the routed database, clock-tree insertion, skew and leaf fanout, IR feed points, scan shift and four-state simulations of the final netlist |
+| `make own-checks` | floorplan check on the routed database, clock-tree insertion, skew and leaf fanout, IR feed points, scan shift and four-state simulations of the final netlist; for the ECO revision the frozen-base check (SRAM places and supply wiring against the base), floorplan, clock tree, scan shift and four-state simulations |
 
 `build/` is where every run writes. CI calls `.ci/run`, which installs
 pytest and runs `make ci`.
