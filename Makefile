@@ -134,4 +134,4 @@ signoff: views eco-views
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 own-checks:
-	$(FLOW) -k check-final clock-tree power-sources gate-sims frozen-base eco-checks
+	$(FLOW) -k check-final clock-tree power-sources gate-sims frozen-base eco-floorplan eco-clock-tree eco-gate-sims

@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/co
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place cts route route-eco route-eco-round gap-net-names finish eco views eco-views early check check-final clock-tree power-sources gate-sims frozen-base eco-checks picture congestion-map congestion timing calibrate-rc correlation recurrence
+.PHONY: synth floorplan place cts route route-eco route-eco-round gap-net-names finish eco views eco-views early check check-final clock-tree power-sources gate-sims frozen-base eco-checks eco-floorplan eco-clock-tree eco-gate-sims picture congestion-map congestion timing calibrate-rc correlation recurrence
 
 # SRAM views
 # The kit's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF, which stops the
@@ -118,9 +118,15 @@ eco: $(SRAM_VIEWS)
 	tail -1 $(ECO_OBJECTS)/eco_check.log
 
 # The ECO revision's own checks: floorplan, clock tree, scan shift and four-state reset
-eco-checks:
+eco-checks: eco-floorplan eco-clock-tree eco-gate-sims
+
+eco-floorplan:
 	cd $(PROJECT_ROOT) && $(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(ECO_RESULTS)/6_final.odb --synth $(RESULTS)/1_synth.odb --config $(FLOW_DIR)/config.mk
+
+eco-clock-tree:
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk clock-tree RESULTS=$(ECO_RESULTS) CHECK_LIBS="$(CHECK_LIBS)"
+
+eco-gate-sims:
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk gate-sims GATE_NETLIST=$(ECO_RESULTS)/6_final.v
 
 # SRAM placement and the supply grid's special wiring of the ECO revision against its
