@@ -45,4 +45,15 @@ rounds): 123 cells added, 20 removed, 0 moved. From the patched copy,
 
 Every check of the design passed. The one failure is the figures record, which
 needs a run with ``--record`` that writes the ECO revision's row into
-``runs/signoff.csv``. That run was not made.
+``runs/signoff.csv``.
+
+A whole ``signoff run signoff/mpi_engine_eco.toml --record -j 4`` from the same
+copy then gave (68 minutes, drc 4,055 s)::
+
+    SIGNOFF PASS mpi_engine_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    cells_added 123, cells_removed 20, cells_moved 0, logic_cells 91,749
+    setup_slack_ns 0.128829, hold_slack_ns 0.049388, power_mw 86.5974
+
+Its 16 figures are the ``mpi_engine_eco`` rows of ``runs/signoff.csv``. The
+lock is not judged from the copy, which has no locked files beside it; ``make
+eco-test`` judges it from the project's root.

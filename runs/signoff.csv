@@ -15,3 +15,19 @@ mpi_engine,setup_slack_ns,0.128822
 mpi_engine,synth_cells,186291
 mpi_engine,timed_endpoints,25936
 mpi_engine,wire_length_um,4.08614e+06
+mpi_engine_eco,bench_cycles_per_pixel,2
+mpi_engine_eco,bench_latency_over_line,31
+mpi_engine_eco,bench_latency_spread,0
+mpi_engine_eco,cell_area_um2,1.41886e+06
+mpi_engine_eco,core_area_um2,3.80797e+06
+mpi_engine_eco,die_area_um2,3.89884e+06
+mpi_engine_eco,excepted_endpoints,1683
+mpi_engine_eco,exceptions,18
+mpi_engine_eco,hold_slack_ns,0.049388
+mpi_engine_eco,max_delays_ns,8
+mpi_engine_eco,period_ns,8.695
+mpi_engine_eco,power_mw,86.5974
+mpi_engine_eco,setup_slack_ns,0.128829
+mpi_engine_eco,synth_cells,186495
+mpi_engine_eco,timed_endpoints,25948
+mpi_engine_eco,wire_length_um,4.08992e+06
