@@ -312,6 +312,15 @@ is the sign of (n_L - n_P) + (n_P >>> 3), one two-operand 26-bit addition in
 each source's third cycle, folded into its L kept bit. The decision cycle
 does not change.
 
+The change is made on the base's routed database in metal and new cells, and
+the SRAM places, pins, clock tree and power grid stay as they are. The two
+new flops join the free places on the leaves of the control register's and
+the frame copy's clock gates and the scan chain of their neighbors. Every
+endpoint of the edited netlist must equal the patched RTL's synthesis, and
+the outcome bits that changed are found by register name in the two
+netlists, so the check does not depend on how either synthesis shaped the
+logic.
+
 Depth unit
 ----------
 
