@@ -71,22 +71,24 @@ has no placed database of its own, since it is edited from the routed base.
 =====================================  ===========  ============  ===========
 Loop stage                             Placed base  Routed base   Routed ECO
 =====================================  ===========  ============  ===========
-Decision cycle to ``sol_data``         +3.493       +3.302        +3.303
-Decision cycle to ``res_self``         +3.412       +3.288        +3.289
-Decision cycle to the choice flops     +5.028       +2.580        +2.582
+Decision cycle to ``sol_data``         +3.493       +3.303        +3.301
+Decision cycle to ``res_self``         +3.412       +3.289        +3.287
+Decision cycle to the choice flops     +5.028       +2.582        +2.580
 and the resolved register's gate
-Branch dot products                    +0.852       +0.860        +0.860
-Branch z sum                           +2.338       +2.162        +2.162
-Lane 1 stage 1                         +0.267       +0.241        +0.241
+Branch dot products                    +0.852       +0.869        +0.869
+Branch z sum                           +2.338       +2.161        +2.162
+Lane 1 stage 1                         +0.267       +0.240        +0.241
 Lane 1 stage 2                         -0.275       +0.201        +0.206
-Outcome registers                      +1.991       +1.875        +1.881
-Whole design                           -0.275       +0.129        +0.129
+Outcome registers                      +1.991       +1.880        +1.881
+Whole design                           -0.275       +0.134        +0.134
 =====================================  ===========  ============  ===========
 
-Placed is pass 5 (312fc71, fitted wire RC), routed is the release database of
-the fifth pass after its routed repair rounds, and routed ECO is ``make eco`` on
-it (8c30ee9). The dominance-rule change sits in the outcome registers' stage,
-which has +1.88 ns with it in place, and leaves the decision cycle as it was.
+All three columns are release 1.0's databases (run record "Release 1.0"):
+the placed base, which is bit for bit the fifth pass's, and the routed base
+and ECO read with sign-off's slow extraction of each. The release database of
+the fifth pass and its ECO read within 0.01 ns of these. The
+dominance-rule change sits in the outcome registers' stage, which has
++1.88 ns with it in place, and leaves the decision cycle as it was.
 
 The decision cycle keeps its 3 ns reserve to ``sol_data`` and ``res_self``.
 The enable of the resolved register's clock gate has +2.58 ns routed: the
