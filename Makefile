@@ -130,7 +130,7 @@ signoff: views eco-views
 	$(SIGNOFF) $(SIGNOFF_FLAGS) > build/signoff_mpi_engine.log 2>&1 & base=$$!; \
 	(cd $(ECO_COPY) && signoff run signoff/mpi_engine_eco.toml $(SIGNOFF_FLAGS)) > build/signoff_mpi_engine_eco.log 2>&1 & eco=$$!; \
 	wait $$base || status=1; wait $$eco || status=1; \
-	tail -1 build/signoff_mpi_engine.log build/signoff_mpi_engine_eco.log; \
+	tail -n 1 build/signoff_mpi_engine.log build/signoff_mpi_engine_eco.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 own-checks:

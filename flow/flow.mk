@@ -124,7 +124,7 @@ eco-floorplan:
 	cd $(PROJECT_ROOT) && $(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(ECO_RESULTS)/6_final.odb --synth $(RESULTS)/1_synth.odb --config $(FLOW_DIR)/config.mk
 
 eco-clock-tree:
-	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk clock-tree RESULTS=$(ECO_RESULTS) CHECK_LIBS="$(CHECK_LIBS)"
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk clock-tree RESULTS=$(ECO_RESULTS) CHECK_LIBS="$(CHECK_LIBS)" CHECK_MAX_CONTROL_LEAF=8
 
 eco-gate-sims:
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk gate-sims GATE_NETLIST=$(ECO_RESULTS)/6_final.v
@@ -246,8 +246,9 @@ check:
 check-final:
 	cd $(PROJECT_ROOT) && $(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/6_final.odb --synth $(RESULTS)/1_synth.odb --config $(FLOW_DIR)/config.mk
 
+CHECK_MAX_CONTROL_LEAF ?= 7
 clock-tree:
-	cd $(PROJECT_ROOT) && CHECK_LIBS="$(CHECK_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) CHECK_RC=$(FLOW_DIR)/layer_rc.tcl CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef \
+	cd $(PROJECT_ROOT) && CHECK_MAX_CONTROL_LEAF=$(CHECK_MAX_CONTROL_LEAF) CHECK_LIBS="$(CHECK_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) CHECK_RC=$(FLOW_DIR)/layer_rc.tcl CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef \
 	  CHECK_SDC=$(PROJECT_ROOT)/constraints/func.sdc openroad -no_splash -exit scripts/check_clock_tree.tcl
 
 # Scan shift through every chain and four-state reset, on the final netlist

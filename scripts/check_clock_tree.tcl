@@ -2,7 +2,9 @@
 # against their capture flops, and the control register's leaf fanout
 set max_skew 0.5
 set max_macro_offset 0.3
-set max_control_leaf 7
+# Seven on the base keeps a place for each flop of the dominance-rule change; the ECO
+# revision may fill it up to the fanout limit of eight.
+set max_control_leaf [expr {[info exists ::env(CHECK_MAX_CONTROL_LEAF)] ? $::env(CHECK_MAX_CONTROL_LEAF) : 7}]
 set misses {}
 
 proc miss {message} {
@@ -101,7 +103,7 @@ foreach macro $macros {
 # Control register leaves
 # The dominance-rule change adds a flop to the control register and to its frame copy,
 # so each of their leaf nets must keep a free place under the fanout limit of eight.
-set control [get_cells {u_regs.ctrl_* u_regs.frm_enable* u_regs.frm_bypass*}]
+set control [get_cells {u_regs.ctrl_* u_regs.frm_enable* u_regs.frm_bypass* u_regs.frm_left_bias*}]
 if {[llength $control] < 4} {
     miss "[llength $control] control register flops found, at least 4 expected"
 }
