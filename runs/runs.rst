@@ -30,11 +30,15 @@ pass 4   cb6d82c  placed      -0.142    -0.41       not read  not run       none
 pass 4   761104e  routed      -0.488    -9.3        -0.206    0             0      3.899      91,342
 pass 5   312fc71  placed (b)  -0.275    -0.452      not read  not run       none   3.899      91,342
 pass 5   761104e  routed      +0.129    0           -0.183    0             0      3.899      91,342
+release  7934e19  placed      -0.275    -0.452      not read  not run       none   3.899      91,342
+release  7934e19  routed (c)  +0.134    0           +0.0008   0             0      3.899      91,647
+ECO      02907f7  routed (c)  +0.134    0           +0.0003   none          0      3.899      91,749
 =======  =======  ==========  ========  ==========  ========  ============  =====  =========  =============
 
 (a) the working tree shortly before ad3dd6e, solver in the straight form.
 (b) with the fitted wire RC, which reads placement about 0.2 ns more pessimistically
-than the kit's values. Pass 4's routed row is sign-off's slack and electrical run
+than the kit's values. (c) release 1.0's sign-off; the logic cells count the
+routed repair's buffers and delay cells. Pass 4's routed row is sign-off's slack and electrical run
 after the second version of the routed repair stage (761104e's repair on that pass).
 
 Records:
@@ -58,3 +62,4 @@ Records:
 * Fourth and fifth full passes: completed sums, macro pins, calibrated wire RC
 * Dominance rule change on the fifth pass
 * Dominance rule change: the edit's own checks
+* Release 1.0

@@ -17,31 +17,105 @@ chip must provide and what it receives is in
 [doc/integration.rst](doc/integration.rst), and the review findings with the
 tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
-**Status: release 1.0 is commit @RELCOMMIT@. @STATUS@**
+**Status: release 1.0 is commit 869fcfd. Both revisions are signed off: SIGNOFF PASS mpi_engine and SIGNOFF PASS mpi_engine_eco, 30 checks each with the release bars. The project's own clock-tree check fails on both and is listed below.**
 
-Release 1.0 was built by one `make signoff SIGNOFF_FLAGS=--release` in a
-clean checkout (run record "Release 1.0"). The checkout was cloned at
-7934e19, where `make gds` built the base revision to GDS. It was then moved
-to @RELCOMMIT@, whose stage inputs are the same, so the stamps kept the base
-stages and `make signoff` built the views, the ECO revision and its views,
-ran both revisions' whole sign-off with the release bars side by side, and
-ran the own checks. The base database is bit for bit the fifth pass's up to
-detailed routing; the routed repair stage then ran two rounds, the second of
-which found nothing to repair. The ECO script ran on it unchanged.
+Release 1.0 was built from committed files in one clean checkout (run record
+"Release 1.0"), in three steps. `make gds` at 7934e19 built the base revision
+to GDS. `make signoff SIGNOFF_FLAGS=--release` at 02907f7 kept those stages
+(their inputs are the same), built the views, the ECO revision and its views,
+and passed every check of both revisions but the figures record, which still
+held the fifth pass's databases. After a `signoff run --record` of each
+revision on the same databases, `make signoff SIGNOFF_FLAGS=--release` at
+869fcfd kept every built stage, wrote the views again, and gave SIGNOFF PASS
+for both, followed by the own checks. The base database is bit for bit the
+fifth pass's up to detailed routing; the routed repair stage then ran two
+rounds, the second of which found nothing to repair. The ECO script ran on it
+unchanged. A single `make signoff` from an empty build folder has not been run
+at 869fcfd; it would take about three hours on eight threads.
 
 The RTL was frozen at e2a947a (the specification says so in its opening), and
 four changes since cite the reports or findings that called for them.
 
 ## Targets and results
 
-Figures are from the release run (@RELCOMMIT@) unless the last column says
-otherwise.
+Figures are from the release run at 869fcfd, one column a revision. The
+placed figure and the recurrence are from `make -f flow/flow.mk recurrence` on
+the same databases, the clock tree from the own check.
 
-@TABLE@
+| Target | Specification | Base | ECO |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed |
+| Core clock, setup at the slow corner | 8.695 ns with OCV and 260 ps; placed WNS no worse than -0.43 ns (5% of the period), routed slack positive | placed -0.275 ns (fitted wire RC); routed +0.134 ns, every corner and mode met | +0.134 ns, every corner and mode met |
+| Hold, every corner | no negative slack | +0.0008 ns (fast corner; +0.094 ns slow) | +0.0003 ns (fast corner; +0.094 ns slow) |
+| Recurrence, decision cycle | fits one cycle, 3 ns reserve for the change | +3.30 ns routed to `sol_data` (+3.49 placed); the resolved gate's enable +2.58 ns (miss of the reserve) | +3.30 ns; the gate's enable +2.58 ns |
+| Throughput | 2.0 cycles a pixel at most | 2.000 | 2.000 |
+| Latency over one line | 32 cycles at most | 31 | 31 |
+| Latency spread | 0 | 0 | 0 |
+| Size | about 31,000 cells (an estimate), about 91,000 from the measured count; the size check allows 93,000 logic cells | 91,647 logic cells, size passes | 91,749 logic cells, size passes |
+| Dominance-rule change | at most 150 cells added and 300 moved | | 123 added, 20 removed, 0 moved, 490 nets rerouted; goals pass |
+| Outline | frozen at 2780.16 x 1402.38 um (goal die_area_um2 at most 3,900,000) | 3,898,841 um2, goals pass | the same, frozen check passes |
+| Macros and pins | as the floorplan section says, none north | floorplan check PASS | floorplan check PASS; SRAM places and supply wiring equal the base's (own frozen-base check PASS) |
+| Scan | 8 chains on clk, 1 on pclk, shift through every chain | 9 chains (723 to 726 flops, 86 on pclk), scan shift PASS | the two new flops in chain 6 (728), scan shift PASS |
+| Reset from unknown state | no control output unknown | four-state simulation PASS | four-state simulation PASS |
+| Clock tree | flops within 0.5 ns, macros within 0.3 ns of their capture flops, control leaves at most 7 sinks (8 on the ECO) | clk skew 0.455 ns; capture flops of `u_resolved_mem0` 0.327 ns and of `u_line_mem2` 0.306 ns from their macro's clock (miss); control leaves 1 sink | skew 0.457 ns, the same two misses; control leaves at most 2 sinks |
+| Bench | every run passes | 15 of 15 items | 16 of 16 items (the changed rule's cases) |
+| Coverage | 90% of lines and branches | 100% lines, 99.2% branches | the same |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 |
+| Equivalence | netlist equals synthesis and RTL | equiv 6 of 6, rtl passes | equiv 6 of 6, rtl passes; `flow/eco_cones.py` equal at every endpoint |
+| Gate-level simulation | bench on the netlist | 22 of 22 items | 24 of 24 items |
+| Routing | no DRC marker, no antenna violation | router 0, antenna 0, routing passes | the same |
+| Electrical | slew, capacitance and fanout limits | 19 of 19 items | 19 of 19 items |
+| Static IR drop | 3% per rail, fed where the chip's TopMetal2 straps cross the pins (200 um) | 0.124% (1.49 mV) worst rail, 259 points a rail; power 86.58 mW | 0.124%; power 86.61 mW |
+| LVS | clean | 10 of 10 (SRAMs as black boxes) | 10 of 10 |
+| DRC | clean | 3 of 3 items, 1,026 s (SRAMs as black boxes; a release of this size leaves out the kit's extra rules, which passed in the record run, 3,099 s; density not checked) | 3 of 3 items, 1,096 s (extra rules passed in the record run, 3,175 s) |
+| Hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of each mode | built and checked (191 pins, 296 arcs a corner, `out_valid` 3.14/1.98/1.35 ns slow/typ/fast) | built and checked, LEF equal to the base's |
 
 ## What is signed off and what is open
 
-@OPEN@
+Signed off, by the release run at 869fcfd: both revisions' whole sign-off
+with the release bars, and the hand-off views of both. Closed besides: the
+specification, interface description and integration notes, the reference
+model and its tests, the RTL with the restructured recurrence, the testbench,
+the constraints of both modes, the flow to GDS with its floorplan, grid, scan,
+clock-tree, routed repair and ECO scripts, the dominance-rule change as an ECO
+on the routed base with its own bench, and the project's own checks.
+
+Not signed off, or open:
+
+- The own clock-tree check fails on both revisions: the capture flops of
+  `u_resolved_mem0` and `u_line_mem2` are 0.327 and 0.306 ns before their
+  macro's clock (target 0.3). After the tree they were within 0.165 ns; the
+  routed clock wires moved them. It stands in `signoff/pending`.
+- The enable of the resolved register's clock gate has +2.58 ns of routed
+  slack in the decision cycle, 0.42 ns short of the 3 ns reserve (run record
+  "The solver's recurrence"). `sol_data` and `res_self` keep +3.30 ns.
+- Hold at the fast corner is met by +0.8 ps on the base and +0.3 ps on the
+  ECO. The routed repair stops after a round that finds no hold below zero at a
+  register or macro pin, not below its 0.05 ns margin.
+- The ECO's splice is found by function at the pins where the old sign test
+  enters the outcome logic (`flow/eco_nets.py`). A copy of the changed cones
+  from the patched synthesis was measured at 660 cells, over the 150 allowed,
+  so it is not used; `flow/eco_cones.py` checks the edit against the patched
+  synthesis at every endpoint instead (run record "Dominance rule change: the
+  edit's own checks").
+- DRC treats the SRAMs as black boxes, and at a release of this size it leaves
+  out the kit's extra rules (they passed in the record runs on the same
+  databases). Density is not checked; the chip must fill and
+  check it (doc/integration.rst, section Fill and density).
+- The flow's SDC times `scan_out[8]` against a 5 ns output budget that only the
+  flow reads. Sign-off bounds that port at 8 ns in func mode and times it at
+  40 ns in shift mode.
+- The design is about three times the planned cell estimate (91,647 logic
+  cells), within the size check. The candidates count stays at 3 (run record
+  "Sizing: NUM_CANDIDATES").
+- One mutant survivor: the Booth digit over bits 11 to 9 of b_P in lane 0's
+  n_L + n_P. An RTL assertion checks on every bench run that b_P is not
+  negative where a partner exists, which is why the mutant cannot change an
+  output. The gate-level runs do not carry the assertion.
+- The core's Metal5 straps are tied to TopMetal1 only, not to the rails,
+  because both run east-west.
+- The partner choice ignores L (the specification, section Known limitations),
+  kept as a failing model test.
 
 ## Layout of the repository
 
