@@ -52,7 +52,7 @@ the same databases, the clock tree from the own check.
 | Latency over one line | 32 cycles at most | 31 | 31 |
 | Latency spread | 0 | 0 | 0 |
 | Size | about 31,000 cells (an estimate), about 91,000 from the measured count; the size check allows 93,000 logic cells | 91,647 logic cells, size passes | 91,749 logic cells, size passes |
-| Dominance-rule change | at most 150 cells added and 300 moved | | 123 added, 20 removed, 0 moved, 490 nets rerouted; goals pass |
+| Dominance-rule change | at most 150 cells added and 300 moved | not applicable | 123 added, 20 removed, 0 moved, 490 nets rerouted; goals pass |
 | Outline | frozen at 2780.16 x 1402.38 um (goal die_area_um2 at most 3,900,000) | 3,898,841 um2, goals pass | the same, frozen check passes |
 | Macros and pins | as the floorplan section says, none north | floorplan check PASS | floorplan check PASS; SRAM places and supply wiring equal the base's (own frozen-base check PASS) |
 | Scan | 8 chains on clk, 1 on pclk, shift through every chain | 9 chains (723 to 726 flops, 86 on pclk), scan shift PASS | the two new flops in chain 6 (728), scan shift PASS |
