@@ -121,10 +121,18 @@ proc macro_between {x1 y1 x2 y2} {
 }
 
 # Rejoins a macro's A_CLK: the buffers that serve A_CLK alone are removed, and A_CLK joins
-# the free-running clk net whose pin within reach, with no macro in between, arrives
-# closest to target with buffers joining buffers of its own (from one up to most) at the
-# pin. Returns a line for the log, or "" where no net is in reach.
-proc rejoin_macro_clock {macro_name target reach most join_buffer join_delay} {
+# a free-running clk net through buffers of its own. The tap is the pin within reach, with
+# no macro in between, from which whole buffers of about join_delay each come closest to
+# target; each buffer past the first counts buffer_penalty, and each micron from the
+# macro's pin distance_penalty (ns), against a candidate. The buffers all sit at the tap,
+# so that the tap net gains only a stub and the last buffer drives the wire to the macro.
+# They go in one at a time, each measured on the estimate, until one more would leave
+# A_CLK further from target than it is (at least one, at most most).
+# Release 1.1's fourth build first joined u_line_mem3 through five sg13g2_buf_4 placed at
+# the macro's pin, which the estimate put at 0.65 ns and the routed chain at 0.87 ns, once
+# legalisation had spread them along the macro's edge with wires of up to 0.08 pF between
+# them. Returns a line for the log, or "" where no net is in reach.
+proc rejoin_macro_clock {macro_name target reach most join_buffer join_delay buffer_penalty distance_penalty} {
     set block [ord::get_db_block]
     set term [[$block findInst $macro_name] findITerm A_CLK]
     lassign [$term getAvgXY] found x y
@@ -147,14 +155,18 @@ proc rejoin_macro_clock {macro_name target reach most join_buffer join_delay} {
         if {![macro_net_has_room $candidate] && [$candidate getName] ne [lindex $chain_nets end]} continue
         foreach pin [get_pins -of_objects [get_nets [$candidate getName]]] {
             set pin_term [sta::sta_to_db_pin $pin]
-            if {[lsearch -exact $chain [$pin_term getInst]] >= 0 || [string match "*antenna*" [[[$pin_term getInst] getMaster] getName]]} continue
+            set pin_master [[$pin_term getInst] getMaster]
+            if {[lsearch -exact $chain [$pin_term getInst]] >= 0 || [string match "*antenna*" [$pin_master getName]]
+                || [$pin_master getType] eq "BLOCK"} continue
             lassign [$pin_term getAvgXY] found pin_x pin_y
-            if {!$found || abs($pin_x - $x) + abs($pin_y - $y) > $reach || [macro_between $pin_x $pin_y $x $y]} continue
+            set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+            if {!$found || $distance > $reach || [macro_between $pin_x $pin_y $x $y]} continue
             set arrival [get_property $pin arrival_max_rise]
             for {set buffers 1} {$buffers <= $most} {incr buffers} {
-                set error [expr {abs($arrival + $buffers * $join_delay - $target)}]
-                if {$best eq {} || $error < [lindex $best 1] - 0.01} {
-                    set best [list $candidate $error $arrival $buffers [get_full_name $pin]]
+                set error [expr {abs($arrival + $buffers * $join_delay - $target) + ($buffers - 1) * $buffer_penalty
+                                 + [ord::dbu_to_microns $distance] * $distance_penalty}]
+                if {$best eq {} || $error < [lindex $best 1] - 0.005} {
+                    set best [list $candidate $error $arrival $buffers [get_full_name $pin] $pin_x $pin_y]
                 }
             }
         }
@@ -162,23 +174,34 @@ proc rejoin_macro_clock {macro_name target reach most join_buffer join_delay} {
     if {$best eq {}} {
         return ""
     }
-    lassign $best tap error arrival buffers tap_pin
+    lassign $best tap error arrival planned tap_pin tap_x tap_y
 
     # Old branch out, new one in
     set clock_pin [get_pins $macro_name/A_CLK]
     disconnect_pin [get_nets -of_objects $clock_pin] $clock_pin
-    connect_pin [get_nets [$tap getName]] $clock_pin
-    for {set count 0} {$count < $buffers} {incr count} {
-        insert_buffer -buffer_cell $join_buffer -load_pins $clock_pin \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name clkbuf_macro -net_name clknet_macro
-        [$term getNet] setSigType CLOCK
-    }
     foreach inst $chain {
         set output [[$inst findITerm X] getNet]
         delete_instance [get_cells [$inst getName]]
         delete_net [get_nets [$output getName]]
     }
-    return [format "%s A_CLK from %s onto %s at %s (%.3f ns there, %d buffers, aiming at %.3f ns)" \
-        $macro_name [lindex $chain_nets end] [$tap getName] $tap_pin $arrival $buffers $target]
+    connect_pin [get_nets [$tap getName]] $clock_pin
+    # Each insertion goes between the pin and the buffer before it.
+    set location [list [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y]]
+    set step $join_delay
+    set now [get_property $clock_pin arrival_max_rise]
+    set steps {}
+    for {set buffers 0} {$buffers < $most} {incr buffers} {
+        if {$buffers > 0 && $now + $step / 2.0 > $target} break
+        insert_buffer -buffer_cell $join_buffer -load_pins $clock_pin -location $location \
+            -buffer_name clkbuf_macro -net_name clknet_macro
+        [$term getNet] setSigType CLOCK
+        set next [get_property $clock_pin arrival_max_rise]
+        if {$buffers > 0} {
+            set step [expr {$next - $now}]
+        }
+        lappend steps [format %.3f $next]
+        set now $next
+    }
+    return [format "%s A_CLK from %s onto %s at %s (%.3f ns there, %d buffers planned, %d placed, arrivals %s on the estimate, aiming at %.3f ns)" \
+        $macro_name [lindex $chain_nets end] [$tap getName] $tap_pin $arrival $planned $buffers [join $steps " "] $target]
 }

@@ -7,6 +7,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] reroute.tcl]
 source [file join [file dirname [info script]] macro_clocks.tcl]
+source [file join [file dirname [info script]] long_wires.tcl]
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -59,23 +60,43 @@ puts "Hold endpoints under the repair target on sign-off's parasitics: [llength 
 # of about 420 um, and ended 0.326 ns after its capture flops. A macro more than
 # macro_tolerance off is joined again below.
 set macro_tolerance 0.15
+# A clock pin over this slew at the slow corner is repaired (see below); a macro's A_CLK
+# among them is joined again, through a buffer of its own, rather than behind a buffer
+# shared with nearby sinks. Release 1.1's fourth build had such a shared sg13g2_buf_8
+# put ahead of u_line_mem2's A_CLK, which then came 0.23 ns after its capture flops.
+set clock_slew_limit 0.15
 set unbalanced_macros {}
+set macro_names {}
 foreach macro [sram_macros] {
+  lappend macro_names [$macro getName]
   set times [macro_clock_times [$macro getName]]
   lassign $times clock_time earliest median latest
-  puts [format "%s A_CLK %.3f ns, capture flops %.3f to %.3f ns" [$macro getName] $clock_time $earliest $latest]
-  if {[macro_worst_offset $times] > $macro_tolerance} {
+  set clock_slew [get_property [get_pins [$macro getName]/A_CLK] slew_max]
+  puts [format "%s A_CLK %.3f ns (slew %.3f ns), capture flops %.3f to %.3f ns" [$macro getName] $clock_time $clock_slew $earliest $latest]
+  if {[macro_worst_offset $times] > $macro_tolerance || $clock_slew > $clock_slew_limit} {
     lappend unbalanced_macros [list [$macro getName] $median]
   }
 }
 
+# Setup on sign-off's parasitics
+# Ends under the target get their weak drivers of long wires mended below; a round that
+# finds a register or macro endpoint under zero is not clean.
+set setup_target 0.05
+set round_setup 0
+foreach end [long_wire_setup_ends $setup_target] {
+  if {[get_property $end slack] < 0.0} {
+    incr round_setup
+  }
+}
+puts "Setup endpoints under zero on sign-off's parasitics, from and to registers: $round_setup"
+
 # Whether this round has anything to repair
 # The route target runs the stage up to ROUTE_ECO_ROUNDS times, each on sign-off's new
 # extraction of the last round's database, and stops after a round that finds no hold
-# slack under the margin at a register or macro pin, no net over a slew or capacitance
-# limit, no clock pin over the clock slew limit and no macro clock off its capture
-# flops. Ports are left out of this test: the flow's SDC gives them budgets that only
-# the flow reads.
+# slack under the margin at a register or macro pin, no register-to-register setup
+# slack under zero, no net over a slew or capacitance limit, no clock pin over the clock
+# slew limit and no macro clock off its capture flops. Ports are left out of this test:
+# the flow's SDC gives them budgets that only the flow reads.
 utl::redirectStringBegin
 report_check_types -max_slew -max_capacitance -violators
 set round_violators [utl::redirectStringEnd]
@@ -89,18 +110,18 @@ foreach end $signoff_hold_ends {
 }
 set round_clock 0
 foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] > 0.15} {
+  if {[get_property $pin slew_max] > $clock_slew_limit} {
     incr round_clock
   }
 }
 set state [open $::env(RESULTS_DIR)/5_4_route_eco.state w]
-if {$round_electrical == 0 && $round_hold == 0 && $round_clock == 0 && [llength $unbalanced_macros] == 0} {
+if {$round_electrical == 0 && $round_hold == 0 && $round_setup == 0 && $round_clock == 0 && [llength $unbalanced_macros] == 0} {
   puts $state "clean"
   close $state
   puts "Nothing to repair on sign-off's parasitics: no database written."
   exit
 }
-puts $state "repair hold=$round_hold electrical=$round_electrical clock_slew=$round_clock macro_clock=[llength $unbalanced_macros]"
+puts $state "repair hold=$round_hold setup=$round_setup electrical=$round_electrical clock_slew=$round_clock macro_clock=[llength $unbalanced_macros]"
 close $state
 
 # Cells and pin counts before the change
@@ -121,15 +142,20 @@ global_route -start_incremental
 # routes for only some nets, and taking parasitics from it stops the repairs (RSZ-0074).
 est::set_parasitics_src placement
 
+# Weak drivers of long wires on setup paths, judged before any change on sign-off's
+# parasitics (flow/long_wires.tcl)
+drive_long_wires $setup_target 0.35 0.03
+
 # Macro clock branches
-# Each macro off its capture flops loses the buffers that served its A_CLK alone and
-# joins again, on sign-off's arrival at the new join point, through buffers of its own
-# at the pin. Joining through at least one buffer keeps the clock pin's slew in hand.
-# A chain of sg13g2_buf_4 at the pin took 0.129 ns a buffer on the estimate.
+# Each macro off its capture flops, or over the clock slew limit at A_CLK, loses the
+# buffers that served its A_CLK alone and joins again, on sign-off's arrival at the new
+# join point, through buffers of its own. Joining through at least one buffer keeps the
+# clock pin's slew in hand. An sg13g2_buf_4 took 0.14 to 0.22 ns routed in the fourth
+# build's chain, about 0.15 ns where its wires were short (flow/macro_clocks.tcl).
 set rejoined_macros {}
 foreach macro $unbalanced_macros {
   lassign $macro name median
-  set change [rejoin_macro_clock $name $median [ord::microns_to_dbu 300] 5 sg13g2_buf_4 0.13]
+  set change [rejoin_macro_clock $name $median [ord::microns_to_dbu 300] 5 sg13g2_buf_4 0.15 0.02 0.0003]
   if {$change eq ""} {
     puts "$name: no free-running clock net within reach, left as it is"
     continue
@@ -142,13 +168,13 @@ foreach macro $unbalanced_macros {
 # Clock pins over the slew limit
 # The limit is judged at the typical corner, where slews run about a fifth under the
 # slow ones, so the slow corner's limit of 0.15 ns leaves some margin. A far group of
-# sinks gets a buffer of its own where it sits.
-set clock_slew_limit 0.15
+# sinks gets a buffer of its own where it sits. Macro clock pins were taken up above.
 set group_radius 60.0
 set clock_buffer sg13g2_buf_8
 set slow_clock_nets [dict create]
 set slow_clock_pins [dict create]
 foreach pin [all_registers -clock_pins] {
+  if {[lsearch -exact $macro_names [get_full_name [get_cells -of_objects $pin]]] >= 0} continue
   if {[get_property $pin slew_max] > $clock_slew_limit} {
     set net [get_nets -of_objects $pin]
     dict set slow_clock_nets [get_full_name $net] $net
