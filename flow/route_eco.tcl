@@ -240,6 +240,8 @@ report_check_types -max_slew -max_capacitance -violators
 set violators [utl::redirectStringEnd]
 set electrical_nets [dict create]
 set slow_inputs [dict create]
+set weak_outputs [dict create]
+set weak_nets [dict create]
 foreach line [split $violators "\n"] {
   if {![string match "*VIOLATED*" $line]} continue
   set pin [get_pins -quiet [lindex $line 0]]
@@ -250,22 +252,50 @@ foreach line [split $violators "\n"] {
     error "No pin or port [lindex $line 0] for the electrical repair: $line"
   }
   set net [get_nets -of_objects $pin]
-  dict set electrical_nets [get_full_name $net] $net
   if {[get_property $pin direction] eq "input"} {
-    dict set slow_inputs [get_full_name $pin] $pin
+    dict set slow_inputs [get_full_name $pin] [list $pin [get_full_name $net]]
+    dict set electrical_nets [get_full_name $net] $net
+  } elseif {[get_property $pin direction] eq "output" && ![$pin is_top_level_port]
+            && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+    dict set weak_outputs [get_full_name $pin] $pin
+    dict set weak_nets [get_full_name $net] 1
+  } else {
+    dict set electrical_nets [get_full_name $net] $net
   }
+}
+
+# A cell output over a limit gets a buffer right at its output that takes the whole net.
+# repair_design judges the changed nets on the placement estimate, which read the fourth
+# build's u_resolved write_word[46] to [51] (0.30 to 0.32 pF on sign-off's extraction,
+# against 0.30 pF) as within the limit, so three rounds left them as they were.
+dict for {name pin} $weak_outputs {
+  set net [get_nets -of_objects $pin]
+  set cap [long_wire_capacitance $net]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set buffer [expr {$cap > 0.15 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+  puts [format "Over a limit at %s (%.3f pF, %d loads): %s at the output" $name $cap [llength $loads] $buffer]
+  insert_buffer -buffer_cell $buffer -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name slew_eco -net_name slew_eco_net
 }
 
 # An input pin over the slew limit gets a buffer of its own at the pin. repair_design
 # left the fifth pass's u_resolved_mem1 A_DIN[0] (0.775 ns) as it was.
-dict for {name pin} $slow_inputs {
+# A load of a net whose driver got a buffer above is left to that buffer.
+dict for {name fields} $slow_inputs {
+  lassign $fields pin net_name
+  if {[dict exists $weak_nets $net_name]} {
+    dict unset electrical_nets $net_name
+    continue
+  }
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   puts "Slew at $name: sg13g2_buf_4 added at the pin"
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name slew_eco -net_name slew_eco_net
 }
-puts "Nets over a slew or capacitance limit: [dict size $electrical_nets]"
+puts "Other nets over a slew or capacitance limit: [dict size $electrical_nets]"
 if {[dict size $electrical_nets] > 0} {
   set_dont_touch [get_nets *]
   foreach net [dict values $electrical_nets] {
