@@ -327,9 +327,9 @@ rename routed_design_check design_is_routed
 
 # Hold endpoints that repair_timing leaves (RSZ-0064)
 # Each gets a delay cell right ahead of it, for at most three rounds. Endpoints with
-# little setup slack are left alone, except ports: their budgets in the flow's SDC are
-# there for hold repair, and sign-off bounds them at 8 ns or more. The path ends are
-# read out before the first insertion, which invalidates them.
+# little setup slack get a small buffer instead or are left alone, except ports: their
+# budgets in the flow's SDC are there for hold repair, and sign-off bounds them at 8 ns
+# or more. The path ends are read out before the first insertion, which invalidates them.
 for {set round 1} {$round <= 3} {incr round} {
   set found {}
   foreach end [sta::find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1] {
@@ -345,8 +345,17 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   foreach end $ends {
     lassign $end name hold_slack setup_slack is_port
+    # An endpoint with too little setup slack for a delay cell gets the kit's smallest
+    # buffer (about 0.1 ns at the slow corner) while it keeps 0.25 ns of setup. The
+    # fourth build's u_bridge.br_addr[6] SCD stayed at 0.048 to 0.049 ns of hold, with
+    # 0.399 ns of setup, through two rounds that each left it alone.
     if {!$is_port && $setup_slack < 0.5} {
-      puts "Hold at $name: [format %.3f $hold_slack] ns left, setup slack [format %.3f $setup_slack] ns"
+      if {$setup_slack >= 0.25} {
+        puts "Hold at $name: [format %.3f $hold_slack] ns, setup slack [format %.3f $setup_slack] ns, sg13g2_buf_1 added"
+        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $name] -buffer_name hold_eco -net_name hold_eco_net
+      } else {
+        puts "Hold at $name: [format %.3f $hold_slack] ns left, setup slack [format %.3f $setup_slack] ns"
+      }
       continue
     }
     # An output port's delay cell goes ahead of the port buffer.
