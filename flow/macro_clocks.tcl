@@ -205,3 +205,71 @@ proc rejoin_macro_clock {macro_name target reach most join_buffer join_delay buf
     return [format "%s A_CLK from %s onto %s at %s (%.3f ns there, %d buffers planned, %d placed, arrivals %s on the estimate, aiming at %.3f ns)" \
         $macro_name [lindex $chain_nets end] [$tap getName] $tap_pin $arrival $planned $buffers [join $steps " "] $target]
 }
+
+# Moves a register clock pin whose slew is over the limit onto another clock net of the
+# same root, where a sink within radius (um) arrives within tolerance (ns) of the pin's
+# own arrival and the net has room for one more. A net that clocks a macro is left to
+# that macro. The new wire is short and adds no
+# stage: the routed repair's earlier answer, a buffer near the far sinks, added one,
+# and in release 1.1's fourth build it left u_line_mem2's read_strobe alone behind an
+# sg13g2_buf_8 at 2.974 ns, the latest flop on clk, with the earliest at 2.393 ns, so
+# that the own check read 0.580 ns of skew against 0.5. Returns a line for the log, or
+# "" where no net is near.
+proc move_clock_pin {pin radius tolerance} {
+    set block [ord::get_db_block]
+    set pin_name [get_full_name $pin]
+    set term [sta::sta_to_db_pin $pin]
+    lassign [$term getAvgXY] found x y
+    set old_net [$term getNet]
+    set root [macro_clock_root $old_net]
+    set arrival [get_property $pin arrival_max_rise]
+    set reach [ord::microns_to_dbu $radius]
+    set best {}
+    foreach candidate [$block getNets] {
+        if {[$candidate getSigType] ne "CLOCK" || [$candidate getName] eq [$old_net getName]} continue
+        set near {}
+        foreach sink [$candidate getITerms] {
+            if {![$sink isInputSignal]} continue
+            set sink_master [[$sink getInst] getMaster]
+            if {[$sink_master getType] eq "BLOCK" || [string match "*antenna*" [$sink_master getName]]} continue
+            lassign [$sink getAvgXY] sink_found sink_x sink_y
+            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {$sink_found && $distance <= $reach && ($near eq {} || $distance < [lindex $near 1])} {
+                set near [list $sink $distance]
+            }
+        }
+        if {$near eq {}} continue
+        set feeds_macro 0
+        foreach sink [$candidate getITerms] {
+            if {[[[$sink getInst] getMaster] getType] eq "BLOCK"} {
+                set feeds_macro 1
+            }
+        }
+        if {$feeds_macro} continue
+        set driver [$candidate getFirstOutput]
+        if {$driver eq "NULL" || ![macro_is_buffer [$driver getInst]] || ![macro_net_has_room $candidate]
+            || [macro_clock_root $candidate] ne $root} continue
+        lassign $near sink distance
+        set sink_pin ""
+        foreach net_pin [get_pins -of_objects [get_nets [$candidate getName]]] {
+            if {[sta::sta_to_db_pin $net_pin] eq $sink} {
+                set sink_pin $net_pin
+            }
+        }
+        if {$sink_pin eq ""} continue
+        set sink_arrival [get_property $sink_pin arrival_max_rise]
+        set error [expr {abs($sink_arrival - $arrival)}]
+        if {$error <= $tolerance && ($best eq {} || $error < [lindex $best 1])} {
+            set best [list $candidate $error $sink_arrival [$sink getInst]]
+        }
+    }
+    if {$best eq {}} {
+        return ""
+    }
+    lassign $best net error sink_arrival sink_inst
+    disconnect_pin [get_nets -of_objects $pin] $pin
+    connect_pin [get_nets [$net getName]] $pin
+    return [format "%s (%.3f ns) moved from %s onto %s, whose sink %s arrives at %.3f ns; %.3f ns on the estimate" \
+        $pin_name $arrival [$old_net getName] [$net getName] [$sink_inst getName] $sink_arrival \
+        [get_property $pin arrival_max_rise]]
+}

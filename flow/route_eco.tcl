@@ -167,8 +167,9 @@ foreach macro $unbalanced_macros {
 
 # Clock pins over the slew limit
 # The limit is judged at the typical corner, where slews run about a fifth under the
-# slow ones, so the slow corner's limit of 0.15 ns leaves some margin. A far group of
-# sinks gets a buffer of its own where it sits. Macro clock pins were taken up above.
+# slow ones, so the slow corner's limit of 0.15 ns leaves some margin. A slow pin moves
+# to a nearby net of its clock where one arrives with it; a far group of sinks left
+# gets a buffer of its own where it sits. Macro clock pins were taken up above.
 set group_radius 60.0
 set clock_buffer sg13g2_buf_8
 set slow_clock_nets [dict create]
@@ -179,6 +180,33 @@ foreach pin [all_registers -clock_pins] {
     set net [get_nets -of_objects $pin]
     dict set slow_clock_nets [get_full_name $net] $net
     dict lappend slow_clock_pins [get_full_name $net] [get_full_name $pin]
+  }
+}
+# First each slow pin tries another net of its clock within 60 um that arrives within
+# 0.08 ns of it (flow/macro_clocks.tcl); a pin moved so leaves its group.
+set moved_clock_pins {}
+dict for {net_name pin_names} $slow_clock_pins {
+  foreach pin [get_pins -of_objects [dict get $slow_clock_nets $net_name] -filter "direction==input"] {
+    if {[lsearch -exact $pin_names [get_full_name $pin]] < 0} continue
+    set change [move_clock_pin $pin 60.0 0.08]
+    if {$change ne ""} {
+      puts "Clock slew: $change"
+      lappend moved_clock_pins [get_full_name $pin]
+    }
+  }
+}
+foreach name $moved_clock_pins {
+  dict for {net_name pin_names} $slow_clock_pins {
+    set index [lsearch -exact $pin_names $name]
+    if {$index >= 0} {
+      dict set slow_clock_pins $net_name [lreplace $pin_names $index $index]
+    }
+  }
+}
+dict for {net_name pin_names} $slow_clock_pins {
+  if {[llength $pin_names] == 0} {
+    dict unset slow_clock_pins $net_name
+    dict unset slow_clock_nets $net_name
   }
 }
 dict for {net_name net} $slow_clock_nets {
@@ -252,11 +280,17 @@ foreach line [split $violators "\n"] {
     error "No pin or port [lindex $line 0] for the electrical repair: $line"
   }
   set net [get_nets -of_objects $pin]
+  # Clock nets are left to the clock slew repair above: repair_design put a
+  # max_length buffer 336 um from u_solver.valid[5]'s clock pin in the fourth build,
+  # which then arrived 0.27 ns after the clock's mean.
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    puts "Over a limit on clock net [get_full_name $net]: $line"
+    continue
+  }
   if {[get_property $pin direction] eq "input"} {
     dict set slow_inputs [get_full_name $pin] [list $pin [get_full_name $net]]
     dict set electrical_nets [get_full_name $net] $net
-  } elseif {[get_property $pin direction] eq "output" && ![$pin is_top_level_port]
-            && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+  } elseif {[get_property $pin direction] eq "output" && ![$pin is_top_level_port]} {
     dict set weak_outputs [get_full_name $pin] $pin
     dict set weak_nets [get_full_name $net] 1
   } else {
