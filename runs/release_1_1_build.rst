@@ -106,11 +106,133 @@ target, but the rejoined macro clock had not converged::
     u_line_store.u_line_mem3.u_macro A_CLK 3.121 ns, capture flops 2.707 to 2.720 ns
 
 ``u_line_mem3``'s new chain of five ``sg13g2_buf_4`` read 2.724 ns on the
-estimate and 3.121 ns routed, 0.40 ns later, and the clock slope buffer that
-the round put near ``u_line_mem2``'s pin moved that macro 0.23 ns late. The
-second round joins both again on the same estimate, so the rejoin may
-oscillate. The rejoin needs the routed delay of its own buffer chain, not the
-placement estimate, before the clock-tree finding can be judged on this base.
+estimate and 3.121 ns routed, 0.40 ns later. Sign-off's slow extraction of
+that chain, in an own OpenROAD session, gave its buffers 0.161, 0.165, 0.140,
+0.183 and 0.218 ns, with up to 0.083 pF between two of them: the buffers had
+been put at the macro's pin, inside its halo, and legalisation spread them
+along the macro's edge. The clock slope buffer that the round put near
+``u_line_mem2``'s pin (an ``sg13g2_buf_8`` shared with one more sink, 0.178 ns
+and 0.068 ns of wire ahead of it) moved that macro 0.23 ns late. A second
+round started on the same rules and joined ``u_line_mem2`` again through one
+buffer behind that shared buffer's input (3.196 ns on the estimate against
+2.822 ns); it was stopped.
+
+Routed repair rounds two to four
+--------------------------------
+
+Three changes to the routed repair (2db3433, fb24f1b) came from these
+readings:
+
+- The macro clock rejoin puts all of its buffers at the tap, so that the tap
+  net gains only a stub and the last buffer drives the wire to the macro, and
+  adds them one at a time, each measured on the estimate, until one more
+  would leave ``A_CLK`` further from its target. Each buffer past the first
+  and each micron from the pin count against a tap. A macro whose ``A_CLK``
+  is over the clock slew limit is joined again this way instead of getting a
+  slope buffer shared with other sinks.
+- Setup on sign-off's parasitics (``flow/long_wires.tcl``): every path from a
+  register to a register under 0.05 ns has the weak driver of each long wire
+  on it mended before any other change, an ``sg13g2_buf_1`` or ``_2`` made an
+  ``sg13g2_buf_4`` and any other cell given an ``sg13g2_buf_4`` (``_8`` over
+  0.15 pF) at its output. A round with such a path under zero is not clean.
+- A cell output over the capacitance or slew limit gets a buffer at its
+  output that takes the whole net. ``repair_design`` judged the changed nets
+  on the placement estimate, read ``u_resolved``'s ``write_word[46]`` to
+  ``[51]`` (0.30 to 0.32 pF on sign-off's extraction, limit 0.30 pF) as met
+  and left them, so no round could end clean.
+
+The second round (first change and setup, on the extraction of the first
+round's database) joined both macros again::
+
+    u_line_mem2 A_CLK from clknet_eco37736 onto clknet_leaf_15_clk at its capture gate's CLK
+      (2.144 ns there, 4 buffers planned, 5 placed, arrivals 2.329 2.458 2.586 2.714 2.842
+      on the estimate, aiming at 2.822 ns)
+    u_line_mem3 A_CLK from delaynet_51_clk onto clknet_3_2_1_clk_regs at clkbuf_join37099/A
+      (2.534 ns there, 1 buffer, 2.679 ns on the estimate, aiming at 2.714 ns)
+
+and mended seven weak drivers on the five setup paths under 0.05 ns, among
+them ``_188807_`` (``sg13g2_o21ai_1``, 1.095 ns slew into 0.072 pF) and
+``fanout36940`` (``sg13g2_buf_1`` into 0.077 pF, now an ``sg13g2_buf_4``).
+Sign-off's extraction of its database (the third round's report) read:
+
+=====================  ================  ==========================
+Macro                  ``A_CLK`` (ns)    Capture flops (ns)
+=====================  ================  ==========================
+``u_line_mem0``        2.851             2.716 to 2.738
+``u_line_mem1``        2.852             2.734 to 2.745
+``u_line_mem2``        2.871             2.813 to 2.825
+``u_line_mem3``        2.681             2.695 to 2.708
+``u_resolved_mem0``    2.649             2.743 to 2.757
+``u_resolved_mem1``    2.816             2.740 to 2.754
+=====================  ================  ==========================
+
+Every macro is now within 0.11 ns of its capture flops (``u_resolved_mem0``
+0.108 ns early, never rejoined), against 0.15 ns for a rejoin and the
+specification's 0.3 ns. No register-to-register path was under zero (the
+flow's own view still reads -0.914 ns on ``scan_en`` and ``scan_mode``
+paths), and two hold endpoints were under 0.06 ns::
+
+    repair hold=2 setup=0 electrical=5 clock_slew=0 macro_clock=0
+
+The third round's script was edited while it ran (the third change).
+OpenROAD reads a script as it runs it, so the round wrote its database and
+then stopped on a parse error; that database was finished with the flow's own
+``do-5_route.sdc do-finish`` and the fourth round started from it. The fourth
+round's report read the same macro figures and setup, one hold endpoint
+under 0.05 ns (``u_bridge.br_addr[6]``'s scan data input, 0.049 ns, with
+0.399 ns of setup, which the rule of 0.5 ns of setup for a delay cell had
+left alone in two rounds) and the five capacitance misses, which it mended
+with an ``sg13g2_buf_8`` each. That endpoint now gets an ``sg13g2_buf_1``
+while it keeps 0.25 ns of setup (774499a).
+
+Sign-off on the fourth round's database
+---------------------------------------
+
+``signoff run --only parasitics,slack,electrical,clocks`` on the database
+that the fourth round wrote (``build/signoff/probe_r4``, not a record run):
+
+===================================  ===========  =================================================
+Item                                 Figure       Path or pin
+===================================  ===========  =================================================
+setup, func, slow                    +0.097 ns    ``u_solver.pz_or13[21]`` to ``g_lane[1].pp_less_lp1[11]``
+hold, func, fast                     +0.060 ns    ``u_solver.zz10[27]`` to ``zz12[27]``
+hold, shift, fast                    +0.049 ns    ``scan_in[8]`` to ``u_bridge.br_addr[6]`` SCD
+hold, func and shift, slow           +0.165 ns    ``u_window.left[48]`` to ``u_line_store.pixel_row[23]`` SCD
+clock slew, typ                      90.4 ps      ``u_stream.slot_d1[0]`` (limit 150 ps)
+clk port skew, func, slow            0.088 ns     (limit 0.5 ns)
+electrical                           19 of 19     passed
+===================================  ===========  =================================================
+
+All 39 slack items passed. The one endpoint under 50 ps is the one the fifth
+round took up. An earlier run on the second round's database
+(``--only grid,power,ir,structure,placement``, ``build/signoff/probe_r2``)
+passed all five checks, with 87.68 mW (86.58 mW in release 1.0) and, after
+the removal of the channel straps, a static drop of 0.157% on VDD (1.88 mV)
+and 0.106% on VSS (1.27 mV), against 0.104% and 0.124% in release 1.0's
+sign-off with the straps (limit 3%); ``--only equiv,rtl,crossings`` on the same netlist passed equiv and
+crossings (485 of 20,450 compare points rest on random cycles).
+
+The own clock-tree check (``make -f flow/flow.mk clock-tree``) on the fourth
+round's database fails on skew::
+
+    clk    6158 flops  insertion min 2.393 mean 2.621 max 2.974 ns  skew 0.580 ns
+    u_line_store.u_line_mem2.u_macro   clock 2.796 ns,  52 capture flops from -0.056 to -0.045 ns
+    u_line_store.u_line_mem3.u_macro   clock 2.634 ns,  52 capture flops from -0.011 to +0.001 ns
+    u_solver.u_resolved.u_resolved_mem0.u_macro clock 2.572 ns,  53 capture flops from +0.093 to +0.106 ns
+    MISS clk skew 0.580 ns over 0.500 ns
+
+Every macro is within 0.11 ns of its capture flops, so the finding of release
+1.0 is mended on this base; the skew miss is new. Its two latest flops are
+the first round's doing: ``u_line_mem2``'s ``read_strobe`` (2.974 ns) sits
+alone behind the ``sg13g2_buf_8`` that the slope repair had shared with the
+macro's clock pin, and ``u_solver.valid[5]`` (2.891 ns) behind a
+``max_length`` buffer that ``repair_design`` put 336 um from it on a clock
+net. Without them the latest flop is at 2.838 ns, a skew of 0.445 ns. A slow
+clock pin now moves first, with no new stage, to a clock net of its own root
+within 60 um that arrives within 0.08 ns of it, and clock nets are left out
+of ``repair_design`` (9c694aa). Tried on this database with the limit lowered
+to 0.11 ns to find pins, eight pins moved (for example ``u_regs.frm_edge_amp[2]``
+from 2.654 to 2.607 ns on the estimate) and five groups were left to buffers.
 
 What was not run
 ----------------
