@@ -208,8 +208,8 @@ proc rejoin_macro_clock {macro_name target reach most join_buffer join_delay buf
 
 # Moves a register clock pin whose slew is over the limit onto another clock net of the
 # same root, where a sink within radius (um) arrives within tolerance (ns) of the pin's
-# own arrival and the net has room for one more. A net that clocks a macro is left to
-# that macro. The new wire is short and adds no
+# own arrival and the net has room for one more. A macro's clock pin counts as a sink,
+# so that a flop beside a macro can join the last net of the macro's own buffers. The new wire is short and adds no
 # stage: the routed repair's earlier answer, a buffer near the far sinks, added one,
 # and in release 1.1's fourth build it left u_line_mem2's read_strobe alone behind an
 # sg13g2_buf_8 at 2.974 ns, the latest flop on clk, with the earliest at 2.393 ns, so
@@ -231,7 +231,7 @@ proc move_clock_pin {pin radius tolerance} {
         foreach sink [$candidate getITerms] {
             if {![$sink isInputSignal]} continue
             set sink_master [[$sink getInst] getMaster]
-            if {[$sink_master getType] eq "BLOCK" || [string match "*antenna*" [$sink_master getName]]} continue
+            if {[string match "*antenna*" [$sink_master getName]]} continue
             lassign [$sink getAvgXY] sink_found sink_x sink_y
             set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
             if {$sink_found && $distance <= $reach && ($near eq {} || $distance < [lindex $near 1])} {
@@ -239,13 +239,6 @@ proc move_clock_pin {pin radius tolerance} {
             }
         }
         if {$near eq {}} continue
-        set feeds_macro 0
-        foreach sink [$candidate getITerms] {
-            if {[[[$sink getInst] getMaster] getType] eq "BLOCK"} {
-                set feeds_macro 1
-            }
-        }
-        if {$feeds_macro} continue
         set driver [$candidate getFirstOutput]
         if {$driver eq "NULL" || ![macro_is_buffer [$driver getInst]] || ![macro_net_has_room $candidate]
             || [macro_clock_root $candidate] ne $root} continue

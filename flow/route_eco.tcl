@@ -225,6 +225,32 @@ dict for {net_name net} $slow_clock_nets {
     if {![dict exists $loads $seed_name]} {
       continue
     }
+    # A group of one or two sinks would sit alone behind the new stage, later than every
+    # other flop of the clock: the fourth build's u_line_mem2 read_strobe came to
+    # 2.974 ns so, 0.14 ns after the next latest. Its sinks first try a wider move,
+    # within 150 um and 0.15 ns.
+    lassign [dict get $loads $seed_name] seed_pin seed_x seed_y
+    set near_names {}
+    dict for {name load} $loads {
+      lassign $load pin x y
+      if {hypot($x - $seed_x, $y - $seed_y) <= [ord::microns_to_dbu $group_radius]} {
+        lappend near_names $name
+      }
+    }
+    if {[llength $near_names] <= 2} {
+      foreach name $near_names {
+        set pin [lindex [dict get $loads $name] 0]
+        if {![get_property $pin is_clock]} continue
+        set change [move_clock_pin $pin 150.0 0.15]
+        if {$change ne ""} {
+          puts "Clock slew: $change"
+          dict unset loads $name
+        }
+      }
+      if {![dict exists $loads $seed_name]} {
+        continue
+      }
+    }
     lassign [dict get $loads $seed_name] seed_pin seed_x seed_y
     set group {}
     set group_names {}
