@@ -316,7 +316,10 @@ cells" and "Macro clocks and the hold margin on the routed base").
      - serious
      - The routed repair measures each macro against its capture flops on
        sign-off's extraction and joins a macro more than 0.15 ns off again
-       through its own buffers, never across a macro.
+       through its own buffers, never across a macro; the buffers sit at the
+       tap and go in one at a time on the estimate (2db3433). A slow clock
+       pin moves to a nearby net of its clock instead of getting a stage of
+       its own where it can (9c694aa, 4faac7f).
      - copy of release 1.0's base: worst macro 0.104 ns, check passes; release
        1.1 build: see the run record
    * - P3
@@ -325,8 +328,10 @@ cells" and "Macro clocks and the hold margin on the routed base").
        50 ps in func and 32 in shift.
      - serious
      - A round is clean only when no register or macro pin is under the
-       0.05 ns margin at any corner; a round repairs to 0.06 ns and keeps
-       0.1 ns of setup slack.
+       0.05 ns margin at any corner and no register-to-register path is
+       under zero; a round repairs to 0.06 ns and keeps 0.1 ns of setup
+       slack, mends weak drivers of long wires on setup paths and buffers
+       cell outputs over a limit (2db3433, fb24f1b, 774499a).
      - copy of release 1.0's base: no endpoint under 50 ps in either mode,
        hold +0.059 ns, setup +0.134 ns; release 1.1 build: see the run record
    * - P4

@@ -233,6 +233,21 @@ within 60 um that arrives within 0.08 ns of it, and clock nets are left out
 of ``repair_design`` (9c694aa). Tried on this database with the limit lowered
 to 0.11 ns to find pins, eight pins moved (for example ``u_regs.frm_edge_amp[2]``
 from 2.654 to 2.607 ns on the estimate) and five groups were left to buffers.
+A group of one or two sinks, which would sit alone behind a new buffer, first
+tries a wider move (150 um, 0.15 ns), with a macro's own last clock net among
+the candidates (4faac7f). Tried after the first round's macro rejoin on the
+detailed-routed database with sign-off's extraction, ``u_line_mem2``'s
+``read_strobe`` (2.859 ns) moved onto the macro's last clock net, at
+2.825 ns and 0.051 ns of slew on the estimate, where 9c694aa alone had put it
+behind a lone ``sg13g2_buf_8``.
+
+Rebuilt from the same commits in a clean clone with an empty build folder
+(``make signoff`` at 2db3433, then fb24f1b and 774499a pulled in before the
+routed repair began), the tree stage's database and the detailed-routed one
+(``4_cts.odb``, ``5_3_fillcell.odb``) came out bit for bit equal to the fourth
+build's (same SHA-256), and the first round's report read the same figures.
+That build was stopped in its first round for the rules of 4faac7f, and the
+routed repair started again from the fourth build's detailed-routed database.
 
 What was not run
 ----------------
