@@ -64,7 +64,13 @@ set macro_tolerance 0.15
 # among them is joined again, through a buffer of its own, rather than behind a buffer
 # shared with nearby sinks. Release 1.1's fourth build had such a shared sg13g2_buf_8
 # put ahead of u_line_mem2's A_CLK, which then came 0.23 ns after its capture flops.
-set clock_slew_limit 0.15
+# Sign-off judges clock slew at the typical corner against 150 ps. On that build's
+# second round of the present rules, over every register clock pin above 0.08 ns at the
+# slow corner, the typical slew was 0.55 to 0.79 of the slow one, so 0.17 ns at the slow
+# corner stays under 0.135 ns at the typical, a tenth under the limit. At 0.15 ns the
+# frame_clk flops at 0.150 to 0.162 ns (0.117 to 0.122 ns typical) moved between the
+# register file's sibling leaves in every round and no round came out clean.
+set clock_slew_limit 0.17
 set unbalanced_macros {}
 set macro_names {}
 foreach macro [sram_macros] {
@@ -166,8 +172,8 @@ foreach macro $unbalanced_macros {
 }
 
 # Clock pins over the slew limit
-# The limit is judged at the typical corner, where slews run about a fifth under the
-# slow ones, so the slow corner's limit of 0.15 ns leaves some margin. A slow pin moves
+# The limit is judged at the typical corner, where slews run at most about a fifth under
+# the slow ones, so the slow corner's limit of 0.17 ns leaves some margin. A slow pin moves
 # to a nearby net of its clock where one arrives with it; a far group of sinks left
 # gets a buffer of its own where it sits. Macro clock pins were taken up above.
 set group_radius 60.0
