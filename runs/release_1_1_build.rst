@@ -249,6 +249,26 @@ build's (same SHA-256), and the first round's report read the same figures.
 That build was stopped in its first round for the rules of 4faac7f, and the
 routed repair started again from the fourth build's detailed-routed database.
 
+The ECO revision on the fifth round's database
+----------------------------------------------
+
+``make -f flow/flow.mk eco`` with ``WORK_HOME`` and ``ECO_WORK_HOME`` in
+scratch folders under ``/var/cache`` (a copy of the fifth round's finished
+database and of the patched synthesis), with ``flow/eco.tcl``,
+``flow/eco_nets.py`` and ``flow/eco_cones.py`` as committed, as a trial of the
+ECO on a release 1.1 base before the final one::
+
+    Cells added: 124, removed: 20, moved: 0
+    Nets to reroute: 237, wires removed: 113
+    PASS: .../eco/6_final.v equals the patched netlist at every endpoint
+
+``frozen-base`` then passed (6 macros and 2 supply nets, 65,604 special
+shapes, match the base) and ``eco-floorplan`` passed with the two new flops
+in chain 6 (767 flops) and the 330 spares checked. It took 67 minutes on four
+threads beside another run. That base is not the release one (its routed
+repair ran with the older rules), so these figures are a trial, not the
+revision's.
+
 What was not run
 ----------------
 
