@@ -209,13 +209,17 @@ proc rejoin_macro_clock {macro_name target reach most join_buffer join_delay buf
 # Moves a register clock pin whose slew is over the limit onto another clock net of the
 # same root, where a sink within radius (um) arrives within tolerance (ns) of the pin's
 # own arrival and the net has room for one more. A macro's clock pin counts as a sink,
-# so that a flop beside a macro can join the last net of the macro's own buffers. The new wire is short and adds no
+# so that a flop beside a macro can join the last net of the macro's own buffers. A net
+# whose slowest sink is over slew_ceiling (ns) already, or that took a pin already in
+# this round (::clock_pins_taken), is left out: without that, the release 1.1 base's
+# frame_clk flops moved back and forth between sibling leaves in every round, each move
+# read as fine on the estimate and the routed wires put the leaf over the limit. The new wire is short and adds no
 # stage: the routed repair's earlier answer, a buffer near the far sinks, added one,
 # and in release 1.1's fourth build it left u_line_mem2's read_strobe alone behind an
 # sg13g2_buf_8 at 2.974 ns, the latest flop on clk, with the earliest at 2.393 ns, so
 # that the own check read 0.580 ns of skew against 0.5. Returns a line for the log, or
 # "" where no net is near.
-proc move_clock_pin {pin radius tolerance} {
+proc move_clock_pin {pin radius tolerance {slew_ceiling 1.0}} {
     set block [ord::get_db_block]
     set pin_name [get_full_name $pin]
     set term [sta::sta_to_db_pin $pin]
@@ -243,13 +247,19 @@ proc move_clock_pin {pin radius tolerance} {
         if {$driver eq "NULL" || ![macro_is_buffer [$driver getInst]] || ![macro_net_has_room $candidate]
             || [macro_clock_root $candidate] ne $root} continue
         lassign $near sink distance
+        # A net that took a pin already in this round, or whose slowest sink is near the
+        # limit already, takes no more load.
+        if {[info exists ::clock_pins_taken] && [dict exists $::clock_pins_taken [$candidate getName]]} continue
         set sink_pin ""
+        set worst_slew 0.0
         foreach net_pin [get_pins -of_objects [get_nets [$candidate getName]]] {
+            if {[get_property $net_pin direction] ne "input"} continue
+            set worst_slew [expr {max($worst_slew, [get_property $net_pin slew_max])}]
             if {[sta::sta_to_db_pin $net_pin] eq $sink} {
                 set sink_pin $net_pin
             }
         }
-        if {$sink_pin eq ""} continue
+        if {$sink_pin eq "" || $worst_slew > $slew_ceiling} continue
         set sink_arrival [get_property $sink_pin arrival_max_rise]
         set error [expr {abs($sink_arrival - $arrival)}]
         if {$error <= $tolerance && ($best eq {} || $error < [lindex $best 1])} {
@@ -262,6 +272,7 @@ proc move_clock_pin {pin radius tolerance} {
     lassign $best net error sink_arrival sink_inst
     disconnect_pin [get_nets -of_objects $pin] $pin
     connect_pin [get_nets [$net getName]] $pin
+    dict set ::clock_pins_taken [$net getName] 1
     return [format "%s (%.3f ns) moved from %s onto %s, whose sink %s arrives at %.3f ns; %.3f ns on the estimate" \
         $pin_name $arrival [$old_net getName] [$net getName] [$sink_inst getName] $sink_arrival \
         [get_property $pin arrival_max_rise]]

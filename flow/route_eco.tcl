@@ -189,12 +189,13 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 # First each slow pin tries another net of its clock within 60 um that arrives within
-# 0.08 ns of it (flow/macro_clocks.tcl); a pin moved so leaves its group.
+# 0.08 ns of it and whose sink there is under 0.8 of the limit (flow/macro_clocks.tcl);
+# a pin moved so leaves its group.
 set moved_clock_pins {}
 dict for {net_name pin_names} $slow_clock_pins {
   foreach pin [get_pins -of_objects [dict get $slow_clock_nets $net_name] -filter "direction==input"] {
     if {[lsearch -exact $pin_names [get_full_name $pin]] < 0} continue
-    set change [move_clock_pin $pin 60.0 0.08]
+    set change [move_clock_pin $pin 60.0 0.08 [expr {0.8 * $clock_slew_limit}]]
     if {$change ne ""} {
       puts "Clock slew: $change"
       lappend moved_clock_pins [get_full_name $pin]
@@ -247,7 +248,7 @@ dict for {net_name net} $slow_clock_nets {
       foreach name $near_names {
         set pin [lindex [dict get $loads $name] 0]
         if {![get_property $pin is_clock]} continue
-        set change [move_clock_pin $pin 150.0 0.15]
+        set change [move_clock_pin $pin 150.0 0.15 [expr {0.8 * $clock_slew_limit}]]
         if {$change ne ""} {
           puts "Clock slew: $change"
           dict unset loads $name
