@@ -269,12 +269,70 @@ threads beside another run. That base is not the release one (its routed
 repair ran with the older rules), so these figures are a trial, not the
 revision's.
 
+The routed repair again from the detailed-routed database
+---------------------------------------------------------
+
+With the rules of 4faac7f, the routed repair ran again from the fourth build's
+detailed-routed database (``5_3_fillcell.odb``, finished again with the flow's
+``do-5_route.sdc do-finish``). Each round's report, on sign-off's extraction
+of the round before:
+
+=====  ====  =====  ==========  ==========  =====  ==============================
+Round  Hold  Setup  Electrical  Clock slew  Macro  Rules
+=====  ====  =====  ==========  ==========  =====  ==============================
+1      215   2      31          19          2      4faac7f
+2      1     0      0           1           0      4faac7f
+3      0     0      0           8           0      4faac7f
+4      0     0      0           4           0      7a7025d (limit 0.17 ns)
+=====  ====  =====  ==========  ==========  =====  ==============================
+
+(Hold: register or macro pins under 0.05 ns; setup: register paths under
+zero.) The first round joined ``u_line_mem2`` through five buffers at its
+capture gate's tap and ``u_line_mem3`` through one, and moved ``u_line_mem2``'s
+``read_strobe`` onto that macro's last clock net. From the second round on,
+every macro was within 0.11 ns of its capture flops (``u_line_mem3`` 2.716 ns
+against 2.714 to 2.727 ns) and no hold or setup endpoint was left. What kept
+the rounds from ending clean were the register file's ``frame_clk`` flops at
+0.150 to 0.162 ns of slow slew (0.117 to 0.122 ns at the typical corner,
+where sign-off judges 150 ps), which moved between sibling leaves in every
+round. Two changes came from that: the slow-corner limit is 0.17 ns, from the
+measured ratio of typical to slow clock slew (0.55 to 0.79 over every clock
+pin above 0.08 ns, 7a7025d), and a net takes at most one moved pin a round and
+none while its slowest sink is over 0.8 of the limit (14f7afb, tried on the
+second round's database only). The loop was stopped after the fourth round,
+whose database is not judged by a fifth; its report still found four
+``frame_clk`` pins over 0.17 ns.
+
+The own clock-tree check on that database::
+
+    clk    6158 flops  insertion min 2.393 mean 2.622 max 2.900 ns  skew 0.507 ns
+    pclk     86 flops  insertion min 0.644 mean 0.651 max 0.657 ns  skew 0.013 ns
+    u_line_store.u_line_mem2.u_macro   clock 2.796 ns,  52 capture flops from -0.052 to -0.039 ns
+    u_line_store.u_line_mem3.u_macro   clock 2.666 ns,  52 capture flops from -0.027 to -0.014 ns
+    u_solver.u_resolved.u_resolved_mem0.u_macro clock 2.568 ns,  53 capture flops from +0.094 to +0.106 ns
+    MISS clk skew 0.507 ns over 0.500 ns
+
+Every macro is within 0.106 ns of its capture flops (0.3 ns allowed), so the
+clock-tree finding of release 1.0 is mended on this base, but the skew misses
+by 7 ps. The latest flop, ``u_solver.valid[5]`` (2.900 ns), hangs alone on
+``net37089`` behind ``max_length37090``, an ``sg13g2_buf_16`` 336 um away that
+is already in the tree stage's database (``4_cts.odb``), so the tree stage's
+repair put it there, not the routed repair. The next latest flop is at
+2.831 ns, a skew of 0.438 ns without it.
+
+Layout picture of this database: ``runs/release_1_1_routed.png``
+(``make -f flow/flow.mk picture PICTURE_STAGE=6_final``); spare map:
+``runs/spare_map.png`` and ``runs/spare_map.txt``, on the same database. The
+floorplan check on it (``make -f flow/flow.mk check-final``) passed: 314 of
+314 capture flops in the chains, 330 spares in 22 clusters checked.
+
+SIGNOFF_PLACEHOLDER
+
 What was not run
 ----------------
 
-At the end of this record the second repair round was running. Not
-run on the release 1.1 base: the later repair rounds, sign-off of either
-revision (so no setup, hold, IR, drc or LVS figure of release 1.1 beyond the
-lines above), the own clock-tree, gate-level and frozen-base checks on a
-routed database, the ECO revision and the hand-off views. The patched
-synthesis of the ECO revision (``make eco-copy eco-synth``) ran and passed.
+The ECO revision on this base (``make eco``), its views and sign-off, the
+hand-off views of the base, the gate-level scan and four-state simulations and
+the floorplan check on this routed database, and the one clean ``make signoff
+SIGNOFF_FLAGS=--release`` from an empty build folder. Release 1.1 is not
+signed off.

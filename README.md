@@ -17,7 +17,7 @@ chip must provide and what it receives is in
 [doc/integration.rst](doc/integration.rst), and the review findings with the
 tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
-**Status: release 1.0 (tag v1.0, commit 869fcfd) is the signed-off release: SIGNOFF PASS mpi_engine and SIGNOFF PASS mpi_engine_eco, 30 checks each with the release bars. Release 1.1, the base made ready for tapeout, is in progress and not signed off: its base has been built through detailed routing and into the routed repair, and neither revision has had a sign-off run yet.**
+**Status: release 1.0 (tag v1.0, commit 869fcfd) is the signed-off release: SIGNOFF PASS mpi_engine and SIGNOFF PASS mpi_engine_eco, 30 checks each with the release bars. Release 1.1, the base made ready for tapeout, is in progress and not signed off: its base has been routed and repaired on sign-off's parasitics and run through sign-off once, the ECO revision has been tried on an earlier base only, and the one clean release run has not been made.**
 
 ## Release 1.1 in progress
 
@@ -29,19 +29,23 @@ the run record "Release 1.1 build" has the figures and their runs.
 | Change | What landed | Shown so far |
 |---|---|---|
 | Full scan at the SRAMs | The 314 read capture flops are scan flops in the chains, each behind a kit mux (`rtl/test_mux.sv`) that passes the macro's write data while `scan_mode` is 1 | floorplan check: 314 of 314 in chains (764 or 765 flops a chain on `clk`, 86 on `pclk`); bench run `borders` checks the bypass with `scan_mode` set; read paths at placement 1.126 to 1.158 ns against 1.464 to 1.466 ns in release 1.0 |
-| Clock tree | The routed repair measures each macro against its capture flops on sign-off's extraction and joins one more than 0.15 ns off again (`flow/macro_clocks.tcl`); `make -f flow/flow.mk clock-branches` reports each branch after the tree and routed | on a copy of release 1.0's base the own check passed (worst macro 0.104 ns); on the release 1.1 base the first round joined `u_line_mem3` again (0.251 ns off) |
-| Hold margin | The routed repair stops only when no register or macro pin is under 0.05 ns at any corner, up to five rounds | on a copy of release 1.0's base no endpoint under 50 ps (31 before at the fast corner); release 1.1 base: under repair |
+| Clock tree | The routed repair measures each macro against its capture flops on sign-off's extraction and joins one more than 0.15 ns off, or with a slow clock pin, again through buffers at the tap added one at a time (`flow/macro_clocks.tcl`); slow clock pins move to a nearby net of their clock first; `make -f flow/flow.mk clock-branches` reports each branch after the tree and routed | release 1.1 base: every macro within 0.106 ns of its capture flops; own check still fails on clk skew, 0.507 ns against 0.5, from one flop behind a buffer that the tree stage put 336 um away (run record "Release 1.1 build") |
+| Hold margin | The routed repair stops only when no register or macro pin is under 0.05 ns and no register path under zero at any corner, up to five rounds; weak drivers of long wires on setup paths are mended on sign-off's parasitics | release 1.1 base: no hold endpoint under 0.05 ns and no setup path under zero from the second round on; the rounds did not end clean on clock slope pins |
 | Spare cells | 22 clusters of 15 cells (two scan flops, a clock gate, eight gates, four ties) after global placement, 330 cells; map in `runs/spare_map.png` | floorplan check of ties, open outputs, clock and dont_touch; cells outside the resolved gap within 262 um of a cluster |
-| Decap | 2 nF of `sg13g2_decap_8` and `_4` after global routing, in the rows of the largest drop first | 64,466 cells placed; drc not yet run |
-| Channel Metal5 straps | Removed, the tracks given to signal routing; the SRAM grid keeps its Metal5 | both nets connected at the floorplan; IR drop not yet run |
+| Decap | 2 nF of `sg13g2_decap_8` and `_4` after global routing, in the rows of the largest drop first | 64,466 cells placed; drc in the sign-off run below |
+| Channel Metal5 straps | Removed, the tracks given to signal routing; the SRAM grid keeps its Metal5 | IR drop 0.157% on VDD and 0.106% on VSS without them (release 1.0: 0.104% and 0.124%) |
 
 Sign-off's slow extraction of the routed base before the routed repair read
--0.061 ns of setup on two solver endpoints with the functional constraints,
-and 286 hold endpoints under the repair's 0.06 ns target (run record "Release
-1.1 build"). After the first repair round 28 hold endpoints were left under
-that target, but the macro clock rejoin had not converged: `u_line_mem3` read
-0.41 ns after its capture flops routed where the estimate had put it on them,
-and `u_line_mem2` 0.23 ns, so the clock-tree finding is open on this base.
+-0.061 ns of setup on two solver endpoints and 286 hold endpoints under the
+repair's 0.06 ns target. The routed repair was reworked on what its rounds
+showed: macro clock buffers at the tap measured one at a time, weak drivers of
+long wires on setup paths, buffers at cell outputs over a limit, a small buffer
+for hold where setup is short, slow clock pins moved rather than buffered, and
+a clock slope limit from the measured ratio to the typical corner. Run again
+from the detailed-routed database, its second to fourth rounds left no hold,
+setup, electrical or macro item (run record "Release 1.1 build").
+
+SIGNOFF_README_PLACEHOLDER
 
 Two more changes came from the first builds. The resolved-row gap is 80 um
 instead of 50, because the capture flops' new wiring overflowed global routing
@@ -79,7 +83,7 @@ the same databases, the clock tree from the own check.
 | Macros and pins | as the floorplan section says, none north | floorplan check PASS | floorplan check PASS; SRAM places and supply wiring equal the base's (own frozen-base check PASS) |
 | Scan | 8 chains on clk, 1 on pclk, shift through every chain | 9 chains (723 to 726 flops, 86 on pclk), scan shift PASS | the two new flops in chain 6 (728), scan shift PASS |
 | Reset from unknown state | no control output unknown | four-state simulation PASS | four-state simulation PASS |
-| Clock tree | flops within 0.5 ns, macros within 0.3 ns of their capture flops, control leaves at most 7 sinks (8 on the ECO) | clk skew 0.455 ns; capture flops of `u_resolved_mem0` 0.327 ns and of `u_line_mem2` 0.306 ns from their macro's clock (miss); control leaves 1 sink | skew 0.457 ns, the same two misses; control leaves at most 2 sinks |
+| Clock tree | The routed repair measures each macro against its capture flops on sign-off's extraction and joins one more than 0.15 ns off, or with a slow clock pin, again through buffers at the tap added one at a time (`flow/macro_clocks.tcl`); slow clock pins move to a nearby net of their clock first; `make -f flow/flow.mk clock-branches` reports each branch after the tree and routed | release 1.1 base: every macro within 0.106 ns of its capture flops; own check still fails on clk skew, 0.507 ns against 0.5, from one flop behind a buffer that the tree stage put 336 um away (run record "Release 1.1 build") |
 | Bench | every run passes | 15 of 15 items | 16 of 16 items (the changed rule's cases) |
 | Coverage | 90% of lines and branches | 100% lines, 99.2% branches | the same |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 |
@@ -112,8 +116,11 @@ Not signed off, or open:
   The routed repair now joins a macro clock again when sign-off's extraction
   puts it more than 0.15 ns off its capture flops. On a copy of the release
   base the worst macro came to 0.104 ns and the check passed (run record
-  "Macro clocks and the hold margin on the routed base"). The row stays in
-  `signoff/pending` until both revisions are rebuilt.
+  "Macro clocks and the hold margin on the routed base"). On the release 1.1
+  base every macro is within 0.106 ns, but the check fails on clk skew
+  (0.507 ns against 0.5) because of `u_solver.valid[5]`, alone behind a
+  buffer that the tree stage's repair put 336 um away (2.900 ns; the next
+  flop is at 2.831 ns). The row stays in `signoff/pending` with both causes.
 - The enable of the resolved register's clock gate has +2.58 ns of routed
   slack in the decision cycle, 0.42 ns short of the 3 ns reserve (run record
   "The solver's recurrence"). `sol_data` and `res_self` keep +3.30 ns.
