@@ -321,7 +321,9 @@ cells" and "Macro clocks and the hold margin on the routed base").
        pin moves to a nearby net of its clock instead of getting a stage of
        its own where it can (9c694aa, 4faac7f).
      - copy of release 1.0's base: worst macro 0.104 ns, check passes; release
-       1.1 build: see the run record
+       1.1 base: every macro within 0.106 ns, but clk skew 0.507 ns against
+       0.5 from one flop behind a tree-stage buffer (open, run record
+       "Release 1.1 build")
    * - P3
      - The routed repair stops on hold below zero, and sign-off reads +0.8 ps
        (base) and +0.3 ps (ECO) at the fast corner, with 31 endpoints under
@@ -333,7 +335,9 @@ cells" and "Macro clocks and the hold margin on the routed base").
        slack, mends weak drivers of long wires on setup paths and buffers
        cell outputs over a limit (2db3433, fb24f1b, 774499a).
      - copy of release 1.0's base: no endpoint under 50 ps in either mode,
-       hold +0.059 ns, setup +0.134 ns; release 1.1 build: see the run record
+       hold +0.059 ns, setup +0.134 ns; release 1.1 base: 286 endpoints under
+       0.06 ns before the repair, none under 0.05 ns from the second round on
+       (run record "Release 1.1 build")
    * - P4
      - The base has no spare cells, so a later change needs new cells and a
        full placement.

@@ -326,7 +326,32 @@ Layout picture of this database: ``runs/release_1_1_routed.png``
 floorplan check on it (``make -f flow/flow.mk check-final``) passed: 314 of
 314 capture flops in the chains, 330 spares in 22 clusters checked.
 
-SIGNOFF_PLACEHOLDER
+Sign-off of that database
+-------------------------
+
+``signoff run signoff/mpi_engine.toml --release`` on it (02:03 to 02:23 on
+this machine, beside no other run): SIGNOFF FAIL, 29 passed, failed only
+``record``, because ``runs/signoff.csv`` still holds release 1.0's figures
+(timed endpoints 26,574 against 25,938, wire length 4.298 against 4.084 m,
+excepted endpoints 1,681 against 1,677). No ``--record`` run of release 1.1
+has been made. Every other check passed:
+
+=====================  ==============================================================
+Check                  Figure
+=====================  ==============================================================
+setup, func, slow      +0.097 ns, ``u_solver.pz_or13[21]`` to ``g_lane[1].pp_less_lp1[11]``
+hold, fast             +0.060 ns (func and shift), ``in_data_q[23]`` to ``u_line_mem0`` ``A_DIN[23]``
+hold, slow             +0.165 ns
+clock slew, typ        130.7 ps at ``u_regs.frm_edge_amp[2]`` (limit 150 ps)
+electrical             all corners and modes, worst capacitance 293.9 fF (limit 300)
+size                   91,600 logic cells (at most 93,000), the 330 spares not counted
+equiv                  6,200 of 6,200 registers, 1,704 macro inputs, 63 outputs
+gatesim                22 of 22 on the synthesised and the final netlist
+power                  87.65 mW
+IR drop                0.169% on VDD (2.03 mV), 0.106% on VSS (limit 3%)
+drc                    passed with the decap and spare cells, 989 s (release bars)
+lvs                    passed, 270,970 instances, 111,049 nets, 191 ports
+=====================  ==============================================================
 
 What was not run
 ----------------

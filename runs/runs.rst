@@ -36,6 +36,7 @@ ECO      02907f7  routed (c)  +0.134    0           +0.0003   none          0   
 control  632d26f  placed      -0.275    -0.452      -0.617    not run       none   3.899      91,342
 spares   41e64be  placed      -0.195    -0.293      -0.618    not run       none   3.899      91,342
 repair   dc48519  routed (d)  +0.134    0           +0.059    none          0      3.899      not counted
+1.1 base 14f7afb routed (e)  +0.097    0           +0.060    0             0      3.899      91,600
 =======  =======  ==========  ========  ==========  ========  ============  =====  =========  =============
 
 (a) the working tree shortly before ad3dd6e, solver in the straight form.
@@ -45,6 +46,10 @@ routed repair's buffers and delay cells. Pass 4's routed row is sign-off's slack
 after the second version of the routed repair stage (761104e's repair on that pass).
 (d) release 1.0's base after the routed repair of dc48519 on a copy, sign-off's timing
 group only; 144 cells more than the release.
+(e) release 1.1's base, detailed-routed at 2ddbd4d and repaired by the routed repair
+rounds of 4faac7f to 14f7afb (four rounds, the last not judged by a fifth); sign-off
+with the release bars, every check but the record passed. Logic cells are the size
+check's, without the 330 spares.
 
 Records:
 
@@ -70,3 +75,4 @@ Records:
 * Release 1.0
 * Spare cells
 * Macro clocks and the hold margin on the routed base
+* Release 1.1 build

@@ -45,7 +45,13 @@ a clock slope limit from the measured ratio to the typical corner. Run again
 from the detailed-routed database, its second to fourth rounds left no hold,
 setup, electrical or macro item (run record "Release 1.1 build").
 
-SIGNOFF_README_PLACEHOLDER
+Sign-off with the release bars on that base: every check passed but
+`record`, whose figures are still release 1.0's (29 passed): setup
++0.097 ns, hold +0.060 ns at the fast corner, 91,600 logic cells, 87.65 mW,
+IR drop 0.169%, drc and LVS clean with the decap and spare cells. The own
+clock-tree check fails on clk skew by 7 ps (0.507 ns), and the ECO revision,
+the record runs and the clean release run are still to do (run record
+"Release 1.1 build").
 
 Two more changes came from the first builds. The resolved-row gap is 80 um
 instead of 50, because the capture flops' new wiring overflowed global routing
