@@ -336,7 +336,7 @@ cells" and "Macro clocks and the hold margin on the routed base").
        cell outputs over a limit (2db3433, fb24f1b, 774499a).
      - copy of release 1.0's base: no endpoint under 50 ps in either mode,
        hold +0.059 ns, setup +0.134 ns; release 1.1 base: 286 endpoints under
-       0.06 ns before the repair, none under 0.05 ns from the second round on
+       0.06 ns before the repair, none under 0.05 ns in the third and fourth rounds' reports
        (run record "Release 1.1 build")
    * - P4
      - The base has no spare cells, so a later change needs new cells and a

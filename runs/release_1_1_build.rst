@@ -289,9 +289,10 @@ Round  Hold  Setup  Electrical  Clock slew  Macro  Rules
 (Hold: register or macro pins under 0.05 ns; setup: register paths under
 zero.) The first round joined ``u_line_mem2`` through five buffers at its
 capture gate's tap and ``u_line_mem3`` through one, and moved ``u_line_mem2``'s
-``read_strobe`` onto that macro's last clock net. From the second round on,
+``read_strobe`` onto that macro's last clock net. From the second round's report on,
 every macro was within 0.11 ns of its capture flops (``u_line_mem3`` 2.716 ns
-against 2.714 to 2.727 ns) and no hold or setup endpoint was left. What kept
+against 2.714 to 2.727 ns), and from the third no hold or setup endpoint was
+left. What kept
 the rounds from ending clean were the register file's ``frame_clk`` flops at
 0.150 to 0.162 ns of slow slew (0.117 to 0.122 ns at the typical corner,
 where sign-off judges 150 ps), which moved between sibling leaves in every

@@ -30,7 +30,7 @@ the run record "Release 1.1 build" has the figures and their runs.
 |---|---|---|
 | Full scan at the SRAMs | The 314 read capture flops are scan flops in the chains, each behind a kit mux (`rtl/test_mux.sv`) that passes the macro's write data while `scan_mode` is 1 | floorplan check: 314 of 314 in chains (764 or 765 flops a chain on `clk`, 86 on `pclk`); bench run `borders` checks the bypass with `scan_mode` set; read paths at placement 1.126 to 1.158 ns against 1.464 to 1.466 ns in release 1.0 |
 | Clock tree | The routed repair measures each macro against its capture flops on sign-off's extraction and joins one more than 0.15 ns off, or with a slow clock pin, again through buffers at the tap added one at a time (`flow/macro_clocks.tcl`); slow clock pins move to a nearby net of their clock first; `make -f flow/flow.mk clock-branches` reports each branch after the tree and routed | release 1.1 base: every macro within 0.106 ns of its capture flops; own check still fails on clk skew, 0.507 ns against 0.5, from one flop behind a buffer that the tree stage put 336 um away (run record "Release 1.1 build") |
-| Hold margin | The routed repair stops only when no register or macro pin is under 0.05 ns and no register path under zero at any corner, up to five rounds; weak drivers of long wires on setup paths are mended on sign-off's parasitics | release 1.1 base: no hold endpoint under 0.05 ns and no setup path under zero from the second round on; the rounds did not end clean on clock slope pins |
+| Hold margin | The routed repair stops only when no register or macro pin is under 0.05 ns and no register path under zero at any corner, up to five rounds; weak drivers of long wires on setup paths are mended on sign-off's parasitics | release 1.1 base: no hold endpoint under 0.05 ns and no setup path under zero in the third and fourth rounds' reports, none under 50 ps at sign-off; the rounds did not end clean on clock slope pins |
 | Spare cells | 22 clusters of 15 cells (two scan flops, a clock gate, eight gates, four ties) after global placement, 330 cells; map in `runs/spare_map.png` | floorplan check of ties, open outputs, clock and dont_touch; cells outside the resolved gap within 262 um of a cluster |
 | Decap | 2 nF of `sg13g2_decap_8` and `_4` after global routing, in the rows of the largest drop first | 64,466 cells placed; drc in the sign-off run below |
 | Channel Metal5 straps | Removed, the tracks given to signal routing; the SRAM grid keeps its Metal5 | IR drop 0.157% on VDD and 0.106% on VSS without them (release 1.0: 0.104% and 0.124%) |
@@ -42,8 +42,8 @@ showed: macro clock buffers at the tap measured one at a time, weak drivers of
 long wires on setup paths, buffers at cell outputs over a limit, a small buffer
 for hold where setup is short, slow clock pins moved rather than buffered, and
 a clock slope limit from the measured ratio to the typical corner. Run again
-from the detailed-routed database, its second to fourth rounds left no hold,
-setup, electrical or macro item (run record "Release 1.1 build").
+from the detailed-routed database, its third and fourth rounds' reports found
+no hold, setup, electrical or macro item (run record "Release 1.1 build").
 
 Sign-off with the release bars on that base: every check passed but
 `record`, whose figures are still release 1.0's (29 passed): setup
