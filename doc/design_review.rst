@@ -182,6 +182,7 @@ Findings
        change needs is removed from the base.
      - trial synthesis of the changed rule against the base at ed5d564:
        about 109 cells
+
 Review of the third pass
 ------------------------
 

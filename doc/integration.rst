@@ -12,8 +12,8 @@ engine).
 Placement and pins
 ------------------
 
-The block is about 2,700 um by 1,360 um (the exact outline is in the LEF) and
-is placed in R0 or MX only, so that the stream keeps entering from the west.
+The block's outline is 2780.16 um by 1402.38 um (specification, section
+Floorplan), and it is placed in R0 or MX only, so that the stream keeps entering from the west.
 Signal pins are on Metal3 on the west and east edges and on Metal2 on the
 south edge.
 
@@ -75,7 +75,7 @@ are fed from the same straps through a Metal5 grid over them.
 
 The chip must cross these straps with TopMetal2 straps running east to west,
 one pair (``VDD`` and ``VSS``) every 200 um, with a via stack (TopVia2) at
-every crossing of equal nets. The block's static IR drop of at most 3% per
+every crossing of equal nets. The block's static IR drop of at most 1% per
 rail is analysed with the supply fed only at those crossings, so a coarser
 TopMetal2 pitch is outside the block's analysis. The chip's own drop down to
 TopMetal2 comes on top of the block's share.

@@ -17,8 +17,8 @@ Port                 Dir   Width  Clock   Meaning
 ``pclk``             in    1              APB clock, 50 MHz
 ``presetn``          in    1              APB reset, active low, asynchronous
 ``in_valid``         in    1      clk     a pixel is on ``in_data``
-``in_sof``           in    1      clk     first pixel of a frame
-``in_eol``           in    1      clk     last pixel of a line
+``in_sof``           in    1      clk     first pixel of a frame, ignored without ``in_valid``
+``in_eol``           in    1      clk     last pixel of a line, ignored without ``in_valid``
 ``in_data``          in    52     clk     Q2, I2, Q1, I1 (13-bit two's complement, I1 at bit 0)
 ``out_valid``        out   1      clk     a result is on the outputs
 ``out_sof``          out   1      clk     result for pixel (0, 0)
@@ -69,39 +69,45 @@ A write to ``ID`` is ignored and ends without error.
 Fields
 ~~~~~~
 
-==============  =======  =============  ===============================================
-Register        Bits     Field          Meaning
-==============  =======  =============  ===============================================
-``CTRL``        0        ``ENABLE``     frames are processed; a frame starting while clear is ignored
-``CTRL``        1        ``BYPASS``     no pixel is an edge pixel; every pixel keeps its raw phasor
-``STATUS``      0        ``CONTRACT_ERR``  a frame broke the input contract and was dropped; write 1 to clear
-``STATUS``      1        ``CONFIG_ERR``    a frame started with illegal settings and was ignored; write 1 to clear
-``STATUS``      2        ``BUSY``       a frame is in progress (read only)
-``FRAME_SIZE``  9:0      ``WIDTH``      pixels a line, 4 to 640
-``FRAME_SIZE``  24:16    ``HEIGHT``     lines a frame, 2 to 480
-``LINE_PERIOD`` 15:0     ``LINE_PERIOD``  cycles from one line start to the next, even, 2W+32 to 65534
-``THRESHOLD``   7:0      ``T``          dominance threshold in 1/256
-``EDGE``        14:0     ``EDGE_AMP``   amplitude step threshold
-``EDGE``        23:16    ``EDGE_COS``   phase step threshold in 1/256, below 128
-``RANGE_SCALE`` 15:0     ``RANGE_SCALE``  two thirds of the unambiguous range in depth units
-``CONFIDENCE``  7:0      ``CONF_MIN``   a lower confidence gives class 3
-``CONFIDENCE``  31:16    ``UNWRAP_TOL``  largest unwrapping error that keeps the confidence
-==============  =======  =============  ===============================================
+===============  =====  ================  ===============================================
+Register         Bits   Field             Meaning
+===============  =====  ================  ===============================================
+``CTRL``         0      ``ENABLE``        frames are processed; a frame starting while clear is ignored
+``CTRL``         1      ``BYPASS``        no pixel is an edge pixel; every pixel keeps its raw phasor
+``STATUS``       0      ``CONTRACT_ERR``  a frame broke the input contract and was dropped; write 1 to clear
+``STATUS``       1      ``CONFIG_ERR``    a frame started with illegal settings and was ignored; write 1 to clear
+``STATUS``       2      ``BUSY``          a frame is in progress (read only)
+``FRAME_SIZE``   9:0    ``WIDTH``         pixels a line, 4 to 640
+``FRAME_SIZE``   24:16  ``HEIGHT``        lines a frame, 2 to 480
+``LINE_PERIOD``  15:0   ``LINE_PERIOD``   cycles from one line start to the next, even, 2W+32 to 65534
+``THRESHOLD``    7:0    ``T``             dominance threshold in 1/256
+``EDGE``         14:0   ``EDGE_AMP``      amplitude step threshold
+``EDGE``         23:16  ``EDGE_COS``      phase step threshold in 1/256, below 128
+``RANGE_SCALE``  15:0   ``RANGE_SCALE``   two thirds of the unambiguous range in depth units
+``CONFIDENCE``   7:0    ``CONF_MIN``      a lower confidence gives class 3
+``CONFIDENCE``   31:16  ``UNWRAP_TOL``    largest unwrapping error that keeps the confidence
+===============  =====  ================  ===============================================
 
 Every field but the ``STATUS`` bits is copied at the start of a frame, so a
 write takes effect at the next ``in_sof``. A read returns the register, not
 the copy in use.
 
-``BUSY`` rises within two cycles of the arrival of an accepted ``in_sof`` and
-falls 2P+32 cycles after the last line of the frame started, or when the
-frame is dropped. A frame that is ignored (``ENABLE`` clear or illegal
+``BUSY`` is 1 from two cycles after the arrival of an accepted ``in_sof``
+until 2P+32 cycles after the last line of the frame started, and is 0 within
+two cycles of the offending input of a dropped frame. ``CONTRACT_ERR`` and
+``CONFIG_ERR`` are set within three cycles of the offending input or of
+``in_sof``. A frame that is ignored (``ENABLE`` clear or illegal
 settings) never shows ``BUSY``.
 
 Host access
 -----------
 
 An access takes the APB access phase and ends with ``apb_pready`` once it has
-been carried out on ``clk`` (about 2 ``clk`` plus 3 ``pclk`` cycles). The
+been carried out on ``clk``. The host samples ``apb_pready`` high 2 ``clk``
+plus 4 ``pclk`` to 3 ``clk`` plus 5 ``pclk`` cycles after the ``pclk`` edge
+that samples the setup phase, and up to 3 ``clk`` cycles later when the access
+follows the previous one at once, because a new request waits for the
+previous acknowledge to fall. The
 write has taken effect in the core when ``apb_pready`` is seen, and the read
 data is the register's value in the ``clk`` cycle of the access.
 
@@ -114,9 +120,11 @@ Where requests can meet:
   earlier is in it.
 * While ``rst_n`` is low, or the bridge has not yet seen it rise, an access
   ends with ``apb_pslverr`` and changes nothing.
-* While ``presetn`` is low, ``apb_pready`` is low. A write whose request was
-  in flight when ``presetn`` fell may or may not be done, and a read in flight
-  is lost.
+* While ``presetn`` is low, ``apb_pready`` is low. An access that is on the
+  bus while ``presetn`` is low, or in the 4 ``pclk`` cycles after it rises, is
+  carried out once the bridge has left reset. A write whose request was in
+  flight when ``presetn`` fell may or may not be done, and a read in flight
+  is lost to a host that abandons it.
 
 Resets
 ------
@@ -148,4 +156,6 @@ functional mode only for frames whose rows are all equal, with
 With ``scan_mode`` at 1 and ``scan_en`` at 0, the tester may stop ``clk``
 and ``pclk``, pulse ``rst_n`` or ``presetn`` and restart the clocks. Every
 flop with a reset holds its reset value from the fall of the reset, so the
-first ``clk`` edge after the rise acts on reset state only.
+first ``clk`` edge after the rise acts on reset state only. With ``scan_mode``
+at 1, the first input sampled after ``rst_n`` rises is the one at the first
+rising ``clk`` edge after the rise.

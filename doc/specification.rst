@@ -69,7 +69,7 @@ of a frame on the same cycle parity.
 
 While the engine waits for a frame, ``in_valid`` without ``in_sof`` is
 ignored. When ``in_sof`` arrives with ``CTRL.ENABLE`` clear, the frame is
-ignored without error. When it arrives with illegal settings, ``STATUS.CONFIG_ERR``
+ignored without error, whatever the other settings. When it arrives with illegal settings, ``STATUS.CONFIG_ERR``
 is set and the frame is ignored.
 
 Contract violations
@@ -111,7 +111,8 @@ Output timing
 ~~~~~~~~~~~~~
 
 The output for pixel (x, r) leaves ``D`` = 29 cycles after its trigger, so its
-latency is exactly P+31 cycles, the same for every pixel. The latency limit of
+latency is exactly P+31 cycles, the same for every pixel. That is, the output
+register loads it at edge E+P+31, where E is the pixel's arrival edge. The latency limit of
 one line plus 32 cycles is met with one cycle to spare. Pixels leave in raster
 order with ``out_valid`` on alternate cycles inside a line, ``out_sof`` on
 pixel (0, 0) and ``out_eol`` on pixel (W-1, r). In cycles without
@@ -420,16 +421,16 @@ blanking keep at 2W + 15 or more.
 Memories
 ~~~~~~~~
 
-=====================  ===========  =======  ============================
-Instance               Store        Columns  Accesses in a slot
-=====================  ===========  =======  ============================
-``u_line_mem0``        row buffer A  0-319   read, then write if row r-2
-``u_line_mem1``        row buffer A  320-639 read, then write if row r-2
-``u_line_mem2``        row buffer B  0-319   read, then write if row r-2
-``u_line_mem3``        row buffer B  320-639 read, then write if row r-2
-``u_resolved_mem0``    resolved row  0-319   read, then write
-``u_resolved_mem1``    resolved row  320-639 read, then write
-=====================  ===========  =======  ============================
+=====================  ============  ========  ============================
+Instance               Store         Columns   Accesses in a slot
+=====================  ============  ========  ============================
+``u_line_mem0``        row buffer A  0-319     read, then write if row r-2
+``u_line_mem1``        row buffer A  320-639   read, then write if row r-2
+``u_line_mem2``        row buffer B  0-319     read, then write if row r-2
+``u_line_mem3``        row buffer B  320-639   read, then write if row r-2
+``u_resolved_mem0``    resolved row  0-319     read, then write
+``u_resolved_mem1``    resolved row  320-639   read, then write
+=====================  ============  ========  ============================
 
 Each macro is an RM_IHPSG13_1P_512x64_c2_bm_bist behind the wrapper
 ``sram_512x64``, which ties the BIST inputs inactive and A_DLY high, drives
@@ -484,8 +485,8 @@ While ``rst_n`` is low, the stream input is ignored, every output is 0, and
 the registers take their reset values. The core's reset state reaches the
 bridge through its own synchronizer. While the bridge sees the core in reset,
 any access ends with ``apb_pslverr``, a request in flight is dropped, and no
-register changes. This holds for a few ``pclk`` cycles after ``rst_n`` rises,
-until the bridge has seen the release. After ``rst_n`` rises, the engine waits
+register changes. This holds until 3 ``clk`` plus 3 ``pclk`` cycles after ``rst_n``
+rises, when the bridge has seen the release. After ``rst_n`` rises, the engine waits
 for ``in_sof``. The first input sampled after ``rst_n`` rises is the one at
 the third rising edge of ``clk`` after the rise, because the reset synchronizer
 releases the core at the second.
@@ -650,8 +651,9 @@ reach TopMetal1, and in release 1.0's sign-off IR map they carried at most
 4.4 uA a segment against 380 uA on a TopMetal1 segment. Their tracks now go to
 signal routing, since Metal5 is the only signal layer that can cross the
 macros. Signals use Metal1 to Metal5, and TopMetal2 is left to the chip.
-Static IR drop must stay within 3% per rail, fed where the chip's TopMetal2
-straps cross the TopMetal1 pins.
+Static IR drop must stay within 1% per rail, the block's share of the chip's
+3% (integration notes, section Power), fed where the chip's TopMetal2 straps
+cross the TopMetal1 pins.
 
 Decap
 ~~~~~

@@ -97,7 +97,7 @@ the same databases, the clock tree from the own check.
 | Gate-level simulation | bench on the netlist | 22 of 22 items | 24 of 24 items |
 | Routing | no DRC marker, no antenna violation | router 0, antenna 0, routing passes | the same |
 | Electrical | slew, capacitance and fanout limits | 19 of 19 items | 19 of 19 items |
-| Static IR drop | 3% per rail, fed where the chip's TopMetal2 straps cross the pins (200 um) | 0.124% (1.49 mV) worst rail, 259 points a rail; power 86.58 mW | 0.124%; power 86.61 mW |
+| Static IR drop | 1% per rail, the block's share of the chip's 3%, fed where the chip's TopMetal2 straps cross the pins (200 um) | 0.124% (1.49 mV) worst rail, 259 points a rail; power 86.58 mW | 0.124%; power 86.61 mW |
 | LVS | clean | 10 of 10 (SRAMs as black boxes) | 10 of 10 |
 | DRC | clean | 3 of 3 items, 1,026 s (SRAMs as black boxes; a release of this size leaves out the kit's extra rules, which passed in the record run, 3,099 s; density not checked) | 3 of 3 items, 1,096 s (extra rules passed in the record run, 3,175 s) |
 | Hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of each mode | built and checked (191 pins, 296 arcs a corner, `out_valid` 3.14/1.98/1.35 ns slow/typ/fast) | built and checked, LEF equal to the base's |
