@@ -217,9 +217,11 @@ proc rejoin_macro_clock {macro_name target reach most join_buffer join_delay buf
 # stage: the routed repair's earlier answer, a buffer near the far sinks, added one,
 # and in release 1.1's fourth build it left u_line_mem2's read_strobe alone behind an
 # sg13g2_buf_8 at 2.974 ns, the latest flop on clk, with the earliest at 2.393 ns, so
-# that the own check read 0.580 ns of skew against 0.5. Returns a line for the log, or
-# "" where no net is near.
-proc move_clock_pin {pin radius tolerance {slew_ceiling 1.0}} {
+# that the own check read 0.580 ns of skew against 0.5. With a target (ns), the sink
+# must arrive within tolerance of it instead of the pin's own arrival: the clock skew
+# repair moves a late flop so towards the clock's median. Returns a line for the log,
+# or "" where no net is near.
+proc move_clock_pin {pin radius tolerance {slew_ceiling 1.0} {target ""}} {
     set block [ord::get_db_block]
     set pin_name [get_full_name $pin]
     set term [sta::sta_to_db_pin $pin]
@@ -261,7 +263,7 @@ proc move_clock_pin {pin radius tolerance {slew_ceiling 1.0}} {
         }
         if {$sink_pin eq "" || $worst_slew > $slew_ceiling} continue
         set sink_arrival [get_property $sink_pin arrival_max_rise]
-        set error [expr {abs($sink_arrival - $arrival)}]
+        set error [expr {abs($sink_arrival - ($target eq "" ? $arrival : $target))}]
         if {$error <= $tolerance && ($best eq {} || $error < [lindex $best 1])} {
             set best [list $candidate $error $sink_arrival [$sink getInst]]
         }

@@ -101,7 +101,8 @@ puts "Setup endpoints under zero on sign-off's parasitics, from and to registers
 # extraction of the last round's database, and stops after a round that finds no hold
 # slack under the margin at a register or macro pin, no register-to-register setup
 # slack under zero, no net over a slew or capacitance limit, no clock pin over the clock
-# slew limit and no macro clock off its capture flops. Ports are left out of this test:
+# slew limit, no flop more than the skew target after its clock's earliest and no macro
+# clock off its capture flops. Ports are left out of this test:
 # the flow's SDC gives them budgets that only the flow reads.
 utl::redirectStringBegin
 report_check_types -max_slew -max_capacitance -violators
@@ -120,14 +121,46 @@ foreach pin [all_registers -clock_pins] {
     incr round_clock
   }
 }
+# Clock skew
+# The own clock-tree check bounds the spread of each clock's flop arrivals at the slow
+# corner by 0.5 ns. On the release 1.1 base it read 0.507 ns on clk from one flop,
+# u_solver.valid[5], behind a max_length buffer that the tree stage put 336 um away:
+# 2.900 ns against 2.831 ns for the next latest, so the tree stage's estimate had not
+# shown it. A flop more than skew_target after its clock's earliest is moved below onto
+# a nearby net whose sink arrives near the clock's median.
+set skew_target 0.45
+set late_clock_pins {}
+foreach clock {clk pclk} {
+  set times {}
+  foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
+    if {[string match "RM_IHPSG13*" [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    lappend times [list $pin [get_property $pin arrival_max_rise]]
+  }
+  if {[llength $times] == 0} {
+    error "No flop found on $clock for the clock skew test."
+  }
+  set sorted [lsort -real -index 1 $times]
+  set low [lindex $sorted 0 1]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}] 1]
+  puts [format "%s flops: earliest %.3f ns, median %.3f ns, latest %.3f ns, skew %.3f ns" \
+    $clock $low $median [lindex $sorted end 1] [expr {[lindex $sorted end 1] - $low}]]
+  foreach item $sorted {
+    lassign $item pin arrival
+    if {$arrival > $low + $skew_target} {
+      lappend late_clock_pins [list $pin $arrival $median]
+    }
+  }
+}
+set round_skew [llength $late_clock_pins]
+
 set state [open $::env(RESULTS_DIR)/5_4_route_eco.state w]
-if {$round_electrical == 0 && $round_hold == 0 && $round_setup == 0 && $round_clock == 0 && [llength $unbalanced_macros] == 0} {
+if {$round_electrical == 0 && $round_hold == 0 && $round_setup == 0 && $round_clock == 0 && $round_skew == 0 && [llength $unbalanced_macros] == 0} {
   puts $state "clean"
   close $state
   puts "Nothing to repair on sign-off's parasitics: no database written."
   exit
 }
-puts $state "repair hold=$round_hold setup=$round_setup electrical=$round_electrical clock_slew=$round_clock macro_clock=[llength $unbalanced_macros]"
+puts $state "repair hold=$round_hold setup=$round_setup electrical=$round_electrical clock_slew=$round_clock clock_skew=$round_skew macro_clock=[llength $unbalanced_macros]"
 close $state
 
 # Cells and pin counts before the change
@@ -169,6 +202,19 @@ foreach macro $unbalanced_macros {
   lappend rejoined_macros $name
   lassign [macro_clock_times $name] clock_time earliest median latest
   puts [format "%s; on the estimate A_CLK %.3f ns, capture flops %.3f to %.3f ns" $change $clock_time $earliest $latest]
+}
+
+# Late flops (see Clock skew above) move onto a net of their clock within 150 um whose
+# sink there arrives within 0.1 ns of the clock's median, with its slowest sink under 0.8
+# of the slew limit. Moving costs no stage; a buffer would add one.
+foreach item $late_clock_pins {
+  lassign $item pin arrival median
+  set change [move_clock_pin $pin 150.0 0.1 [expr {0.8 * $clock_slew_limit}] $median]
+  if {$change ne ""} {
+    puts "Clock skew: $change"
+  } else {
+    puts [format "Clock skew: %s (%.3f ns) has no net near the median %.3f ns within reach" [get_full_name $pin] $arrival $median]
+  }
 }
 
 # Clock pins over the slew limit
