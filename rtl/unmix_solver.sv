@@ -879,11 +879,15 @@ module unmix_solver #(
 
       // Sign of b_P
       // A partner is chosen only with dot(P, z) > 0, so b_P is never negative
-      // where stage 2 reads it. No output shows a fault in the Booth rows over its
-      // top bits, so we check the sign itself. The falling edge samples b_p1
-      // between its loads, and a run that streams pixels must reach a partner.
+      // where stage 2 reads it, provided the pixel is in the last column or the
+      // next pixel's slot came. A frame dropped in mid-row gives its last pixels in
+      // flight no such slot, so R and AR come from stale stages, and their results
+      // are suppressed. No output shows a fault in the Booth rows over the top bits
+      // of b_P, so we check the sign itself. The falling edge samples b_p1 between
+      // its loads, and a run that streams pixels must reach a partner.
       let stage2_read = valid[15] | (lane == 0 && valid[14]);
-      let partner_read = stage2_read & (valid[14] ? partner13 : partner15);
+      let followed = last_col14 | (valid[14] ? valid[12] : valid[13]);
+      let partner_read = stage2_read & followed & (valid[14] ? partner13 : partner15);
 
       int stage2_reads = 0;
       int partner_reads = 0;
