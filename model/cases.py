@@ -13,8 +13,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from mpi_model import (  # noqa: E402
-    BASE, CONFIDENCE, CTRL, CTRL_LEFT_BIAS, DISCARDED, EDGE, FRAME_SIZE, ID, LEFT_BIAS, LINE_PERIOD, PLAIN,
-    RANGE_SCALE, RESOLVED, RULES, SETTING_REGISTERS, STATUS, THRESHOLD, Engine, depth, pack, unpack,
+    BASE, CONFIDENCE, CTRL, CTRL_LEFT_BIAS, DISCARDED, EDGE, FRAME_SIZE, ID, LEFT_BIAS, LINE_PERIOD,
+    OUTPUT_DELAY, PLAIN, RANGE_SCALE, RESOLVED, RULES, SETTING_REGISTERS, STATUS, THRESHOLD, Engine, depth, pack,
+    unpack,
 )
 
 CASE_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -212,6 +213,7 @@ class Case:
         self.inputs = {}
         self.accesses = []
         self.pulses = []
+        self.required = {}
         self.end = 0
         self.pulses.append((FIRST_RELEASE, RST_RELEASE, 0))
         self.pulses.append((FIRST_RELEASE, PRESET_RELEASE, 0))
@@ -255,6 +257,11 @@ class Case:
         placement = Placement(start, width, height, period)
         self._extend(placement.next_start)
         return placement
+
+    def require(self, placement, x, r, outcome):
+        """Expect outcome (depth, confidence, class) for pixel (x, r) in place of the model's."""
+        trigger = placement.edge(x, r) + placement.period + 2
+        self.required[trigger + OUTPUT_DELAY] = tuple(outcome)
 
     def configure(self, cycle, width=None, height=None, period=None, **fields):
         """Write the given settings from cycle on; return the earliest in_sof that sees them."""
@@ -339,6 +346,12 @@ class Case:
             watches = [watch for watch in watches if watch[0] + SETTLE > edge]
             stim.append(inputs)
             expected.append(engine.outputs)
+
+        for edge, outcome in self.required.items():
+            valid, sof, eol = expected[edge][:3]
+            if not valid:
+                raise ValueError(f"{self.name}: no output at edge {edge} for a required outcome")
+            expected[edge] = (valid, sof, eol) + outcome
 
         self._check_writes(engine, records)
         for cycle, kind, length in self.pulses:
@@ -926,6 +939,72 @@ def scenes():
     return case
 
 
+def mixed_edges():
+    case = Case("mixed_edges")
+    width, height, period = 16, 6, 64
+    range_scale, unwrap_tol, conf_min = 5000, 0xFFFF, 0
+    settings = {"width": width, "height": height, "period": period, "ctrl": 1, "threshold": 128,
+                "edge": edge_setting(96, 512), "range_scale": range_scale,
+                "confidence": confidence_setting(unwrap_tol, conf_min)}
+
+    # Foreground, background and the mixed column between them
+    # The first pair is a vertical edge of orthogonal surfaces, z = 0.6 F + 0.4 B. In the second,
+    # z = 0.754 F + 0.246 B and dot(B, z) < 0, so R is never eligible as a partner, and columns 7
+    # and 9 step as well.
+    surfaces = [((1000, 0, 1000, 0), (0, 1000, 0, 1000), (600, 400, 600, 400)),
+                ((-931, 2267, -2117, 1234), (1245, 502, -17, -1342), (-396, 1833, -1600, 600))]
+    mixed = 8
+    frames = [(column_image(height, [front] * mixed + [middle] + [back] * (width - mixed - 1)), period, settings)
+              for front, back, middle in surfaces]
+    placements = sequence(case, 0, frames)
+
+    # Required outcome of the mixed column
+    # The model chooses the partner without L, as the RTL does, so it discards every other row of
+    # the first edge and every row of the second. The mixed column is therefore expected to keep F
+    # in every row, whose share of z (60% and 75%) reaches T. The other pixels follow the model.
+    # Note that on the second edge the model's columns 7 and 9 carry the same fault (column 7 is
+    # discarded in every other row, column 9 in every row), so they change with the model.
+    for placement, (front, back, middle) in zip(placements, surfaces):
+        outcome = depth(front, RESOLVED, range_scale, conf_min, unwrap_tol)
+        for r in range(height):
+            case.require(placement, mixed, r, outcome)
+    return case
+
+
+def drop_in_flight():
+    case = Case("drop_in_flight")
+    # Few seeds give what this one does: at the first break the RTL reads a negative b_P for a
+    # pixel in flight that has a partner.
+    rng = random.Random(13)
+    width, height, period = 10, 2, 52
+    start = case.configure(FIRST_ACCESS, width=width, height=height, period=period, ctrl=1, threshold=128,
+                           edge=edge_setting(0, 0), confidence=confidence_setting(0xFFFF, 0))
+
+    def random_image():
+        return [[tuple(rng.randint(-4096, 4095) for _ in range(4)) for _ in range(width)] for _ in range(height)]
+
+    # Breaks in the last line, with the row above still in the solver
+    def eol_early(placement):
+        valid, sof, eol, data = case.inputs[placement.edge(2, 1)]
+        case.inputs[placement.edge(2, 1)] = (valid, sof, 1, data)
+
+    def missing(placement):
+        del case.inputs[placement.edge(6, 1)]
+
+    def line_blanking(placement):
+        case.drive(placement.edge(width - 1, 1) + 6, pack(*NEAR))
+
+    for defect in (eol_early, missing, line_blanking):
+        broken = case.frame(start, random_image(), period)
+        defect(broken)
+        cycle = case.read(broken.next_start + 8, STATUS)
+        cycle = case.write(cycle, STATUS, 1)
+        cycle = case.read(cycle, STATUS)
+        good = case.frame(cycle, random_image(), period)
+        start = good.next_start + 8
+    return case
+
+
 # ECO revision
 
 def left_bias():
@@ -993,8 +1072,10 @@ def left_bias():
     return case
 
 
+# mixed_edges and drop_in_flight fail on the present RTL (README, open items) and are not in design.json's
+# runs, because a failing run stops the coverage and mutant checks.
 BUILDERS = (workload, core_reset, apb_reset, borders, short_frames, contract, settings,
-            solver_corners, scenes)
+            solver_corners, scenes, mixed_edges, drop_in_flight)
 ECO_BUILDERS = BUILDERS + (left_bias,)
 
 
