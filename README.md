@@ -157,7 +157,17 @@ Not signed off, or open:
   negative where a partner exists, which is why the mutant cannot change an
   output. The gate-level runs do not carry the assertion.
 - The partner choice ignores L (the specification, section Known limitations),
-  kept as a failing model test.
+  kept as a failing model test. The bench case `mixed_edges` fails on it too:
+  the mixed column of a vertical edge (60% foreground) is discarded in every
+  other row, and that of a second surface at an obtuse angle (75% foreground)
+  in every row, where each row must keep the foreground.
+- The RTL's check on the sign of b_P fails when a frame is dropped mid-row
+  (bench case `drop_in_flight`, 14 cycles after the break). The pixel it
+  flags is in flight and its result never leaves, and every output of the run
+  is right. The check must cover only pixels whose results can leave.
+- Neither case is in the bench's runs yet. A failing run stops the coverage
+  and mutant checks, and with the ECO revision's `left_bias` the bench is at
+  sign-off's limit of twelve runs, so two runs must be merged first.
 
 ## Layout of the repository
 
