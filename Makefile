@@ -3,7 +3,7 @@ SIGNOFF := signoff run signoff/mpi_engine.toml
 FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 STAMPS := build/stamps
 
-.PHONY: ci test model-test cases eco-copy eco-test eco eco-synth eco-layout eco-views synth floorplan place cts early check-floorplan picture route gds views signoff own-checks
+.PHONY: ci test model-test cases bench-run eco-copy eco-test eco eco-synth eco-layout eco-views synth floorplan place cts early check-floorplan picture route gds views signoff own-checks
 
 # CI entry point
 ci: model-test test place early check-floorplan
@@ -16,6 +16,25 @@ cases:
 
 test:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+# One bench run outside sign-off's list, on the RTL: make bench-run RUN=mixed_edges. A run
+# that fails on the present RTL (signoff/pending) is run so, because a failing run in the
+# list stops sign-off's coverage and mutant checks.
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+BENCH_BUILD := build/bench
+BENCH_SOURCES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+RUN ?= mixed_edges
+bench-run:
+	mkdir -p $(BENCH_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j 4 \
+	  --Mdir $(BENCH_BUILD)/obj --top-module mpi_engine_tb -o bench -Itb -Irtl \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(BENCH_SOURCES) > $(BENCH_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_BUILD)/build.log; exit 1; }
+	$(BENCH_BUILD)/obj/bench +verilator+seed+1 +test=$(RUN) +period_ns=8.695 > $(BENCH_BUILD)/$(RUN).log 2>&1; status=$$?; \
+	  grep -m 12 -E "^ERROR|BENCH|Assertion failed" $(BENCH_BUILD)/$(RUN).log; grep -q "BENCH PASS" $(BENCH_BUILD)/$(RUN).log && test $$status -eq 0
 
 # ECO revision: the sources in a copy with the ECO's patches, and its cases from the model
 # with the changed rule. The copy's build/ is this build/, so the ECO configuration's paths

@@ -720,8 +720,42 @@ def contract():
     for k in range(5):
         case.drive(cycle + 4 * k, pack(*NEAR), eol=k % 2)
     cycle = case.read(cycle + 40, STATUS)
-    case.frame(cycle, scene, period)
+    last = case.frame(cycle, scene, period)
+    breaks_in_flight(case, last.next_start + 8)
     return case
+
+
+def breaks_in_flight(case, cycle):
+    # Breaks in the last line with pixels in flight
+    # The solver reads R and AR of a pixel from the slot of the next one, which never comes
+    # once a frame is dropped in mid-row. With this seed the first break leaves a pixel with a
+    # partner and a negative b_P in flight, which the RTL's check on b_P must not flag.
+    rng = random.Random(13)
+    width, height, period = 10, 2, 52
+    start = case.configure(cycle, width=width, height=height, period=period, ctrl=1, threshold=128,
+                           edge=edge_setting(0, 0), confidence=confidence_setting(0xFFFF, 0))
+
+    def random_image():
+        return [[tuple(rng.randint(-4096, 4095) for _ in range(4)) for _ in range(width)] for _ in range(height)]
+
+    def eol_early(placement):
+        valid, sof, eol, data = case.inputs[placement.edge(2, 1)]
+        case.inputs[placement.edge(2, 1)] = (valid, sof, 1, data)
+
+    def missing(placement):
+        del case.inputs[placement.edge(6, 1)]
+
+    def line_blanking(placement):
+        case.drive(placement.edge(width - 1, 1) + 6, pack(*NEAR))
+
+    for defect in (eol_early, missing, line_blanking):
+        broken = case.frame(start, random_image(), period)
+        defect(broken)
+        cycle = case.read(broken.next_start + 8, STATUS)
+        cycle = case.write(cycle, STATUS, 1)
+        cycle = case.read(cycle, STATUS)
+        good = case.frame(cycle, random_image(), period)
+        start = good.next_start + 8
 
 
 def settings():
@@ -971,40 +1005,6 @@ def mixed_edges():
     return case
 
 
-def drop_in_flight():
-    case = Case("drop_in_flight")
-    # Few seeds give what this one does: at the first break the RTL reads a negative b_P for a
-    # pixel in flight that has a partner.
-    rng = random.Random(13)
-    width, height, period = 10, 2, 52
-    start = case.configure(FIRST_ACCESS, width=width, height=height, period=period, ctrl=1, threshold=128,
-                           edge=edge_setting(0, 0), confidence=confidence_setting(0xFFFF, 0))
-
-    def random_image():
-        return [[tuple(rng.randint(-4096, 4095) for _ in range(4)) for _ in range(width)] for _ in range(height)]
-
-    # Breaks in the last line, with the row above still in the solver
-    def eol_early(placement):
-        valid, sof, eol, data = case.inputs[placement.edge(2, 1)]
-        case.inputs[placement.edge(2, 1)] = (valid, sof, 1, data)
-
-    def missing(placement):
-        del case.inputs[placement.edge(6, 1)]
-
-    def line_blanking(placement):
-        case.drive(placement.edge(width - 1, 1) + 6, pack(*NEAR))
-
-    for defect in (eol_early, missing, line_blanking):
-        broken = case.frame(start, random_image(), period)
-        defect(broken)
-        cycle = case.read(broken.next_start + 8, STATUS)
-        cycle = case.write(cycle, STATUS, 1)
-        cycle = case.read(cycle, STATUS)
-        good = case.frame(cycle, random_image(), period)
-        start = good.next_start + 8
-    return case
-
-
 # ECO revision
 
 def left_bias():
@@ -1072,10 +1072,10 @@ def left_bias():
     return case
 
 
-# mixed_edges and drop_in_flight fail on the present RTL (README, open items) and are not in design.json's
-# runs, because a failing run stops the coverage and mutant checks.
+# mixed_edges fails on the present RTL (signoff/pending) and is run by make bench-run, not in
+# design.json's runs, because a failing run stops the coverage and mutant checks.
 BUILDERS = (workload, core_reset, apb_reset, borders, short_frames, contract, settings,
-            solver_corners, scenes, mixed_edges, drop_in_flight)
+            solver_corners, scenes, mixed_edges)
 ECO_BUILDERS = BUILDERS + (left_bias,)
 
 

@@ -154,20 +154,19 @@ Not signed off, or open:
   "Sizing: NUM_CANDIDATES").
 - One mutant survivor: the Booth digit over bits 11 to 9 of b_P in lane 0's
   n_L + n_P. An RTL assertion checks on every bench run that b_P is not
-  negative where a partner exists, which is why the mutant cannot change an
-  output. The gate-level runs do not carry the assertion.
-- The partner choice ignores L (the specification, section Known limitations),
-  kept as a failing model test. The bench case `mixed_edges` fails on it too:
-  the mixed column of a vertical edge (60% foreground) is discarded in every
-  other row, and that of a second surface at an obtuse angle (75% foreground)
-  in every row, where each row must keep the foreground.
-- The RTL's check on the sign of b_P fails when a frame is dropped mid-row
-  (bench case `drop_in_flight`, 14 cycles after the break). The pixel it
-  flags is in flight and its result never leaves, and every output of the run
-  is right. The check must cover only pixels whose results can leave.
-- Neither case is in the bench's runs yet. A failing run stops the coverage
-  and mutant checks, and with the ECO revision's `left_bias` the bench is at
-  sign-off's limit of twelve runs, so two runs must be merged first.
+  negative for a pixel with a partner that is in the last column or whose
+  next pixel's slot came, which is every such pixel of a frame that follows
+  the contract. It leaves out only the last pixels in flight of a frame
+  dropped in mid-row, whose results are suppressed, so the mutant cannot
+  change an output. The gate-level runs do not carry the assertion.
+- The partner choice ignores L (the specification, section Known
+  limitations). It is kept as a failing model test and as the bench case
+  `mixed_edges` (`make bench-run RUN=mixed_edges`, listed in
+  `signoff/pending`): the mixed column of a vertical edge (60% foreground) is
+  discarded in every other row, and that of a second surface at an obtuse
+  angle (75% foreground) in every row, where each row must keep the
+  foreground. The case is outside the bench's list of runs, because a
+  failing run there stops sign-off's coverage and mutant checks.
 
 ## Layout of the repository
 
@@ -198,6 +197,7 @@ SG13G2 kit in `$PDK_ROOT`, Python 3 with pytest, and GNU make.
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global and detailed placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make cases` | regenerates `tests/cases/` from the model |
+| `make bench-run RUN=NAME` | one run of the bench on the RTL with Verilator, outside sign-off's list (`mixed_edges` fails on the present RTL) |
 | `make synth floorplan place cts route gds` | the flow stage by stage into `build/flow`; each stage runs again only when the content of its inputs changed (`build/stamps`) |
 | `make views` / `make eco-views` | hand-off views of a revision (GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC of each mode) into `build/flow/views/handoff/base` and `build/eco/flow/views/handoff/eco` |
 | `make signoff` | both revisions to GDS and views, the whole sign-off run of each side by side, then `make own-checks`; `SIGNOFF_FLAGS=--release` applies the release bars |
