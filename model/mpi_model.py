@@ -103,6 +103,65 @@ def choose_partner(z, present):
     return best, s_p
 
 
+# Partner rules: the base revision's projection of z alone, and three rules that judge each
+# candidate by its pair with L. PARTNER_RULE is the default of solve_pixel and Engine.
+PROJECTION = "projection"
+RESIDUAL = "residual"
+FIRST_KEPT = "first_kept"
+FALLBACK = "fallback"
+PARTNER_RULES = (PROJECTION, RESIDUAL, FIRST_KEPT, FALLBACK)
+PARTNER_RULE = PROJECTION
+
+
+def pair_terms(z, left, c, s):
+    g_ll, g_cc, g_lc = dot(left, left) >> s, dot(c, c) >> s, dot(left, c) >> s
+    b_l, b_c = dot(left, z) >> s, dot(c, z) >> s
+    n_l = b_l * g_cc - b_c * g_lc
+    n_c = b_c * g_ll - b_l * g_lc
+    det = g_ll * g_cc - g_lc * g_lc
+    return n_l, n_c, det
+
+
+def residual_partner(z, present):
+    """Candidate whose pair with L leaves the smallest residual, all pairs at one shift."""
+    left = present["L"]
+    others = [name for name in PARTNER_ORDER if name in present]
+    m_p = max([dot(z, z), dot(left, left)] + [dot(present[name], present[name]) for name in others])
+    s_p = scale_shift(m_p)
+
+    eligible = []
+    for name in others:
+        n_l, n_c, det = pair_terms(z, left, present[name], s_p)
+        if det > 0 and n_l + n_c > 0:
+            eligible.append((name, abs(n_c), det))
+    if not eligible:
+        return None, s_p
+
+    # The residual falls as n_c^2 / det_c rises. Both are cut to 11 bits by a common shift.
+    t = scale_shift(max(max(n_c, det) for _, n_c, det in eligible))
+    best, best_n, best_det = eligible[0][0], eligible[0][1] >> t, eligible[0][2] >> t
+    for name, n_c, det in eligible[1:]:
+        n_c, det = n_c >> t, det >> t
+        if n_c * n_c * best_det > best_n * best_n * det:
+            best, best_n, best_det = name, n_c, det
+    return best, s_p
+
+
+def kept_partner(z, present, rule, threshold, dominance, left_bias):
+    """First candidate whose pair with L the decision keeps."""
+    left = present["L"]
+    projected, s_p = choose_partner(z, present)
+    order = [name for name in PARTNER_ORDER if name in present]
+    if rule == FALLBACK and projected is not None:
+        order.remove(projected)
+        order.insert(0, projected)
+    for name in order:
+        terms = normal_equations(z, left, present[name])
+        if decide(terms["n_L"], terms["n_P"], terms["det"], threshold, dominance, left_bias) is not None:
+            return name, s_p
+    return None, s_p
+
+
 def normal_equations(z, left, partner):
     m = max(dot(left, left), dot(partner, partner), dot(z, z))
     s = scale_shift(m)
@@ -147,14 +206,22 @@ def decide(n_L, n_P, det, threshold, rule=BASE, left_bias=False):
     return None
 
 
-def solve_pixel(z, cands, threshold, num_candidates=3, rule=BASE, left_bias=False):
+def solve_pixel(z, cands, threshold, num_candidates=3, rule=BASE, left_bias=False, partner_rule=None):
     present = {}
     for name in CANDIDATE_SETS[num_candidates]:
         entry = cands.get(name)
         if entry is not None and not entry[1]:
             present[name] = tuple(entry[0])
 
-    partner, s_p = choose_partner(z, present)
+    partner_rule = partner_rule or PARTNER_RULE
+    if partner_rule == PROJECTION or "L" not in present:
+        partner, s_p = choose_partner(z, present)
+    elif partner_rule == RESIDUAL:
+        partner, s_p = residual_partner(z, present)
+    elif partner_rule in (FIRST_KEPT, FALLBACK):
+        partner, s_p = kept_partner(z, present, partner_rule, threshold, rule, left_bias)
+    else:
+        raise ValueError(f"unknown partner rule {partner_rule!r}")
     result = {
         "class": DISCARDED, "value": tuple(z), "flag": True, "choice": "RAW",
         "partner": partner, "s_p": s_p,
@@ -318,13 +385,16 @@ class Frame:
 
 
 class Engine:
-    def __init__(self, num_candidates=3, rule=BASE):
+    def __init__(self, num_candidates=3, rule=BASE, partner_rule=None):
         if num_candidates not in CANDIDATE_SETS:
             raise ValueError("NUM_CANDIDATES is 2, 3 or 4")
         if rule not in RULES:
             raise ValueError(f"the dominance rule is one of {', '.join(RULES)}")
+        if partner_rule is not None and partner_rule not in PARTNER_RULES:
+            raise ValueError(f"the partner rule is one of {', '.join(PARTNER_RULES)}")
         self.num_candidates = num_candidates
         self.rule = rule
+        self.partner_rule = partner_rule
         self.write_masks = dict(WRITE_MASKS)
         if rule == LEFT_BIAS:
             self.write_masks[CTRL] |= CTRL_LEFT_BIAS
@@ -478,7 +548,8 @@ class Engine:
                 "AR": above[x + 1] if above and x < width - 1 else None,
             }
             result = solve_pixel(z, cands, settings.threshold, self.num_candidates,
-                                 rule=self.rule, left_bias=settings.left_bias)
+                                 rule=self.rule, left_bias=settings.left_bias,
+                                 partner_rule=self.partner_rule)
             cls, value, flag = result["class"], result["value"], result["flag"]
         else:
             cls, value, flag = PLAIN, z, False
