@@ -790,4 +790,8 @@ alternates by row: a discarded pixel makes A absent for the pixel below,
 which then takes R as its partner and is resolved, so every other row of the
 edge is discarded. Choosing the partner per source
 of L changes the recurrence's budget and needs a new review of the
-architecture. The case is kept as a failing model test and listed as open.
+architecture. Every such rule studied needs a second back end in each lane,
+and the cheapest that keeps the recurrence's budget comes to about 117,000
+logic cells against the size check's 93,000 (run record "Partner choice
+with L: rules and cost"). The case is kept as a failing model test and as the
+bench case ``mixed_edges``, and is listed as open.
