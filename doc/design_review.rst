@@ -147,10 +147,16 @@ Findings
        T = 128: every odd row is discarded).
      - serious
      - Open. Choosing the partner for each source of L changes the budget
-       of the recurrence and needs a new review of the architecture.
+       of the recurrence and needs a new review of the architecture. Of
+       three rules studied, the recommended one needs about 117,000 to
+       121,000 logic cells against the size check's 93,000 (run record
+       "Partner choice with L: rules and cost").
      - model test, which fails as expected (strict expected failure) and
-       stays listed as open; bench run ``solver_corners`` checks that the
-       RTL agrees with the model on this scene
+       stays listed as open; bench case ``mixed_edges`` (``make bench-run``,
+       fails, listed in ``signoff/pending``) holds the mixed column to the
+       required outcome in every row, also for a second surface at an obtuse
+       angle; bench run ``solver_corners`` checks that the RTL agrees with
+       the model on this scene
    * - R2
      - A discarded pixel's mixed phasor is stored as resolved, becomes A of
        the pixel below, fits z exactly, and is accepted as a surface in
