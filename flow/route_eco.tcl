@@ -147,7 +147,7 @@ foreach clock {clk pclk} {
   foreach item $sorted {
     lassign $item pin arrival
     if {$arrival > $low + $skew_target} {
-      lappend late_clock_pins [list $pin $arrival $median]
+      lappend late_clock_pins [list $pin $arrival $median [expr {$low + $skew_target - 0.05}]]
     }
   }
 }
@@ -205,11 +205,14 @@ foreach macro $unbalanced_macros {
 }
 
 # Late flops (see Clock skew above) move onto a net of their clock within 150 um whose
-# sink there arrives within 0.1 ns of the clock's median, with its slowest sink under 0.8
-# of the slew limit. Moving costs no stage; a buffer would add one.
+# sink there arrives closest to the clock's median and at least 0.05 ns inside the skew
+# target, with its slowest sink under 0.8 of the slew limit. Moving costs no stage; a
+# buffer would add one. The median alone was too narrow a target: the build from an empty
+# folder left u_solver.valid[5] at 2.935 ns (median 2.660 ns), with same-root nets 28 and
+# 35 um away whose sinks arrive at 2.819 and 2.802 ns.
 foreach item $late_clock_pins {
-  lassign $item pin arrival median
-  set change [move_clock_pin $pin 150.0 0.1 [expr {0.8 * $clock_slew_limit}] $median]
+  lassign $item pin arrival median ceiling
+  set change [move_clock_pin $pin 150.0 [expr {max(0.05, $ceiling - $median)}] [expr {0.8 * $clock_slew_limit}] $median]
   if {$change ne ""} {
     puts "Clock skew: $change"
   } else {
