@@ -1,5 +1,5 @@
 Release 1.1 build: the base with full scan, spares, decap and the wider gap
-=========================================================================
+===========================================================================
 
 This record covers the first builds of the base with every change of release
 1.1 in it: the read bypass and the capture flops in the chains, the spare
@@ -321,9 +321,9 @@ is already in the tree stage's database (``4_cts.odb``), so the tree stage's
 repair put it there, not the routed repair. The next latest flop is at
 2.831 ns, a skew of 0.438 ns without it.
 
-Layout picture of this database: ``runs/release_1_1_routed.png``
-(``make -f flow/flow.mk picture PICTURE_STAGE=6_final``); spare map:
-``runs/spare_map.png`` and ``runs/spare_map.txt``, on the same database. The
+Spare map: ``runs/spare_map.png`` and ``runs/spare_map.txt``, on this
+database. Its layout picture was replaced by that of the build from an empty
+folder (below). The
 floorplan check on it (``make -f flow/flow.mk check-final``) passed: 314 of
 314 capture flops in the chains, 330 spares in 22 clusters checked.
 
@@ -354,11 +354,136 @@ drc                    passed with the decap and spare cells, 989 s (release bar
 lvs                    passed, 270,970 instances, 111,049 nets, 191 ports
 =====================  ==============================================================
 
+The build from an empty folder
+------------------------------
+
+The base was built again in a clone with an empty build folder, stage by
+stage: ``make cts`` at e11765a (the limits with the 1% IR bar), then ``make
+gds`` at 0f4fbbe, whose routed repair adds the clock skew rule. Global routing
+had no overflow (5.80 m of global-route wire) and detailed routing ended with
+no violation after 1 h 13 min. The ECO bench patch (8ac172d) came in before
+the ECO revision, and the wider skew target of 4c91188 between the first and
+second routed repair rounds, because the first round's rule, a sink within
+0.1 ns of the clock's median, found no net for ``u_solver.valid[5]`` (2.935 ns
+against a median of 2.660 ns), while nets of its root 28 and 35 um away
+arrive at 2.819 and 2.802 ns. So this database is not exactly what a clean
+run at 4c91188 would give, whose first round moves that flop at once.
+
+Each round's report, on sign-off's extraction of the round before:
+
+=====  ====  =====  ==========  ==========  ==========  =====  ==========
+Round  Hold  Setup  Electrical  Clock slew  clk skew    Macro  Rules
+=====  ====  =====  ==========  ==========  ==========  =====  ==========
+1      215   2      31          8           0.483 ns    2      0f4fbbe
+2      2     0      0           0           0.488 ns    0      4c91188
+3      0     0      0           0           0.443 ns    0      4c91188
+=====  ====  =====  ==========  ==========  ==========  =====  ==========
+
+(Skew: the spread of the clk flops' slow arrivals; a flop more than 0.45 ns
+after the earliest is an item.) The first round joined ``u_line_mem2`` through
+five buffers at its capture gate's tap and ``u_line_mem3`` through one, and put
+two ``sg13g2_buf_8`` on the register file's ``frame_clk`` leaf. The second
+moved three late flops onto nets of their root nearer the median::
+
+    Clock skew: u_solver.valid[5]$_DFF_PN0_/CLK (2.947 ns) moved from net37089 onto clknet_5_14_0_clk_regs, whose sink u_solver.valid\[6\]$_DFF_PN0_ arrives at 2.814 ns; 2.782 ns on the estimate
+
+and the third found nothing to repair, so the routed repair ended clean for
+the first time, after three rounds of about 55 minutes each.
+
+The own clock-tree check on the finished database::
+
+    clk    6158 flops  insertion min 2.392 mean 2.622 max 2.819 ns  skew 0.427 ns
+    pclk     86 flops  insertion min 0.644 mean 0.651 max 0.657 ns  skew 0.014 ns
+    u_line_store.u_line_mem0.u_macro         clock 2.763 ns,  52 capture flops from -0.114 to -0.100 ns
+    u_solver.u_resolved.u_resolved_mem0.u_macro clock 2.569 ns,  53 capture flops from +0.091 to +0.106 ns
+    check_clock_tree: PASS, 0 misses
+
+``check-final``, ``power-sources`` and ``gate-sims`` passed on it (nine
+chains of 764 or 765 flops and 86 on ``pclk``, scan shift 118 s, four-state
+15 s). Layout picture: ``runs/release_1_1_routed.png`` (``make -f
+flow/flow.mk picture PICTURE_STAGE=6_final``).
+
+``signoff run signoff/mpi_engine.toml --release`` on it: SIGNOFF FAIL, 28
+passed, only ``record`` failed (release 1.0's figures), and ``lock`` was not
+applicable, since the clone has no locked set beside it:
+
+=====================  ==============================================================
+Check                  Figure
+=====================  ==============================================================
+setup, func, slow      +0.095 ns, ``u_solver.pz_or13[21]`` to ``g_lane[1].pp_less_lp1[11]``
+hold, fast             +0.060 ns, ``u_resolved.next_address[6]`` to ``u_resolved_mem1`` ``A_ADDR[6]``
+hold, slow             +0.165 ns
+clock slew, typ        123.0 ps at ``u_regs.frm_edge_amp[10]`` (limit 150 ps)
+clk skew (clocks)      0.422 ns; port skew 0.088 ns (limit 0.5 ns)
+electrical             19 of 19, worst capacitance 292.2 fF (limit 300)
+size                   91,600 logic cells (at most 93,000)
+power                  87.66 mW
+IR drop                0.169% on VDD (2.03 mV), 0.106% on VSS (limit 1%)
+drc, lvs               3 of 3 (951 s, release bars), 10 of 10
+=====================  ==============================================================
+
+A ``signoff run --record --only
+bench,size,placement,routing,parasitics,corners,slack,constrained,exceptions,power``
+on the same database then wrote the base's 16 figures into
+``runs/signoff.csv`` (timed endpoints 26,574, excepted 1,681, wire 4.298 m).
+
+The ECO revision
+----------------
+
+``make eco-copy``, then ``make eco-synth eco-layout`` on that base (57
+minutes on four threads)::
+
+    Cells added: 124, removed: 20, moved: 0
+    Nets to reroute: 237, wires removed: 113
+    PASS: .../eco/6_final.v equals the patched netlist at every endpoint
+
+``frozen-base`` (6 macros and 2 supply nets, 65,604 special shapes, match the
+base), ``eco-floorplan`` (chain 6 of 767 flops), ``eco-clock-tree`` (clk skew
+0.427 ns, 6,160 flops) and ``eco-gate-sims`` (scan shift 174 s, four-state
+18 s) passed. A ``signoff run --record`` with the same ``--only`` list wrote
+its 16 figures (setup +0.088 ns, 26,586 timed endpoints, excepted 1,689,
+4.312 m of wire, 87.75 mW). A release run started beside it read the new
+record before the record run had ended, so it does not count.
+
+Sign-off after the record
+-------------------------
+
+With both revisions' figures in ``runs/signoff.csv`` and the clock-tree row
+out of ``signoff/pending`` (29aac91), each revision ran ``signoff run
+--release`` again from a checkout beside the locked set, on the same
+databases, and ``make -f flow/flow.mk views eco-views`` built the hand-off
+views (191 pins, 296 arcs a corner, ``out_valid`` 3.07, 1.94 and 1.33 ns
+slow, typical and fast on both)::
+
+    SIGNOFF PASS mpi_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    SIGNOFF PASS mpi_engine_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+=====================  ==========================  ==========================
+Figure                 Base                        ECO
+=====================  ==========================  ==========================
+Setup, slow corner     +0.095 ns                   +0.088 ns
+Hold, fast corner      +0.060 ns                   +0.060 ns
+Hold, slow corner      +0.165 ns                   +0.165 ns
+Clock slew, typical    123.0 ps                    123.6 ps
+Logic cells            91,600                      91,405 (patched synthesis)
+Power                  87.66 mW                    87.75 mW
+Static IR drop         0.169% (2.03 mV)            0.171% (2.05 mV)
+drc, lvs, rtl          1,329 s, 1,183 s, 1,370 s   992 s, 921 s, 1,026 s
+=====================  ==========================  ==========================
+
+The ECO copy sits in the build folder, away from the locked set, so its
+``lock`` check has nothing to compare, as in release 1.0.
+
+Running both revisions' sign-off and the views side by side ran the machine
+out of memory: the kernel ended the ECO run's sign-off (9.8 GB resident) in
+its deck checks, and it ran again alone.
+
 What was not run
 ----------------
 
-The ECO revision on this base (``make eco``), its views and sign-off, the
-hand-off views of the base, the gate-level scan and four-state simulations and
-the floorplan check on this routed database, and the one clean ``make signoff
-SIGNOFF_FLAGS=--release`` from an empty build folder. Release 1.1 is not
-signed off.
+The one clean ``make signoff SIGNOFF_FLAGS=--release`` from an empty build
+folder at a single commit. The build above was made stage by stage and took
+two flow commits in between (8ac172d before the ECO revision, 4c91188 from the
+second routed repair round), so a clean run at ``release-1.1`` would differ
+from it in the first round's skew moves. Release 1.1 is not tagged.

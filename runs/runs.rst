@@ -7,49 +7,56 @@ their hold is before any clock tree. The routed pass gives sign-off's figures
 (extracted, propagated clocks). Overflow is the global-route estimate where
 one was made, DRC the detailed router's count. Area is the die.
 
-=======  =======  ==========  ========  ==========  ========  ============  =====  =========  =============
-Run      Commit   Stage       WNS (ns)  TNS (ns)    Hold (ns) Overflow      DRC    Die (mm2)  Logic cells
-=======  =======  ==========  ========  ==========  ========  ============  =====  =========  =============
-trial 1  (a)      placed      -5.435    -842.1      -0.638    61 cells      none   3.273      66,051
-trial 2  ad3dd6e  placed      -8.568    -1691.6     -0.630    not run       none   3.525      72,663
-trial 3a 85355f1  placed      -6.534    -889.5      -0.629    not run       none   3.424      69,459
-trial 3b 85355f1  placed      -6.342    -909.4      -0.641    not run       none   3.307      62,127
-trial 4  d741ef0  placed      -2.691    -329.1      -0.651    not run       none   3.852      90,684
-trial 5  213a499  placed      -2.388    -119.1      -0.653    not run       none   3.686      78,353
-trial 6  ed5d564  placed      -2.030    -85.3       -0.648    not run       none   3.650      78,406
-pass 1   ed5d564  routed      -1.936    -127.5      -0.332    87            0      3.650      78,406
-trial 7  824bbfe  placed      -2.239    -149.3      -0.655    not run       none   4.107      99,936
-trial 9  ea94a6b  placed      -0.402    -7.8        -0.643    not run       none   3.881      90,490
-pass 2   e2a947a  placed      -0.434    -9.3        -0.636    not run       none   3.881      91,128
-pass 2   e2a947a  routed      -1.773    -78.5       -0.231    18            0      3.881      91,128
-CI       3744d69  placed      -0.482    -36.6       not read  not run       none   3.881      not counted
-trial 10 e628318  placed      -0.192    -2.4        -0.657    not run       none   3.899      90,697
-pass 3   e628318  placed      -0.13     -0.13       not read  not run       none   3.899      90,697
-pass 3   e628318  routed      -0.542    -16.8       -0.064    0             0      3.899      90,697
-pass 4   cb6d82c  placed      -0.142    -0.41       not read  not run       none   3.899      91,342
-pass 4   761104e  routed      -0.488    -9.3        -0.206    0             0      3.899      91,342
-pass 5   312fc71  placed (b)  -0.275    -0.452      not read  not run       none   3.899      91,342
-pass 5   761104e  routed      +0.129    0           -0.183    0             0      3.899      91,342
-release  7934e19  placed      -0.275    -0.452      not read  not run       none   3.899      91,342
-release  7934e19  routed (c)  +0.134    0           +0.0008   0             0      3.899      91,647
-ECO      02907f7  routed (c)  +0.134    0           +0.0003   none          0      3.899      91,749
-control  632d26f  placed      -0.275    -0.452      -0.617    not run       none   3.899      91,342
-spares   41e64be  placed      -0.195    -0.293      -0.618    not run       none   3.899      91,342
-repair   dc48519  routed (d)  +0.134    0           +0.059    none          0      3.899      not counted
-1.1 base 14f7afb routed (e)  +0.097    0           +0.060    0             0      3.899      91,600
-=======  =======  ==========  ========  ==========  ========  ============  =====  =========  =============
+========  =========  ============  ==========  ========  ==========  ========  ====  ===========  ===========
+Run       Commit     Stage         WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC   Die (mm2)    Logic cells
+========  =========  ============  ==========  ========  ==========  ========  ====  ===========  ===========
+trial 1   (a)        placed        -5.435      -842.1    -0.638      61 cells  none  3.273        66,051
+trial 2   ad3dd6e    placed        -8.568      -1691.6   -0.630      not run   none  3.525        72,663
+trial 3a  85355f1    placed        -6.534      -889.5    -0.629      not run   none  3.424        69,459
+trial 3b  85355f1    placed        -6.342      -909.4    -0.641      not run   none  3.307        62,127
+trial 4   d741ef0    placed        -2.691      -329.1    -0.651      not run   none  3.852        90,684
+trial 5   213a499    placed        -2.388      -119.1    -0.653      not run   none  3.686        78,353
+trial 6   ed5d564    placed        -2.030      -85.3     -0.648      not run   none  3.650        78,406
+pass 1    ed5d564    routed        -1.936      -127.5    -0.332      87        0     3.650        78,406
+trial 7   824bbfe    placed        -2.239      -149.3    -0.655      not run   none  4.107        99,936
+trial 9   ea94a6b    placed        -0.402      -7.8      -0.643      not run   none  3.881        90,490
+pass 2    e2a947a    placed        -0.434      -9.3      -0.636      not run   none  3.881        91,128
+pass 2    e2a947a    routed        -1.773      -78.5     -0.231      18        0     3.881        91,128
+CI        3744d69    placed        -0.482      -36.6     not read    not run   none  3.881        not counted
+trial 10  e628318    placed        -0.192      -2.4      -0.657      not run   none  3.899        90,697
+pass 3    e628318    placed        -0.13       -0.13     not read    not run   none  3.899        90,697
+pass 3    e628318    routed        -0.542      -16.8     -0.064      0         0     3.899        90,697
+pass 4    cb6d82c    placed        -0.142      -0.41     not read    not run   none  3.899        91,342
+pass 4    761104e    routed        -0.488      -9.3      -0.206      0         0     3.899        91,342
+pass 5    312fc71    placed (b)    -0.275      -0.452    not read    not run   none  3.899        91,342
+pass 5    761104e    routed        +0.129      0         -0.183      0         0     3.899        91,342
+release   7934e19    placed        -0.275      -0.452    not read    not run   none  3.899        91,342
+release   7934e19    routed (c)    +0.134      0         +0.0008     0         0     3.899        91,647
+ECO       02907f7    routed (c)    +0.134      0         +0.0003     none      0     3.899        91,749
+control   632d26f    placed        -0.275      -0.452    -0.617      not run   none  3.899        91,342
+spares    41e64be    placed        -0.195      -0.293    -0.618      not run   none  3.899        91,342
+repair    dc48519    routed (d)    +0.134      0         +0.059      none      0     3.899        not counted
+1.1 base  14f7afb    routed (e)    +0.097      0         +0.060      0         0     3.899        91,600
+1.1 base  0f4fbbe    routed (f)    +0.095      0         +0.060      0         0     3.899        91,600
+1.1 ECO   29aac91    routed (f)    +0.088      0         +0.060      none      0     3.899        91,405
+========  =========  ============  ==========  ========  ==========  ========  ====  ===========  ===========
 
-(a) the working tree shortly before ad3dd6e, solver in the straight form.
-(b) with the fitted wire RC, which reads placement about 0.2 ns more pessimistically
+\(a) the working tree shortly before ad3dd6e, solver in the straight form.
+\(b) with the fitted wire RC, which reads placement about 0.2 ns more pessimistically
 than the kit's values. (c) release 1.0's sign-off; the logic cells count the
 routed repair's buffers and delay cells. Pass 4's routed row is sign-off's slack and electrical run
 after the second version of the routed repair stage (761104e's repair on that pass).
-(d) release 1.0's base after the routed repair of dc48519 on a copy, sign-off's timing
+\(d) release 1.0's base after the routed repair of dc48519 on a copy, sign-off's timing
 group only; 144 cells more than the release.
-(e) release 1.1's base, detailed-routed at 2ddbd4d and repaired by the routed repair
+\(e) release 1.1's base, detailed-routed at 2ddbd4d and repaired by the routed repair
 rounds of 4faac7f to 14f7afb (four rounds, the last not judged by a fifth); sign-off
 with the release bars, every check but the record passed. Logic cells are the size
 check's, without the 330 spares.
+\(f) release 1.1's base built again from an empty folder (``make cts`` at e11765a,
+``make gds`` at 0f4fbbe with 4c91188's skew target from the second routed repair
+round), clean after three rounds; sign-off with the release bars, every check but the
+record passed; after the record runs (29aac91) both revisions gave SIGNOFF PASS. The
+ECO row's logic cells are its patched synthesis'.
 
 Records:
 
@@ -76,3 +83,4 @@ Records:
 * Spare cells
 * Macro clocks and the hold margin on the routed base
 * Release 1.1 build
+* Partner choice with L: rules and cost

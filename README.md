@@ -17,7 +17,7 @@ chip must provide and what it receives is in
 [doc/integration.rst](doc/integration.rst), and the review findings with the
 tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
-**Status: release 1.0 (tag v1.0, commit 869fcfd) is the signed-off release: SIGNOFF PASS mpi_engine and SIGNOFF PASS mpi_engine_eco, 30 checks each with the release bars. Release 1.1, the base made ready for tapeout, is in progress and not signed off: its base has been routed and repaired on sign-off's parasitics and run through sign-off once, the ECO revision has been tried on an earlier base only, and the one clean release run has not been made.**
+**Status: release 1.0 (tag v1.0, commit 869fcfd) is the signed-off release: SIGNOFF PASS mpi_engine and SIGNOFF PASS mpi_engine_eco, 30 checks each with the release bars. Release 1.1, the base made ready for tapeout, has been built from an empty build folder, stage by stage, and its two revisions pass sign-off with the release bars after a record run, with every own check passing (branch `release-1.1`, commit 29aac91). The one clean `make signoff SIGNOFF_FLAGS=--release` from an empty build folder at a single commit has not been run, so release 1.1 is not tagged. The solver's partner choice ignores L (open, below).**
 
 ## Release 1.1 in progress
 
@@ -29,8 +29,8 @@ the run record "Release 1.1 build" has the figures and their runs.
 | Change | What landed | Shown so far |
 |---|---|---|
 | Full scan at the SRAMs | The 314 read capture flops are scan flops in the chains, each behind a kit mux (`rtl/test_mux.sv`) that passes the macro's write data while `scan_mode` is 1 | floorplan check: 314 of 314 in chains (764 or 765 flops a chain on `clk`, 86 on `pclk`); bench run `borders` checks the bypass with `scan_mode` set; read paths at placement 1.126 to 1.158 ns against 1.464 to 1.466 ns in release 1.0 |
-| Clock tree | The routed repair measures each macro against its capture flops on sign-off's extraction and joins one more than 0.15 ns off, or with a slow clock pin, again through buffers at the tap added one at a time (`flow/macro_clocks.tcl`); slow clock pins move to a nearby net of their clock first; `make -f flow/flow.mk clock-branches` reports each branch after the tree and routed | release 1.1 base: every macro within 0.106 ns of its capture flops; own check still fails on clk skew, 0.507 ns against 0.5, from one flop behind a buffer that the tree stage put 336 um away (run record "Release 1.1 build") |
-| Hold margin | The routed repair stops only when no register or macro pin is under 0.05 ns and no register path under zero at any corner, up to five rounds; weak drivers of long wires on setup paths are mended on sign-off's parasitics | release 1.1 base: no hold endpoint under 0.05 ns and no setup path under zero in the third and fourth rounds' reports, none under 50 ps at sign-off; the rounds did not end clean on clock slope pins |
+| Clock tree | The routed repair measures each macro against its capture flops on sign-off's extraction and joins one more than 0.15 ns off, or with a slow clock pin, again through buffers at the tap added one at a time (`flow/macro_clocks.tcl`); slow clock pins move to a nearby net of their clock first, and so does a flop more than 0.45 ns after its clock's earliest; `make -f flow/flow.mk clock-branches` reports each branch after the tree and routed | build from an empty folder: own check passes on both revisions, clk skew 0.427 ns (limit 0.5), every macro within 0.114 ns of its capture flops (run record "Release 1.1 build") |
+| Hold margin | The routed repair stops only when no register or macro pin is under 0.05 ns and no register path under zero at any corner, up to five rounds; weak drivers of long wires on setup paths are mended on sign-off's parasitics | build from an empty folder: the routed repair ended clean in its third round (no hold under 0.05 ns, no setup under zero, no electrical, clock slope, skew or macro item); sign-off hold +0.060 ns fast, setup +0.095 ns |
 | Spare cells | 22 clusters of 15 cells (two scan flops, a clock gate, eight gates, four ties) after global placement, 330 cells; map in `runs/spare_map.png` | floorplan check of ties, open outputs, clock and dont_touch; cells outside the resolved gap within 262 um of a cluster |
 | Decap | 2 nF of `sg13g2_decap_8` and `_4` after global routing, in the rows of the largest drop first | 64,466 cells placed; drc in the sign-off run below |
 | Channel Metal5 straps | Removed, the tracks given to signal routing; the SRAM grid keeps its Metal5 | IR drop 0.157% on VDD and 0.106% on VSS without them (release 1.0: 0.104% and 0.124%) |
@@ -40,18 +40,32 @@ Sign-off's slow extraction of the routed base before the routed repair read
 repair's 0.06 ns target. The routed repair was reworked on what its rounds
 showed: macro clock buffers at the tap measured one at a time, weak drivers of
 long wires on setup paths, buffers at cell outputs over a limit, a small buffer
-for hold where setup is short, slow clock pins moved rather than buffered, and
-a clock slope limit from the measured ratio to the typical corner. Run again
-from the detailed-routed database, its third and fourth rounds' reports found
-no hold, setup, electrical or macro item (run record "Release 1.1 build").
+for hold where setup is short, slow clock pins moved rather than buffered, a
+clock slope limit from the measured ratio to the typical corner, and late
+flops moved towards their clock's median. In the build from an empty folder
+it ended clean in its third round (run record "Release 1.1 build").
 
-Sign-off with the release bars on that base: every check passed but
-`record`, whose figures are still release 1.0's (29 passed): setup
-+0.097 ns, hold +0.060 ns at the fast corner, 91,600 logic cells, 87.65 mW,
-IR drop 0.169%, drc and LVS clean with the decap and spare cells. The own
-clock-tree check fails on clk skew by 7 ps (0.507 ns), and the ECO revision,
-the record runs and the clean release run are still to do (run record
-"Release 1.1 build").
+Sign-off of that build, after a `signoff run --record` of each revision, with
+the release bars (`signoff run ... --release` of each revision from the
+checkout of 29aac91):
+
+| Figure | Base | ECO |
+|---|---|---|
+| Verdict | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed |
+| Setup, slow corner | +0.095 ns | +0.088 ns |
+| Hold, fast corner (slow) | +0.060 ns (+0.165 ns) | +0.060 ns (+0.165 ns) |
+| Clock slew, typical | 123.0 ps (limit 150) | 123.6 ps |
+| Logic cells | 91,600 (limit 93,000) | 91,405 (the patched synthesis') |
+| Power | 87.66 mW | 87.75 mW |
+| Static IR drop | 0.169% (2.03 mV), limit 1% | 0.171% (2.05 mV) |
+| drc, lvs, rtl | pass (1,329 s, 1,183 s, 1,370 s) | pass (992 s, 921 s, 1,026 s) |
+| Own checks | clock tree (clk skew 0.427 ns, macros within 0.114 ns), floorplan, power sources, scan shift, four-state: pass | frozen base, floorplan (chain 6 767 flops), clock tree (0.427 ns), scan shift, four-state: pass; 124 cells added, 20 removed, 0 moved |
+| Hand-off views | 191 pins, 296 arcs a corner, `out_valid` 3.07/1.94/1.33 ns slow/typ/fast | the same pins and arcs, 3.07/1.94/1.33 ns |
+
+The build took two flow commits in between, which a clean run at one commit
+would not: the ECO bench patch before the ECO revision, and the routed
+repair's wider skew target from its second round on. Both are on `main` and on
+`release-1.1`.
 
 Two more changes came from the first builds. The resolved-row gap is 80 um
 instead of 50, because the capture flops' new wiring overflowed global routing
@@ -89,7 +103,7 @@ the same databases, the clock tree from the own check.
 | Macros and pins | as the floorplan section says, none north | floorplan check PASS | floorplan check PASS; SRAM places and supply wiring equal the base's (own frozen-base check PASS) |
 | Scan | 8 chains on clk, 1 on pclk, shift through every chain | 9 chains (723 to 726 flops, 86 on pclk), scan shift PASS | the two new flops in chain 6 (728), scan shift PASS |
 | Reset from unknown state | no control output unknown | four-state simulation PASS | four-state simulation PASS |
-| Clock tree | The routed repair measures each macro against its capture flops on sign-off's extraction and joins one more than 0.15 ns off, or with a slow clock pin, again through buffers at the tap added one at a time (`flow/macro_clocks.tcl`); slow clock pins move to a nearby net of their clock first; `make -f flow/flow.mk clock-branches` reports each branch after the tree and routed | release 1.1 base: every macro within 0.106 ns of its capture flops; own check still fails on clk skew, 0.507 ns against 0.5, from one flop behind a buffer that the tree stage put 336 um away (run record "Release 1.1 build") |
+| Clock tree | flops within 0.5 ns, macros within 0.3 ns of their capture flops, control leaves at most 7 sinks (8 on the ECO) | clk skew 0.455 ns; capture flops of `u_resolved_mem0` 0.327 ns and of `u_line_mem2` 0.306 ns from their macro's clock (miss); control leaves 1 sink | skew 0.457 ns, the same two misses; control leaves at most 2 sinks |
 | Bench | every run passes | 15 of 15 items | 16 of 16 items (the changed rule's cases) |
 | Coverage | 90% of lines and branches | 100% lines, 99.2% branches | the same |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 |
@@ -123,10 +137,9 @@ Not signed off, or open:
   puts it more than 0.15 ns off its capture flops. On a copy of the release
   base the worst macro came to 0.104 ns and the check passed (run record
   "Macro clocks and the hold margin on the routed base"). On the release 1.1
-  base every macro is within 0.106 ns, but the check fails on clk skew
-  (0.507 ns against 0.5) because of `u_solver.valid[5]`, alone behind a
-  buffer that the tree stage's repair put 336 um away (2.900 ns; the next
-  flop is at 2.831 ns). The row stays in `signoff/pending` with both causes.
+  base built from an empty folder every macro is within 0.114 ns and clk
+  skew is 0.427 ns, and the check passes on both revisions (run record
+  "Release 1.1 build").
 - The enable of the resolved register's clock gate has +2.58 ns of routed
   slack in the decision cycle, 0.42 ns short of the 3 ns reserve (run record
   "The solver's recurrence"). `sol_data` and `res_self` keep +3.30 ns.
@@ -135,7 +148,8 @@ Not signed off, or open:
   no hold under zero. It now stops only when no register or macro pin is under
   its 0.05 ns margin. On a copy of the release base four rounds left no
   endpoint under 50 ps in either mode, with hold at +0.059 ns and setup at
-  +0.134 ns (same record).
+  +0.134 ns (same record). Release 1.1's build from an empty folder reads
+  +0.060 ns of hold on both revisions.
 - The ECO's splice is found by function at the pins where the old sign test
   enters the outcome logic (`flow/eco_nets.py`). A copy of the changed cones
   from the patched synthesis was measured at 660 cells, over the 150 allowed,
