@@ -345,4 +345,49 @@ move_stray_clock_sinks 0.1 0.2 [expr {200 * [[ord::get_db_block] getDbUnitsPerMi
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# Chained rebuffers
+# Setup repair strings rebuffer cells in series on side paths while it works an endpoint
+# it cannot mend: on the first base with the partner choice with L, 108 of its 208 sat in
+# chains of up to 15 sg13g2_buf_1 within 40 um, 1.55 ns on the branch's completion into
+# back end 2, with 2.5 ns of hold slack behind them. They are removed, and setup is
+# repaired again by sizing, pin swaps and cloning only, then hold once more. The name
+# list is checked first: remove_buffers with no names strips every buffer, the clock
+# tree's too.
+proc chained_rebuffers {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set driver [[[input_term $inst] getNet] getFirstOutput]
+        set chained [expr {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]}]
+        foreach term [$inst getITerms] {
+            if {![$term isOutputSignal]} continue
+            set loads {}
+            foreach load [[$term getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend loads $load
+                }
+            }
+            if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+                set chained 1
+            }
+        }
+        if {$chained} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
+set chained [chained_rebuffers]
+puts "chained rebuffers: [llength $chained]"
+if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+    if {[llength [chained_rebuffers]] != 0} {
+        utl::error FLW 838 "Chained rebuffers left after their removal."
+    }
+    estimate_parasitics -placement
+    repair_timing_helper -setup -skip_buffering
+    repair_timing_helper -hold
+    detailed_placement
+}
 check_placement -verbose
