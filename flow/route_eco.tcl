@@ -421,9 +421,14 @@ if {[dict size $electrical_nets] > 0} {
   unset_dont_touch [get_nets *]
 }
 
-# No setup repair here. On the third pass it strung 26 rebuffer cells along lane 1's
-# worst path, which its placement estimate read at -0.158 ns and sign-off, once they
-# were placed and routed, at -0.659 ns (the base was at -0.542 ns).
+# Setup by sizing and pin swaps only
+# With buffering, setup repair here strung 26 rebuffer cells along lane 1's worst path
+# on the third pass, which its placement estimate read at -0.158 ns and sign-off, once
+# they were placed and routed, at -0.659 ns (the base was at -0.542 ns). Sizing keeps
+# every wire: the larger cells' pins are timed on sign-off's parasitics, and only the
+# resized cells and their nets are placed and routed again below.
+repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -verbose
 
 # Hold at every corner
 # The endpoints that sign-off's parasitics put under the margin get a delay cell first,
