@@ -1,0 +1,104 @@
+Partner choice with L: layout
+=============================
+
+The first base with the partner choice with L (2c88004, run record "Partner
+choice with L: RTL and placed trials") was stopped in its third routed repair
+round with setup at -0.693 ns. This record covers what its clock tree stage
+left behind, the flow changes that came of it and the base laid out again with
+them.
+
+What the first base's clock tree stage left
+-------------------------------------------
+
+Each figure below was read from that run's ``4_cts.odb`` in a session of its
+own: the slow Liberty, ``flow/layer_rc.tcl``, placement parasitics and
+propagated clocks, with ``constraints/func.sdc`` or ``flow/flow.sdc`` as named.
+
+* The stage's setup repair reached +0.074 ns in its own view at its 280th
+  iteration, against the 0.34 ns margin. From there its worst endpoint was
+  ``u_bridge.br_wdata[18]`` SCE: ``scan_en`` has a core clock budget in the
+  flow's SDC, so its paths into the bridge's ``pclk`` flops fell under the 8 ns
+  bound between the clocks. The repair spent its last 340 iterations there
+  and inserted 126 more buffers (208 in all).
+* 108 of the 208 ``rebuffer`` cells sat in chains of two to fifteen
+  ``sg13g2_buf_1`` in series, each chain within about 40 um. On the worst
+  path, from ``kept_dot_pair[32]`` into back end 2's shift stage, twelve of
+  them took 1.55 ns; the hold slack through that chain was +2.52 ns, so it
+  served no hold check.
+* On the written database that path read -0.31 ns with ``flow/flow.sdc``
+  (the repair's last view was +0.074 ns): its buffers were legalized after
+  the repair had timed them.
+* Removing the 108 chained cells from a copy and repairing setup again by
+  sizing, pin swaps and cloning alone gave -0.003 ns (not legalized), with
+  back end 2's shift stage still the worst.
+
+The clocks of that path part at the root: the launch ``branch_dot_clk`` and
+the capture ``lane_stage1_clk`` each have about 2.9 ns of insertion, so the
+5% early and late derates cost the path about 0.23 ns beyond the common part
+(0.059 ns of reconvergence credit).
+
+Flow changes
+------------
+
+* 5c5c131, ``flow/post_cts.tcl``: after the tree stage's repair and
+  legalization, every ``rebuffer`` cell that drives or is driven by another in
+  a one-load chain is removed, setup is repaired again without buffering and
+  hold once more, and the cells are legalized again. A check stops the stage
+  (FLW-0838) if any chained cell is left after the removal; it was seen to
+  fail on the first base's ``4_cts.odb`` with the removal left out (108
+  chained cells found).
+* 5c5c131, ``flow/flow.sdc``: ``scan_en`` and ``scan_mode`` into ``pclk``'s
+  flops are bounded at 16 ns, and the chains' ends have no ``-max`` output
+  budget. Sign-off's constraints are unchanged: functional mode holds both
+  controls low and bounds ``scan_out`` at 8 ns, and shift mode times them at
+  a 40 ns period.
+* ba81bc5, ``flow/route_eco.tcl``: each routed repair round repairs setup
+  under its 0.1 ns margin on sign-off's parasitics by sizing and pin swaps
+  only (``repair_timing -setup -skip_buffering -skip_gate_cloning
+  -skip_buffer_removal``). Sized cells and their nets are legalized and
+  routed again with the round's other changes.
+
+The base laid out again
+-----------------------
+
+A clone of 5c5c131 with an empty build folder ran ``make gds``; its route
+stage started after ba81bc5 was pulled, and only ``flow/route_eco.tcl``
+differs between the two, so the stages before it are what a clean run at
+ba81bc5 gives.
+
+==================================  ==============================================
+Stage                               Figure
+==================================  ==============================================
+clock tree stage's first repair     +0.136 ns in the repair's view, 550 hold
+                                    buffers
+chained rebuffers removed           109
+second repair (no buffering)        +0.163 ns in the repair's view
+written ``4_cts.odb``,              setup +0.163 ns, TNS 0; 25 register
+``constraints/func.sdc``            endpoints under 0.33 ns, all in back ends 1
+                                    and 2; 87 ``rebuffer`` cells left, none
+                                    chained
+global route (flow's estimate,      WNS -0.516 ns, TNS -31.3 ns (the first base:
+``flow/flow.sdc``)                  -0.856 and -58.5 ns), 6.94 m of wire
+==================================  ==============================================
+global route                        no overflow, 28.86% of the resources
+detailed route                      0 violations, 0 antenna violations after
+                                    the antenna iterations
+==================================  ==============================================
+
+Routed repair rounds
+--------------------
+
+Each round's report is on sign-off's extraction of the database before it
+(setup and hold with the flow's SDC; setup items are register paths under
+zero, hold items register or macro pins under 0.05 ns; skew is the spread of
+the clk flops' slow arrivals, against the own check's 0.5 ns).
+
+=====  ==========  =========  ==========  =========  ==========
+Round  Setup (ns)  Setup      Hold        clk skew   Changes
+                   items      items       (ns)
+=====  ==========  =========  ==========  =========  ==========
+1      -0.001      1          220         0.539      (running)
+=====  ==========  =========  ==========  =========  ==========
+
+The first base read -0.581 ns with 36 setup items and 0.717 ns of skew at the
+same point.
