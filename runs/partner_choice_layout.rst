@@ -74,12 +74,11 @@ clock tree stage's first repair     +0.136 ns in the repair's view, 550 hold
 chained rebuffers removed           109
 second repair (no buffering)        +0.163 ns in the repair's view
 written ``4_cts.odb``,              setup +0.163 ns, TNS 0; 25 register
-``constraints/func.sdc``            endpoints under 0.33 ns, all in back ends 1
-                                    and 2; 87 ``rebuffer`` cells left, none
-                                    chained
+``constraints/func.sdc``            endpoints under 0.33 ns, all in the three
+                                    back ends but ``kept_right17``; 87
+                                    ``rebuffer`` cells left, none chained
 global route (flow's estimate,      WNS -0.516 ns, TNS -31.3 ns (the first base:
 ``flow/flow.sdc``)                  -0.856 and -58.5 ns), 6.94 m of wire
-==================================  ==============================================
 global route                        no overflow, 28.86% of the resources
 detailed route                      0 violations, 0 antenna violations after
                                     the antenna iterations
