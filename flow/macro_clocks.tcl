@@ -221,7 +221,7 @@ proc rejoin_macro_clock {macro_name target reach most join_buffer join_delay buf
 # must arrive within tolerance of it instead of the pin's own arrival: the clock skew
 # repair moves a late flop so towards the clock's median. Returns a line for the log,
 # or "" where no net is near.
-proc move_clock_pin {pin radius tolerance {slew_ceiling 1.0} {target ""}} {
+proc move_clock_pin {pin radius tolerance {slew_ceiling 1.0} {target ""} {apply 1}} {
     set block [ord::get_db_block]
     set pin_name [get_full_name $pin]
     set term [sta::sta_to_db_pin $pin]
@@ -272,6 +272,11 @@ proc move_clock_pin {pin radius tolerance {slew_ceiling 1.0} {target ""}} {
         return ""
     }
     lassign $best net error sink_arrival sink_inst
+    # With apply 0 the move is only looked for: the net is named and nothing changes.
+    if {!$apply} {
+        return [format "%s (%.3f ns) could move onto %s, whose sink %s arrives at %.3f ns" \
+            $pin_name $arrival [$net getName] [$sink_inst getName] $sink_arrival]
+    }
     disconnect_pin [get_nets -of_objects $pin] $pin
     connect_pin [get_nets [$net getName]] $pin
     dict set ::clock_pins_taken [$net getName] 1

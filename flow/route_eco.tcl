@@ -151,7 +151,20 @@ foreach clock {clk pclk} {
     }
   }
 }
-set round_skew [llength $late_clock_pins]
+# A late flop counts against a clean round only where a net within reach could take it
+# (the move below, only looked for here). On the base with the partner choice with L,
+# 36 of the first round's 59 late flops had none: the whole gated branches of
+# u_depth.g_side and u_line_mem1's capture flops, and four spare flops. Moving flops
+# cannot change those, so five rounds would have run for nothing; the own clock-tree
+# check judges the skew that is left.
+set round_skew 0
+foreach item $late_clock_pins {
+  lassign $item pin arrival median ceiling
+  if {[move_clock_pin $pin 150.0 [expr {max(0.05, $ceiling - $median)}] [expr {0.8 * $clock_slew_limit}] $median 0] ne ""} {
+    incr round_skew
+  }
+}
+puts "Late flops: [llength $late_clock_pins], with a net within reach: $round_skew"
 
 set state [open $::env(RESULTS_DIR)/5_4_route_eco.state w]
 if {$round_electrical == 0 && $round_hold == 0 && $round_setup == 0 && $round_clock == 0 && $round_skew == 0 && [llength $unbalanced_macros] == 0} {
