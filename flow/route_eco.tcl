@@ -434,14 +434,14 @@ if {[dict size $electrical_nets] > 0} {
   unset_dont_touch [get_nets *]
 }
 
-# Setup by sizing and pin swaps only
-# With buffering, setup repair here strung 26 rebuffer cells along lane 1's worst path
-# on the third pass, which its placement estimate read at -0.158 ns and sign-off, once
-# they were placed and routed, at -0.659 ns (the base was at -0.542 ns). Sizing keeps
-# every wire: the larger cells' pins are timed on sign-off's parasitics, and only the
-# resized cells and their nets are placed and routed again below.
-repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
-  -skip_buffer_removal -verbose
+# No setup repair here. With buffering, it strung 26 rebuffer cells along lane 1's worst
+# path on the third pass, which its placement estimate read at -0.158 ns and sign-off,
+# once they were placed and routed, at -0.659 ns (the base was at -0.542 ns). Sizing and
+# pin swaps alone did no better on the base with the partner choice with L: back end 1's
+# numerator path from b_l1[2] read -0.001 ns before the first round, then -0.030, -0.248
+# and -1.086 ns after rounds of 6, 16 and 23 resized cells, as the legalized and rerouted
+# cells' nets grew from about 0.01 to 0.03 pF (run record "Partner choice with L:
+# layout").
 
 # Hold at every corner
 # The endpoints that sign-off's parasitics put under the margin get a delay cell first,
