@@ -356,6 +356,39 @@ def main():
         reference = Netlist(cells, reference_instances, args.reference)
         reference_values = reference.simulate(stimulus)
 
+    # Flops that synthesis merged into a twin that both netlists have
+    # A register that only the reference has, and whose input pins carry the values of
+    # one register that the base has under a name the reference also uses, was merged
+    # into that twin by the base's synthesis (equal registers): on the base with the
+    # partner choice with L, u_solver.g_unit[2].n_difference2[0] into n_sum2[0]. It takes
+    # the twin's name, so that both hold the same state in the stimulus, and its pins are
+    # then checked with the twin's.
+    def pin_values(registers, state, names):
+        pins = {}
+        for (name, pin), net in registers.items():
+            if name in names:
+                pins.setdefault(name, []).append((pin, state.get(net, 0)))
+        return {name: tuple(sorted(found)) for name, found in pins.items()}
+    # The change's own new flops are left out: ctrl_left_bias loads the same write data
+    # as u_regs.edge_amp[2] and would be taken for its twin.
+    reference_only = ({name for name, _ in reference.registers()} - {name for name, _ in base.registers()}
+                      - {flop for flop, _, _, _ in NEW_FLOPS})
+    if reference_only:
+        by_pins = {}
+        shared = {name for name, _ in base.registers() if name in reference.by_name and not name.startswith("spare_")}
+        for name, pins in pin_values(base.registers(), values, shared).items():
+            by_pins.setdefault(pins, []).append(name)
+        merged = {}
+        for name, pins in sorted(pin_values(reference.registers(), reference_values, reference_only).items()):
+            twins = sorted(by_pins.get(pins, []))
+            if twins:
+                merged[name] = twins[0]
+                print(f"register {name} of the patched netlist is merged into {twins[0]} of the base")
+        if merged:
+            reference_instances = [(master, merged.get(name, name), pins) for master, name, pins in reference.instances]
+            reference = Netlist(cells, reference_instances, args.reference)
+            reference_values = reference.simulate(stimulus)
+
     # Address decode of the control register
     matches = [net for net, value in values.items() if value == address_ctrl and net in base.drivers]
     inverted = [net for net, value in values.items() if value == (~address_ctrl & MASK) and net in base.drivers]
@@ -468,6 +501,7 @@ def main():
     # base's next state, so that the rule change reaches the registers.
     patched_registers = patched_netlist.registers()
     reference_registers = reference.registers()
+
     unmatched = sorted(set(reference_registers) - set(patched_registers))
     if unmatched:
         sys.exit(f"{len(unmatched)} register pins of {args.reference} are not in the patched base, first {unmatched[:4]}")
