@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/co
 
 export TMPDIR = /tmp
 
-.PHONY: decap-capacitance synth floorplan place cts route route-eco route-eco-round gap-net-names finish eco views eco-views early check check-final clock-tree clock-branches power-sources gate-sims frozen-base eco-checks eco-floorplan eco-clock-tree eco-gate-sims picture congestion-map congestion timing calibrate-rc correlation recurrence read-paths spare-map
+.PHONY: decap-capacitance synth floorplan place cts route route-eco route-eco-round setup-skew gap-net-names finish eco views eco-views early check check-final clock-tree clock-branches power-sources gate-sims frozen-base eco-checks eco-floorplan eco-clock-tree eco-gate-sims picture congestion-map congestion timing calibrate-rc correlation recurrence read-paths spare-map
 
 # SRAM views
 # The kit's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF, which stops the
@@ -55,6 +55,7 @@ route:
 	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
 	$(ORFS) do-5_route.sdc do-finish
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk route-eco WORK_HOME=$(WORK_HOME)
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk setup-skew WORK_HOME=$(WORK_HOME)
 
 # Renames the mouth nets of a database finished before flow/gap.tcl named them apart
 # from their buffers (the third pass)
@@ -87,6 +88,21 @@ route-eco-round:
 	if grep -q '^clean' $(RESULTS)/5_4_route_eco.state; then exit 0; fi; \
 	  test -f $(RESULTS)/5_4_route_eco.odb && cp $(RESULTS)/5_4_route_eco.odb $(RESULTS)/5_route.odb && \
 	  $(ORFS) do-5_route.sdc do-finish
+
+# Useful skew at the setup misses that the routed repair leaves (flow/setup_skew.tcl), on
+# sign-off's extraction of the finished database: a flop whose data pin misses setup,
+# and whose paths out and hold keep room, captures behind clock buffers of its own. The
+# stage writes no database where nothing misses, and stops where a miss cannot be mended
+# so. Sign-off reads build/flow, so this runs only where WORK_HOME is that folder.
+setup-skew:
+	test "$$(realpath $(PROJECT_ROOT)/build/flow)" = "$$(realpath $(WORK_HOME))" || { echo "setup-skew: build/flow is not $(WORK_HOME)"; exit 1; }
+	rm -rf $(ROUTE_ECO_SPEF) $(RESULTS)/5_5_setup_skew.odb
+	cd $(PROJECT_ROOT) && signoff run signoff/mpi_engine.toml --only parasitics --out $(ROUTE_ECO_SPEF) -j 4 > $(LOGS)/5_5_setup_skew_parasitics.log 2>&1; \
+	  for corner in slow fast typ; do test -s $(ROUTE_ECO_SPEF)/parasitics/$${corner}_*.spef || { tail -20 $(LOGS)/5_5_setup_skew_parasitics.log; exit 1; }; done
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/setup_skew.tcl RUN_LOG_NAME_STEM=5_5_setup_skew CORNERS="slow fast typ" \
+	  SIGNOFF_SPEF_DIR=$(ROUTE_ECO_SPEF)/parasitics
+	if test -f $(RESULTS)/5_5_setup_skew.odb; then \
+	  cp $(RESULTS)/5_5_setup_skew.odb $(RESULTS)/5_route.odb && $(ORFS) do-5_route.sdc do-finish; fi
 
 # ECO revision's layout, the eco variant of ECO_WORK_HOME, edited from this base's
 # routed database. The changed dominance test is mapped on its own. Its operand nets and

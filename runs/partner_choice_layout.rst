@@ -88,16 +88,46 @@ Routed repair rounds
 --------------------
 
 Each round's report is on sign-off's extraction of the database before it
-(setup and hold with the flow's SDC; setup items are register paths under
-zero, hold items register or macro pins under 0.05 ns; skew is the spread of
-the clk flops' slow arrivals, against the own check's 0.5 ns).
+(setup items are register paths under zero, hold items register or macro pins
+under 0.05 ns, skew the spread of the clk flops' slow arrivals). Round 1 ran
+with the rules of ba81bc5, rounds 2 to 4 with those of 2525fa4, which count a
+late flop against a clean round only where a net within reach could take it
+(36 of round 1's 59 late flops had none: the whole gated branches of
+``u_depth.g_side`` and ``u_line_mem1``'s capture flops, and four spare
+flops). Both versions size cells for setup; a90974f and 71a2fe1 came later.
 
-=====  ==========  =========  ==========  =========  ==========
-Round  Setup (ns)  Setup      Hold        clk skew   Changes
-                   items      items       (ns)
-=====  ==========  =========  ==========  =========  ==========
-1      -0.001      1          220         0.539      (running)
-=====  ==========  =========  ==========  =========  ==========
+=====  =========================  =====  =====  ======  ================================
+Round  Setup, worst register      Setup  Hold   clk     Changes in the round
+       path (ns)                  items  items  skew
+=====  =========================  =====  =====  ======  ================================
+1      -0.001                     1      220    0.539   6 cells sized, 192 hold cells,
+                                                        23 late flops moved, 9 clock
+                                                        slope buffers; 566 nets rerouted
+2      -0.030                     2      7      0.647   16 cells sized, 9 hold cells,
+                                                        11 late flops moved; 79 nets
+3      -0.248                     4      1      0.644   23 cells sized, 1 hold cell, 6
+                                                        late flops moved; 67 nets
+4      -1.086                     9      2      0.648   stopped before any change
+=====  =========================  =====  =====  ======  ================================
 
-The first base read -0.581 ns with 36 setup items and 0.717 ns of skew at the
-same point.
+Every setup item is the same path of back end 1, from ``g_unit[1].b_l1[2]``
+to ``g_unit[1].n_difference2[16..24]`` (its numerator). Sizing on sign-off's
+parasitics made it worse in each round: the resized cells were legalized and
+their nets routed again, and on round 3's database nets of that path that had
+carried about 0.01 pF carried 0.02 to 0.04 pF (``_230043_`` 0.029 pF,
+``_230057_`` 0.028 pF with 0.45 ns of slope). The run was stopped in round 4
+before it wrote anything, and round 2's finished database (its report above
+is round 3's) was taken as the base: setup -0.248 ns on four endpoints, hold
+met, no electrical item. 71a2fe1 then took setup repair out of the rounds
+again. The clock skew rose from 0.539 to 0.648 ns over the rounds: the clock
+slope repair's buffers for ``spare_01`` and the register file's
+``frame_clk`` leaves made those flops the latest (3.328 ns).
+
+The ECO splice check (``flow/eco_nets.py``) stopped on this base: the patched
+synthesis has ``u_solver.g_unit[2].n_difference2[0]``, which the base's
+synthesis merged into ``n_sum2[0]`` (equal registers). a90974f takes such a
+register as merged into its twin where every input pin carries the same
+values, leaving the change's own new flops out (with them in, it paired
+``ctrl_left_bias`` with ``u_regs.edge_amp[2]``, and the next-state check
+failed on two pins). As committed, all 14,752 register pins of the patched
+netlist match.
