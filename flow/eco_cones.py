@@ -371,20 +371,44 @@ def register_renames(base_points, patched_points):
     return {name: base_name for name, base_name in renames.items() if taken.count(base_name) == 1}
 
 
-def rename_merged(cells, base, patched, fixed, seed):
-    """The patched netlist with each register that only it has named as its base twin."""
+def rename_merged(cells, base, patched, fixed, seed, new_names=()):
+    """The patched netlist with each register that only it has named as its base twin.
+    A register that only the patched netlist has, is not one of the change's new_names,
+    and whose input pins carry the values of one register that both netlists have, was
+    merged into that twin by the base's synthesis (equal registers), and takes its name."""
     base_registers = base.registers()
     patched_registers = patched.registers()
     base_only = {name for name in base_registers if name not in patched_registers and not name.startswith("spare_")}
     patched_only = {name for name in patched_registers if name not in base_registers}
-    if not base_only or not patched_only:
+    if not patched_only:
         return patched
     stimulus = Stimulus(seed, stimulus_keys(base, patched), fixed)
     base_values = base.simulate(stimulus)
     patched_values = patched.simulate(stimulus)
-    renames = register_renames(
-        {point: base_values.get(net) for point, net in base.endpoints().items() if point[0] in base_only},
-        {point: patched_values.get(net) for point, net in patched.endpoints().items() if point[0] in patched_only})
+    renames = {}
+    if base_only:
+        renames = register_renames(
+            {point: base_values.get(net) for point, net in base.endpoints().items() if point[0] in base_only},
+            {point: patched_values.get(net) for point, net in patched.endpoints().items() if point[0] in patched_only})
+    remaining = patched_only - set(renames) - set(new_names)
+    if remaining:
+        shared = {name for name in base_registers if name in patched_registers and not name.startswith("spare_")}
+        by_inputs = {}
+        for (name, pin), net in base.endpoints().items():
+            if name in shared:
+                by_inputs.setdefault(name, []).append((pin, base_values.get(net)))
+        twins = {}
+        for name, inputs in by_inputs.items():
+            twins.setdefault(tuple(sorted(inputs)), []).append(name)
+        inputs_of = {}
+        for (name, pin), net in patched.endpoints().items():
+            if name in remaining:
+                inputs_of.setdefault(name, []).append((pin, patched_values.get(net)))
+        for name, inputs in sorted(inputs_of.items()):
+            found = sorted(twins.get(tuple(sorted(inputs)), []))
+            if found:
+                renames[name] = found[0]
+                print(f"register {name} of the patched netlist is merged into {found[0]} of the base")
     if not renames:
         return patched
     for name, base_name in sorted(renames.items()):
@@ -578,6 +602,8 @@ def main():
                         help="inputs held in the base, as NAME=0 or NAME=1")
     parser.add_argument("--inserted", nargs="*", default=["scan_out*"],
                         help="output ports that the flow drives and the RTL ties low")
+    parser.add_argument("--new", nargs="*", default=[],
+                        help="registers that the change adds, never taken as merged into a base register")
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
@@ -589,7 +615,7 @@ def main():
         fixed[name] = bit == "1"
 
     # Registers of both, by name
-    patched = rename_merged(cells, base, patched, fixed, args.seed)
+    patched = rename_merged(cells, base, patched, fixed, args.seed, args.new)
     base_registers = base.registers()
     patched_registers = patched.registers()
     new_registers = sorted(name for name in patched_registers if name not in base_registers)

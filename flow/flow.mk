@@ -131,7 +131,8 @@ eco: $(SRAM_VIEWS)
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds
 	python3 $(FLOW_DIR)/eco_cones.py --base $(RESULTS)/6_final.v --patched $(ECO_WORK_HOME)/results/ihp-sg13g2/mpi_engine/base/1_2_yosys.v \
-	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --check $(ECO_RESULTS)/6_final.v > $(ECO_OBJECTS)/eco_check.log 2>&1 \
+	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --new 'u_regs.ctrl_left_bias$$_DFF_PN0_' 'u_regs.frm_left_bias$$_DFF_PN0_' \
+	  --check $(ECO_RESULTS)/6_final.v > $(ECO_OBJECTS)/eco_check.log 2>&1 \
 	  || { tail -30 $(ECO_OBJECTS)/eco_check.log; exit 1; }
 	tail -1 $(ECO_OBJECTS)/eco_check.log
 
