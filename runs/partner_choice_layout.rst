@@ -131,3 +131,43 @@ values, leaving the change's own new flops out (with them in, it paired
 ``ctrl_left_bias`` with ``u_regs.edge_amp[2]``, and the next-state check
 failed on two pins). As committed, all 14,752 register pins of the patched
 netlist match.
+
+Sign-off of round 2's base
+--------------------------
+
+``signoff run signoff/mpi_engine.toml`` on round 2's finished database (26
+passed): slack failed with setup -0.248 ns at the slow corner, four endpoints
+of back end 1 (``g_unit[1].b_l1[2]`` to ``g_unit[1].n_difference2[21..24]``,
+0.645 ns in all); size is open (1.0658e+05 logic cells against 93,000, listed
+in ``signoff/pending``); record failed, since ``runs/signoff.csv`` holds
+release 1.1's figures (for example 5.175 m of wire against 4.298 m and
+106.5 mW against 87.7 mW). Every other check passed: electrical 19 of 19,
+clocks 16 of 16, lvs 10 of 10, drc 3 of 3 (2,932 s), rtl, equiv, gatesim,
+ir, power, routing, antenna (lock, frozen, rebuilt, levels and faults not
+applicable).
+
+Useful skew at the last misses
+------------------------------
+
+The four flops of those endpoints launch only paths with 3.47 ns of setup
+slack or more, and their data pins have 0.79 to 0.93 ns of hold at the fast
+corner (sign-off's extraction of round 2's base). ``flow/setup_skew.tcl``
+(6a3d680, ``make -f flow/flow.mk setup-skew``, now the route stage's last
+step) puts each such flop behind ``sg13g2_buf_4`` clock buffers of its own,
+one chain a leaf net, and checks hold at every pin of the delayed flops
+again, the scan path into SCD included; a delay cell would go ahead of an SCD
+under 0.1 ns. It stops where a miss cannot be mended so: before it judged
+SCD and D apart it stopped on this base, since the SCD hold (0.272 ns) was
+under the three buffers' 0.36 ns. On round 2's base::
+
+    u_solver.g_unit[1].n_difference2[23]$_DFF_P_ on clknet_leaf_18_u_solver.lane_stage2_clk: setup -0.248 ns, 3 buffers, paths out 3.909 ns, hold 0.833 ns
+    u_solver.g_unit[1].n_difference2[24]$_DFF_P_ on clknet_leaf_19_u_solver.lane_stage2_clk: setup -0.224 ns, 3 buffers, paths out 3.474 ns, hold 0.793 ns
+    u_solver.g_unit[1].n_difference2[22]$_DFF_P_ on clknet_leaf_20_u_solver.lane_stage2_clk: setup -0.130 ns, 2 buffers, paths out 4.101 ns, hold 0.880 ns
+    u_solver.g_unit[1].n_difference2[21]$_DFF_P_ on clknet_leaf_20_u_solver.lane_stage2_clk: setup -0.043 ns, 2 buffers, paths out 4.111 ns, hold 0.928 ns
+
+Eight buffers on three leaf nets, no delay cell, 11 nets rerouted with no
+violation left. ``signoff run ... --only parasitics,slack,clocks,electrical,corners``
+on the finished database: all five passed, setup +0.064 ns, hold +0.042 ns.
+This database is the base: route stage of 5c5c131 to 2525fa4 (round 1 with
+ba81bc5's rules), two routed repair rounds, then the setup-skew stage of
+6a3d680.

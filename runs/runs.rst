@@ -48,6 +48,9 @@ trial L6  (g)        placed        -0.548      -7.9      -0.500      not run   n
 trial L7  (g)        placed (h)    -1.231      -18.1     -0.531      not run   none  3.899        106,092
 trial L8  (g)        placed        -0.459      -10.5     -0.461      not run   none  3.899        106,581
 L base    2c88004    routed (i)    -0.693      -13.9     +0.044      0         0     3.899        106,581
+L base 2  5c5c131    tree (j)      +0.163      0         not read    0         none  3.899        106,581
+L base 2  2525fa4    routed (k)    -0.248      -0.645    +0.042      0         0     3.899        106,580
+L base 2  6a3d680    routed (l)    +0.064      0         +0.042      0         0     3.899        106,580
 ========  =========  ============  ==========  ========  ==========  ========  ====  ===========  ===========
 
 \(a) the working tree shortly before ad3dd6e, solver in the straight form.
@@ -74,6 +77,15 @@ of 0.67.
 \(i) the base with the partner choice with L from an empty folder, on sign-off's slow
 extraction after two routed repair rounds (register paths); stopped in the third round,
 since setup got worse from the first to the second.
+\(j) the base again from an empty folder with the flow changes of 5c5c131 (chained
+rebuffers removed after the tree stage's repair, scan enable bounds in the flow's SDC);
+the tree stage's written database with ``constraints/func.sdc`` and placement
+parasitics; overflow from global routing.
+\(k) that base after two routed repair rounds (round 1 with ba81bc5's rules, round 2
+with 2525fa4's), sign-off with every check run: slack and record failed, size open.
+Logic cells are sign-off's count (1.0658e+05).
+\(l) (k) after the setup-skew stage of 6a3d680 on four flops of back end 1; sign-off's
+parasitics, slack, clocks, electrical and corners checks.
 
 Records:
 
@@ -102,3 +114,4 @@ Records:
 * Release 1.1 build
 * Partner choice with L: rules and cost
 * Partner choice with L: RTL and placed trials
+* Partner choice with L: layout

@@ -38,7 +38,9 @@ trials" has the runs.
 | Placed, slow corner, ideal clocks | WNS -0.459 ns, TNS -10.5 ns (trial L8); release 1.0 read -0.275 ns |
 | Decision cycle, placed | +1.897 ns to `sol_data` (trial L8), short of the 3 ns reserve for the change |
 | ECO size | 2 x 62 cells for the changed tests, 2 flops and a read-back gate, about 128 of 150 (mapped on their own, not yet on a routed base) |
-| Base layout (stopped) | global route without overflow, detailed route without violations; on sign-off's slow extraction after the first routed repair round setup -0.370 ns (25 register endpoints under zero, all in the solver's branch), after the second -0.693 ns (32), hold +0.044 ns, clk skew 0.725 ns against 0.5; the routed repair does not converge on setup, so the run was stopped |
+| Base layout | A clone of 5c5c131 with an empty build folder (run record "Partner choice with L: layout"): tree stage +0.163 ns on its estimate after the chained rebuffers were removed, global route without overflow, detailed route without violations; sign-off's extraction before the routed repair read setup -0.001 ns. Two routed repair rounds (hold, slope, skew), then the setup-skew stage on four flops of back end 1. The run was stopped in its fourth round, since sizing in the rounds made setup worse (-0.030, -0.248, -1.086 ns); setup repair is out of the rounds again |
+| Base sign-off before the setup-skew stage | 26 passed; slack failed (setup -0.248 ns, four endpoints), record failed (release 1.1's figures), size open (1.0658e+05 logic cells, `signoff/pending`) |
+| Base after the setup-skew stage | `--only parasitics,slack,clocks,electrical,corners`: all five pass, setup +0.064 ns, hold +0.042 ns |
 
 The ECO scripts now edit two dominance tests in the decision cycle. The
 versions that edited the two lanes of the earlier solver run at 869fcfd
