@@ -171,3 +171,24 @@ on the finished database: all five passed, setup +0.064 ns, hold +0.042 ns.
 This database is the base: route stage of 5c5c131 to 2525fa4 (round 1 with
 ba81bc5's rules), two routed repair rounds, then the setup-skew stage of
 6a3d680.
+
+.. image:: partner_choice_layout.png
+   :alt: routed base with the partner choice with L, after the setup-skew stage
+
+The picture is the base's finished database (``make -f flow/flow.mk picture
+PICTURE_STAGE=6_final``).
+
+Own checks on the base (``make -f flow/flow.mk -k check-final clock-tree
+power-sources gate-sims``):
+
+* floorplan check: open, 0 misses and one pending item, the utilization of
+  58.05% in the frozen outline (``signoff/pending``);
+* clock tree: fails, clk skew 0.718 ns against 0.5 ns (insertion 2.612 to
+  3.330 ns on the flow's extraction); every macro is within 0.149 ns of its
+  capture flops. The latest flops are the spare flops and register file leaves
+  behind the routed repair's clock slope buffers, and the whole gated branches
+  of ``u_depth.g_side`` and ``u_line_mem1``'s capture flops, which no net
+  within reach can take; the routed repair moves flops only;
+* power sources: the committed feed points match the routed grid;
+* scan shift: 9 chains (906 to 908 flops on ``clk``, 86 on ``pclk``) shift
+  pattern and inverse, 0 chains failed; four-state reset: pass.
