@@ -192,3 +192,20 @@ power-sources gate-sims``):
 * power sources: the committed feed points match the routed grid;
 * scan shift: 9 chains (906 to 908 flops on ``clk``, 86 on ``pclk``) shift
   pattern and inverse, 0 chains failed; four-state reset: pass.
+
+The ECO revision
+----------------
+
+``make eco-copy eco-synth eco-layout`` on the base: ``flow/eco_nets.py``
+found the merged register and matched all 14,752 register pins of the patched
+netlist; ``flow/eco.tcl`` added 128 cells, removed 20 and moved none, and
+rerouted 231 nets with no antenna violation left. The run's last step, the
+check of the edited netlist, ran with the recipe of a90974f and failed at two
+endpoints (``ctrl_left_bias`` taken as merged, as above); run again as
+4802d7d's ``flow/flow.mk`` has it, with ``--new``::
+
+    register u_solver.g_unit[2].n_difference2[0]$_DFF_P_ of the patched netlist is merged into u_solver.g_unit[2].n_sum2[0]$_DFF_P_ of the base
+    registers: base 7472, patched 7408, new ['u_regs.ctrl_left_bias$_DFF_PN0_', 'u_regs.frm_left_bias$_DFF_PN0_']
+    endpoints: 14869, changed 95
+    all 14869 endpoints equal on 4096 vectors of seed 1001
+    PASS: .../eco/6_final.v equals the patched netlist at every endpoint

@@ -17,7 +17,7 @@ chip must provide and what it receives is in
 [doc/integration.rst](doc/integration.rst), and the review findings with the
 tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
-**Status: release 1.0 (tag v1.0, commit 869fcfd) is the signed-off release: SIGNOFF PASS mpi_engine and SIGNOFF PASS mpi_engine_eco, 30 checks each with the release bars. Release 1.1, the base made ready for tapeout, has been built from an empty build folder, stage by stage, and its two revisions pass sign-off with the release bars after a record run, with every own check passing (branch `release-1.1`, commit 29aac91). The one clean `make signoff SIGNOFF_FLAGS=--release` from an empty build folder at a single commit has not been run, so release 1.1 is not tagged. Since then the solver chooses its partner with L (section Partner choice with L): that RTL passes its bench, its base was laid out up to the routed repair, which did not converge on setup, its ECO revision is not made, and its synthesis exceeds the size check, so the head of `main` is not signed off.**
+**Status: release 1.0 (tag v1.0, commit 869fcfd) is the signed-off release: SIGNOFF PASS mpi_engine and SIGNOFF PASS mpi_engine_eco, 30 checks each with the release bars. Release 1.1, the base made ready for tapeout, has been built from an empty build folder, stage by stage, and its two revisions pass sign-off with the release bars after a record run, with every own check passing (branch `release-1.1`, commit 29aac91). The one clean `make signoff SIGNOFF_FLAGS=--release` from an empty build folder at a single commit has not been run, so release 1.1 is not tagged. Since then the solver chooses its partner with L (section Partner choice with L): that RTL passes its bench and is laid out again, base and ECO revision, with a clock-side ECO stage on the base's last four setup misses; its synthesis exceeds the size check (listed as pending) and the own clock-tree check fails on skew, so the head of `main` is not signed off.**
 
 ## Partner choice with L
 
@@ -37,7 +37,7 @@ trials" has the runs.
 | Floorplan utilization | 58.05% in the frozen outline, against the 52 to 55% that the floorplan check allows (`signoff/pending`, reported as pending by the check) |
 | Placed, slow corner, ideal clocks | WNS -0.459 ns, TNS -10.5 ns (trial L8); release 1.0 read -0.275 ns |
 | Decision cycle, placed | +1.897 ns to `sol_data` (trial L8), short of the 3 ns reserve for the change |
-| ECO size | 2 x 62 cells for the changed tests, 2 flops and a read-back gate, about 128 of 150 (mapped on their own, not yet on a routed base) |
+| ECO size | 2 x 62 cells for the changed tests, 2 flops and a read-back gate: on the base, 128 cells added, 20 removed, 0 moved (at most 150) |
 | Base layout | A clone of 5c5c131 with an empty build folder (run record "Partner choice with L: layout"): tree stage +0.163 ns on its estimate after the chained rebuffers were removed, global route without overflow, detailed route without violations; sign-off's extraction before the routed repair read setup -0.001 ns. Two routed repair rounds (hold, slope, skew), then the setup-skew stage on four flops of back end 1. The run was stopped in its fourth round, since sizing in the rounds made setup worse (-0.030, -0.248, -1.086 ns); setup repair is out of the rounds again |
 | Base sign-off before the setup-skew stage | 26 passed; slack failed (setup -0.248 ns, four endpoints), record failed (release 1.1's figures), size open (1.0658e+05 logic cells, `signoff/pending`) |
 | Base after the setup-skew stage | `--only parasitics,slack,clocks,electrical,corners`: all five pass, setup +0.064 ns, hold +0.042 ns |
@@ -47,10 +47,14 @@ versions that edited the two lanes of the earlier solver run at 869fcfd
 (release 1.0) and 29aac91 (release 1.1's build), with the RTL of those
 commits.
 
-Open: the layout of both revisions, their sign-off, the size check and the
-floorplan utilization (the outline is the locked die area), the decision
-cycle's reserve, and a horizontal edge, which the rules discard in two whole
-rows (design review, finding PC1).
+Open: the size check (1.0658e+05 logic cells against 93,000) and the
+floorplan utilization (58.05%; the outline is the locked die area), both in
+`signoff/pending`; the own clock-tree check (clk skew 0.718 ns against 0.5
+ns on the base); the decision cycle's reserve; the base's route stage as
+committed now has no setup repair in the rounds, so a rebuild from an empty
+folder is not the database signed off here (run record "Partner choice with
+L: layout"); and a horizontal edge, which the rules discard in two whole rows
+(design review, finding PC1).
 
 ## Release 1.1 in progress
 
@@ -209,8 +213,8 @@ Not signed off, or open:
   `mixed_edges` requires the mixed column of a vertical edge (60% foreground)
   and of a second surface at an obtuse angle (75% foreground) to keep the
   foreground in every row, and passes on the RTL. The RTL with this rule is
-  not laid out yet, and its synthesis exceeds the size check (section
-  Partner choice with L, above).
+  laid out, and its synthesis exceeds the size check (section Partner choice
+  with L, above).
 
 ## Layout of the repository
 
