@@ -209,3 +209,30 @@ endpoints (``ctrl_left_bias`` taken as merged, as above); run again as
     endpoints: 14869, changed 95
     all 14869 endpoints equal on 4096 vectors of seed 1001
     PASS: .../eco/6_final.v equals the patched netlist at every endpoint
+
+Sign-off of the base
+--------------------
+
+``signoff run signoff/mpi_engine.toml --record -j 8`` on the base:
+SIGNOFF OPEN, 27 passed, size open (``signoff/pending``); lock, frozen,
+rebuilt, levels, faults and record not applicable (the clone has no locked set
+beside it; the run recorded its figures). Figures:
+
+=====================  ==============================================================
+Check                  Figure
+=====================  ==============================================================
+setup, func, slow      +0.064 ns, ``u_solver.branch_candidate[44]`` to ``raw_dot_pair[14]``
+hold, func, fast       +0.059 ns, ``u_resolved.write_word[5]`` to ``u_resolved_mem1`` ``A_DIN[5]``
+hold, both modes       +0.042 ns
+clock slew, typ        96.6 ps at ``u_regs.frm_threshold[7]`` (limit 150 ps)
+port skew              0.069 ns on clk, slow (limit 0.5 ns)
+electrical             19 of 19, worst capacitance 294.4 fF (limit 300)
+size                   1.0658e+05 logic cells (at most 93,000): open
+power                  106.57 mW
+IR drop                0.127% on VDD (1.52 mV), 0.112% on VSS (limit 1%)
+drc, lvs, rtl          pass (3,147 s, 939 s, 1,782 s)
+=====================  ==============================================================
+
+``make -f flow/flow.mk views`` on it passed: 191 pins and 296 arcs a corner,
+``clk`` to ``out_valid`` 3.215, 2.038 and 1.406 ns at the slow, typical and
+fast corners.

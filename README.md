@@ -41,6 +41,8 @@ trials" has the runs.
 | Base layout | A clone of 5c5c131 with an empty build folder (run record "Partner choice with L: layout"): tree stage +0.163 ns on its estimate after the chained rebuffers were removed, global route without overflow, detailed route without violations; sign-off's extraction before the routed repair read setup -0.001 ns. Two routed repair rounds (hold, slope, skew), then the setup-skew stage on four flops of back end 1. The run was stopped in its fourth round, since sizing in the rounds made setup worse (-0.030, -0.248, -1.086 ns); setup repair is out of the rounds again |
 | Base sign-off before the setup-skew stage | 26 passed; slack failed (setup -0.248 ns, four endpoints), record failed (release 1.1's figures), size open (1.0658e+05 logic cells, `signoff/pending`) |
 | Base after the setup-skew stage | `--only parasitics,slack,clocks,electrical,corners`: all five pass, setup +0.064 ns, hold +0.042 ns |
+| Base sign-off (`signoff run signoff/mpi_engine.toml --record`) | SIGNOFF OPEN: 27 passed, size open (pending); setup +0.064 ns slow, hold +0.059 ns fast in func mode (+0.042 ns worst over both modes), clock slew 96.6 ps typical, port skew 0.069 ns, worst capacitance 294.4 fF (limit 300), power 106.57 mW, IR drop 0.127% VDD and 0.112% VSS, drc, lvs and rtl pass (3,147 s, 939 s, 1,782 s); the run wrote the base's figures into `runs/signoff.csv` |
+| Base, own checks | floorplan open (utilization pending); clock tree fails, clk skew 0.718 ns against 0.5, macros within 0.149 ns of their capture flops; power sources, scan shift (9 chains) and four-state pass; hand-off views pass (191 pins, 296 arcs a corner, `out_valid` 3.215/2.038/1.406 ns slow/typ/fast) |
 
 The ECO scripts now edit two dominance tests in the decision cycle. The
 versions that edited the two lanes of the earlier solver run at 869fcfd
