@@ -26,8 +26,8 @@ projection's pick visited first (specification, section Partner choice). In
 the RTL each of the four sources of L (z, A or R of the left neighbor, or the
 resolved register) solves both pairs, (L, A) and (L, R), ahead of the
 decision, and the decision tests dominance on two registered sides (section
-The recurrence). The run record "Partner choice with L: RTL and placed
-trials" has the runs.
+The recurrence). The run records "Partner choice with L: RTL and placed
+trials" and "Partner choice with L: layout" have the runs.
 
 | Figure | Result |
 |---|---|
@@ -253,7 +253,8 @@ SG13G2 kit in `$PDK_ROOT`, Python 3 with pytest, and GNU make.
 | `make signoff` | both revisions to GDS and views, the whole sign-off run of each side by side, then `make own-checks`; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make eco-test` | the ECO revision: the sources with the patches of `eco/` in `build/eco/src`, its cases from the model with the changed rule, and the lock, design and bench checks of `signoff/mpi_engine_eco.toml` |
 | `make eco` | the ECO revision's layout: `make eco-copy`, the patched copy through the flow's synthesis into `build/eco/flow` (`eco-synth`), then `flow/eco.tcl` on the routed base of `build/flow`, written as the `eco` variant of `build/eco/flow`, taken to GDS and checked against the patched synthesis by `flow/eco_cones.py` (`eco-layout`) |
-| `make -f flow/flow.mk route-eco` | the routed repair stage on its own: sign-off's extraction of `build/flow`'s finished database for every corner, macro clocks joined again where they are off their capture flops or their clock pin is slow, weak drivers of long wires on register paths under 0.05 ns of setup mended, slow clock pins moved to a nearby net of their clock or buffered, slew, capacitance and hold repair to the 0.05 ns margin on it, reroute and finish, up to five rounds until one finds nothing to repair (the route stage runs it) |
+| `make -f flow/flow.mk route-eco` | the routed repair stage on its own: sign-off's extraction of `build/flow`'s finished database for every corner, macro clocks joined again where they are off their capture flops or their clock pin is slow, weak drivers of long wires on register paths under 0.05 ns of setup mended, slow clock pins moved to a nearby net of their clock or buffered, slew, capacitance and hold repair to the 0.05 ns margin on it, reroute and finish, up to five rounds until one finds nothing to repair; a late flop that no net within reach can take does not count, and setup is not repaired in the rounds (the route stage runs it) |
+| `make -f flow/flow.mk setup-skew` | the route stage's last step: on sign-off's extraction of the finished database, each flop whose data pin misses setup captures behind clock buffers of its own where its paths out and its hold, SCD included, keep room; it stops where a miss cannot be mended so, and writes nothing where none misses |
 | `make -f flow/flow.mk clock-branches BRANCHES_RUN=...` | insertion and skew per clock and each macro's offset to its capture flops after the tree and routed, with every net of each macro's clock branch, on sign-off's slow extraction of the finished database |
 | `make -f flow/flow.mk recurrence` | setup slack of each stage of the solver's recurrence, on the placed database or, with `RECURRENCE_ODB` and `RECURRENCE_SPEF`, on a routed one |
 | `make -f flow/flow.mk read-paths` | setup slack of each SRAM's read path to its capture flops on the placed database, or on another with `READ_PATHS_ODB` |
