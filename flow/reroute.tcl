@@ -45,3 +45,71 @@ proc reroute_changed_nets {touched pins_before name route_extra} {
   global_connect
   report_design_area
 }
+
+# Legalizes only new and resized cells: every cell placed before with the same master
+# (placed_before maps a name to {master x y}) is locked around detailed placement.
+proc legalize_changed_cells {placed_before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed_before $name]
+        && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Every signal net on a new, resized or moved cell, as name -> net
+proc changed_cell_nets {placed_before} {
+  set touched [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed_before $name]
+        && [dict get $placed_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  return $touched
+}
+
+# Sign-off's parasitics of each corner in CORNERS, from SIGNOFF_SPEF_DIR. Sign-off names
+# each file by its corner's Liberty (slow_1p08V_125C.spef).
+proc read_signoff_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    set spef [glob -nocomplain $::env(SIGNOFF_SPEF_DIR)/${corner}_*.spef]
+    if {[llength $spef] != 1} {
+      error "[llength $spef] SPEF files for $corner in $::env(SIGNOFF_SPEF_DIR): sign-off extracts each corner before this stage."
+    }
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef -corner $corner $spef
+  }
+}
+
+# Each cell's master and place, as name -> {master x y}, and each net's pin count
+proc placed_cells {} {
+  set placed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $placed
+}
+
+proc net_pin_counts {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    dict set pins [$net getName] [$net getITermCount]
+  }
+  return $pins
+}

@@ -14,15 +14,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # Sign-off's parasitics
-# Sign-off names each file by its corner's Liberty (slow_1p08V_125C.spef).
-foreach corner $::env(CORNERS) {
-  set spef [glob -nocomplain $::env(SIGNOFF_SPEF_DIR)/${corner}_*.spef]
-  if {[llength $spef] != 1} {
-    error "[llength $spef] SPEF files for $corner in $::env(SIGNOFF_SPEF_DIR): sign-off extracts each corner before this stage."
-  }
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-  read_spef -corner $corner $spef
-}
+read_signoff_parasitics
 
 proc report_repair_state {} {
   report_worst_slack -max -digits 3
@@ -178,14 +170,8 @@ close $state
 
 # Cells and pin counts before the change
 remove_fillers
-set placed_before [dict create]
-foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [$net getITermCount]
-}
+set placed_before [placed_cells]
+set pins_before [net_pin_counts]
 
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
@@ -507,38 +493,12 @@ for {set round 1} {$round <= 3} {incr round} {
 report_repair_state
 
 # Legalize only new and resized cells
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed_before $name]
-      && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed_cells $placed_before
 
 # Nets to reroute
 # Every net on a new, resized or moved cell, and every net whose pins changed, loses
 # its wire so that the detailed router takes it up again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed_before $name]
-      && [dict get $placed_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
+set touched [changed_cell_nets $placed_before]
 set route_extra {}
 append_env_var route_extra DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 reroute_changed_nets $touched $pins_before 5_4_route_eco $route_extra

@@ -14,14 +14,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-foreach corner $::env(CORNERS) {
-  set spef [glob -nocomplain $::env(SIGNOFF_SPEF_DIR)/${corner}_*.spef]
-  if {[llength $spef] != 1} {
-    error "[llength $spef] SPEF files for $corner in $::env(SIGNOFF_SPEF_DIR): sign-off extracts each corner before this stage."
-  }
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-  read_spef -corner $corner $spef
-}
+read_signoff_parasitics
 
 # A sg13g2_buf_4 with its short net takes about 0.12 ns at the slow corner and less at
 # the fast one, where hold is tightest; the chain aims at target ns over zero.
@@ -105,14 +98,8 @@ dict for {net members} $groups {
 
 # Cells and pin counts before the change
 remove_fillers
-set placed_before [dict create]
-foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [$net getITermCount]
-}
+set placed_before [placed_cells]
+set pins_before [net_pin_counts]
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 est::set_parasitics_src placement
@@ -186,34 +173,9 @@ foreach name $delayed {
   }
 }
 
-# Legalize only the new cells
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed_before [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed_before $name]
-      && [dict get $placed_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
+# Legalize only the new cells, and route again every net of a new or moved cell
+legalize_changed_cells $placed_before
+set touched [changed_cell_nets $placed_before]
 set route_extra {}
 append_env_var route_extra DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 reroute_changed_nets $touched $pins_before 5_5_setup_skew $route_extra
