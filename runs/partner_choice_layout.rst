@@ -236,3 +236,31 @@ drc, lvs, rtl          pass (3,147 s, 939 s, 1,782 s)
 ``make -f flow/flow.mk views`` on it passed: 191 pins and 296 arcs a corner,
 ``clk`` to ``out_valid`` 3.215, 2.038 and 1.406 ns at the slow, typical and
 fast corners.
+
+Sign-off of the ECO revision
+----------------------------
+
+``signoff run signoff/mpi_engine_eco.toml --record -j 8`` from the patched
+copy: slack fails. Setup is -1.051 ns at the slow corner, 58 of 15,132
+endpoints, 34.19 ns in all, every one in the decision cycle, the worst from
+``u_solver.kept_right17`` to ``sol_data[48]``. The changed test (ten of its
+cells on that path, 2.2 ns with the select) sits on a path that the base left
+with +1.096 ns (sign-off's extraction of the base), not the 3 ns reserve
+that the plan keeps for the change. Three base drivers on it are weak for
+their wires: a chain of three ``sg13g2_buf_1`` after ``kept_right17`` (about
+1.45 ns, 35 to 71 fF each), ``_308210_`` (``sg13g2_nor2_1``, 105 fF, 1.10 ns)
+and ``_308232_`` (``sg13g2_inv_1``, 184 fF, 1.56 ns). The routed repair
+mends weak drivers of long wires only on paths under 0.05 ns of setup, and
+the tree stage's repair works to a 0.34 ns margin, so neither touched them.
+The remedy is in the base: hold the decision cycle to its reserve in the tree
+stage's repair (a path group for the decision endpoints with 3 ns of margin)
+and lay out base and ECO revision again. Every other check run so far on the
+revision passed (frozen 8 of 8, clocks, electrical, gatesim, power and the
+rest); ``make -f flow/flow.mk eco-views`` passed (``out_valid`` 2.036 ns
+typical, 1.404 ns fast).
+
+Own checks of the ECO revision (``make -f flow/flow.mk -k frozen-base
+eco-floorplan eco-clock-tree eco-gate-sims``): frozen base passes (6 macros
+and 2 supply nets, 65,604 special shapes, match the base); floorplan open on
+the pending utilization; clock tree fails on clk skew 0.717 ns as on the
+base; scan shift and four-state pass.

@@ -17,7 +17,7 @@ chip must provide and what it receives is in
 [doc/integration.rst](doc/integration.rst), and the review findings with the
 tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
-**Status: release 1.0 (tag v1.0, commit 869fcfd) is the signed-off release: SIGNOFF PASS mpi_engine and SIGNOFF PASS mpi_engine_eco, 30 checks each with the release bars. Release 1.1, the base made ready for tapeout, has been built from an empty build folder, stage by stage, and its two revisions pass sign-off with the release bars after a record run, with every own check passing (branch `release-1.1`, commit 29aac91). The one clean `make signoff SIGNOFF_FLAGS=--release` from an empty build folder at a single commit has not been run, so release 1.1 is not tagged. Since then the solver chooses its partner with L (section Partner choice with L): that RTL passes its bench and is laid out again, base and ECO revision, with a clock-side ECO stage on the base's last four setup misses; its synthesis exceeds the size check (listed as pending) and the own clock-tree check fails on skew, so the head of `main` is not signed off.**
+**Status: release 1.0 (tag v1.0, commit 869fcfd) is the signed-off release: SIGNOFF PASS mpi_engine and SIGNOFF PASS mpi_engine_eco, 30 checks each with the release bars. Release 1.1, the base made ready for tapeout, has been built from an empty build folder, stage by stage, and its two revisions pass sign-off with the release bars after a record run, with every own check passing (branch `release-1.1`, commit 29aac91). The one clean `make signoff SIGNOFF_FLAGS=--release` from an empty build folder at a single commit has not been run, so release 1.1 is not tagged. Since then the solver chooses its partner with L (section Partner choice with L): that RTL passes its bench and is laid out again, base and ECO revision, with a clock-side ECO stage on the base's last four setup misses. The base passes every sign-off check but size (SIGNOFF OPEN); the ECO revision misses setup by 1.051 ns in the decision cycle, whose reserve the base did not keep; the synthesis exceeds the size check (listed as pending) and the own clock-tree check fails on skew, so the head of `main` is not signed off.**
 
 ## Partner choice with L
 
@@ -43,13 +43,16 @@ trials" and "Partner choice with L: layout" have the runs.
 | Base after the setup-skew stage | `--only parasitics,slack,clocks,electrical,corners`: all five pass, setup +0.064 ns, hold +0.042 ns |
 | Base sign-off (`signoff run signoff/mpi_engine.toml --record`) | SIGNOFF OPEN: 27 passed, size open (pending); setup +0.064 ns slow, hold +0.059 ns fast in func mode (+0.042 ns worst over both modes), clock slew 96.6 ps typical, port skew 0.069 ns, worst capacitance 294.4 fF (limit 300), power 106.57 mW, IR drop 0.127% VDD and 0.112% VSS, drc, lvs and rtl pass (3,147 s, 939 s, 1,782 s); the run wrote the base's figures into `runs/signoff.csv` |
 | Base, own checks | floorplan open (utilization pending); clock tree fails, clk skew 0.718 ns against 0.5, macros within 0.149 ns of their capture flops; power sources, scan shift (9 chains) and four-state pass; hand-off views pass (191 pins, 296 arcs a corner, `out_valid` 3.215/2.038/1.406 ns slow/typ/fast) |
+| ECO revision | made on the base (128 cells added, 20 removed, 0 moved; the edited netlist equals the patched synthesis at all 14,869 endpoints); sign-off: slack fails, setup -1.051 ns on 58 endpoints of the decision cycle (`kept_right17` to `sol_data[48]`), since the base left that path +1.096 ns rather than the 3 ns reserve for the change (three weak drivers on it, about 4 ns); frozen, clocks, electrical, gatesim, power and eco-views pass; own checks: frozen base, scan shift and four-state pass, clock tree fails on skew (0.717 ns) |
 
 The ECO scripts now edit two dominance tests in the decision cycle. The
 versions that edited the two lanes of the earlier solver run at 869fcfd
 (release 1.0) and 29aac91 (release 1.1's build), with the RTL of those
 commits.
 
-Open: the size check (1.0658e+05 logic cells against 93,000) and the
+Open: the ECO revision's setup (-1.051 ns in the decision cycle: the base
+must hold that cycle to its 3 ns reserve, then both revisions are laid out
+again); the size check (1.0658e+05 logic cells against 93,000) and the
 floorplan utilization (58.05%; the outline is the locked die area), both in
 `signoff/pending`; the own clock-tree check (clk skew 0.718 ns against 0.5
 ns on the base); the decision cycle's reserve; the base's route stage as
