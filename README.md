@@ -43,7 +43,7 @@ trials" and "Partner choice with L: layout" have the runs.
 | Base after the setup-skew stage | `--only parasitics,slack,clocks,electrical,corners`: all five pass, setup +0.064 ns, hold +0.042 ns |
 | Base sign-off (`signoff run signoff/mpi_engine.toml --record`) | SIGNOFF OPEN: 27 passed, size open (pending); setup +0.064 ns slow, hold +0.059 ns fast in func mode (+0.042 ns worst over both modes), clock slew 96.6 ps typical, port skew 0.069 ns, worst capacitance 294.4 fF (limit 300), power 106.57 mW, IR drop 0.127% VDD and 0.112% VSS, drc, lvs and rtl pass (3,147 s, 939 s, 1,782 s); the run wrote the base's figures into `runs/signoff.csv` |
 | Base, own checks | floorplan open (utilization pending); clock tree fails, clk skew 0.718 ns against 0.5, macros within 0.149 ns of their capture flops; power sources, scan shift (9 chains) and four-state pass; hand-off views pass (191 pins, 296 arcs a corner, `out_valid` 3.215/2.038/1.406 ns slow/typ/fast) |
-| ECO revision | made on the base (128 cells added, 20 removed, 0 moved; the edited netlist equals the patched synthesis at all 14,869 endpoints); sign-off: slack fails, setup -1.051 ns on 58 endpoints of the decision cycle (`kept_right17` to `sol_data[48]`), since the base left that path +1.096 ns rather than the 3 ns reserve for the change (three weak drivers on it, about 4 ns); frozen, clocks, electrical, gatesim, power and eco-views pass; own checks: frozen base, scan shift and four-state pass, clock tree fails on skew (0.717 ns) |
+| ECO revision | made on the base (128 cells added, 20 removed, 0 moved; the edited netlist equals the patched synthesis at all 14,869 endpoints); sign-off: slack fails, setup -1.051 ns on 58 endpoints of the decision cycle (`kept_right17` to `sol_data[48]`), since the base left that path +1.096 ns rather than the 3 ns reserve for the change (weak drivers on it: three `sg13g2_buf_1` in a chain, a `nor2_1` on 105 fF and an `inv_1` on 184 fF, about 4.1 ns); frozen, clocks, electrical, gatesim, power and eco-views pass; own checks: frozen base, scan shift and four-state pass, clock tree fails on skew (0.717 ns) |
 
 The ECO scripts now edit two dominance tests in the decision cycle. The
 versions that edited the two lanes of the earlier solver run at 869fcfd
@@ -55,10 +55,10 @@ must hold that cycle to its 3 ns reserve, then both revisions are laid out
 again); the size check (1.0658e+05 logic cells against 93,000) and the
 floorplan utilization (58.05%; the outline is the locked die area), both in
 `signoff/pending`; the own clock-tree check (clk skew 0.718 ns against 0.5
-ns on the base); the decision cycle's reserve; the base's route stage as
-committed now has no setup repair in the rounds, so a rebuild from an empty
-folder is not the database signed off here (run record "Partner choice with
-L: layout"); and a horizontal edge, which the rules discard in two whole rows
+ns on the base); the base's route stage as committed has no setup repair in
+the rounds and a setup-skew step, so a rebuild from an empty folder is not
+the database judged here, whose rounds sized cells and were stopped after the
+second (run record "Partner choice with L: layout"); and a horizontal edge, which the rules discard in two whole rows
 (design review, finding PC1).
 
 ## Release 1.1 in progress
