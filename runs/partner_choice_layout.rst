@@ -254,10 +254,14 @@ mends weak drivers of long wires only on paths under 0.05 ns of setup, and
 the tree stage's repair works to a 0.34 ns margin, so neither touched them.
 The remedy is in the base: hold the decision cycle to its reserve in the tree
 stage's repair (a path group for the decision endpoints with 3 ns of margin)
-and lay out base and ECO revision again. Every other check run so far on the
-revision passed (frozen 8 of 8, clocks, electrical, gatesim, power and the
-rest); ``make -f flow/flow.mk eco-views`` passed (``out_valid`` 2.036 ns
-typical, 1.404 ns fast).
+and lay out base and ECO revision again. The run ended SIGNOFF FAIL: 27
+passed, slack failed, size open; lock, rebuilt, levels, faults and record not
+applicable. Every other check passed, among them frozen 8 of 8, clocks 16 of
+16, electrical 19 of 19, gatesim, lvs, rtl and drc (3,206 s); hold +0.041 ns,
+power 106.62 mW. Its recorded figures stay in the copy: ``runs/signoff.csv``
+keeps release 1.1's figures for the ECO revision. ``make -f flow/flow.mk
+eco-views`` passed (``out_valid`` 3.213, 2.036 and 1.404 ns at the slow,
+typical and fast corners).
 
 Own checks of the ECO revision (``make -f flow/flow.mk -k frozen-base
 eco-floorplan eco-clock-tree eco-gate-sims``): frozen base passes (6 macros

@@ -51,7 +51,7 @@ L base    2c88004    routed (i)    -0.693      -13.9     +0.044      0         0
 L base 2  5c5c131    tree (j)      +0.163      0         not read    0         none  3.899        106,581
 L base 2  2525fa4    routed (k)    -0.248      -0.645    +0.042      0         0     3.899        106,580
 L base 2  6a3d680    routed (l)    +0.064      0         +0.042      0         0     3.899        106,580
-L ECO     4802d7d    routed (m)    -1.051      -34.19    not read    none      0     3.899        106,700
+L ECO     4802d7d    routed (m)    -1.051      -34.19    +0.041      none      0     3.899        106,700
 ========  =========  ============  ==========  ========  ==========  ========  ====  ===========  ===========
 
 \(a) the working tree shortly before ad3dd6e, solver in the straight form.
@@ -90,7 +90,8 @@ parasitics, slack, clocks, electrical and corners checks; the whole sign-off run
 on it then gave SIGNOFF OPEN (27 passed, size open).
 \(m) the ECO revision made on (l) by the ECO stage of 6a3d680, its last check run
 again as 4802d7d has it; sign-off's slack check, 58 endpoints of the decision
-cycle; logic cells are sign-off's count (1.067e+05).
+cycle; the whole sign-off run gave SIGNOFF FAIL (27 passed, slack failed, size
+open); logic cells are sign-off's count (1.067e+05).
 
 Records:
 

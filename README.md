@@ -43,7 +43,7 @@ trials" and "Partner choice with L: layout" have the runs.
 | Base after the setup-skew stage | `--only parasitics,slack,clocks,electrical,corners`: all five pass, setup +0.064 ns, hold +0.042 ns |
 | Base sign-off (`signoff run signoff/mpi_engine.toml --record`) | SIGNOFF OPEN: 27 passed, size open (pending); setup +0.064 ns slow, hold +0.059 ns fast in func mode (+0.042 ns worst over both modes), clock slew 96.6 ps typical, port skew 0.069 ns, worst capacitance 294.4 fF (limit 300), power 106.57 mW, IR drop 0.127% VDD and 0.112% VSS, drc, lvs and rtl pass (3,147 s, 939 s, 1,782 s); the run wrote the base's figures into `runs/signoff.csv` |
 | Base, own checks | floorplan open (utilization pending); clock tree fails, clk skew 0.718 ns against 0.5, macros within 0.149 ns of their capture flops; power sources, scan shift (9 chains) and four-state pass; hand-off views pass (191 pins, 296 arcs a corner, `out_valid` 3.215/2.038/1.406 ns slow/typ/fast) |
-| ECO revision | made on the base (128 cells added, 20 removed, 0 moved; the edited netlist equals the patched synthesis at all 14,869 endpoints); sign-off: slack fails, setup -1.051 ns on 58 endpoints of the decision cycle (`kept_right17` to `sol_data[48]`), since the base left that path +1.096 ns rather than the 3 ns reserve for the change (weak drivers on it: three `sg13g2_buf_1` in a chain, a `nor2_1` on 105 fF and an `inv_1` on 184 fF, about 4.1 ns); frozen, clocks, electrical, gatesim, power and eco-views pass; own checks: frozen base, scan shift and four-state pass, clock tree fails on skew (0.717 ns) |
+| ECO revision | made on the base (128 cells added, 20 removed, 0 moved; the edited netlist equals the patched synthesis at all 14,869 endpoints); sign-off: slack fails, setup -1.051 ns on 58 endpoints of the decision cycle (`kept_right17` to `sol_data[48]`), since the base left that path +1.096 ns rather than the 3 ns reserve for the change (weak drivers on it: three `sg13g2_buf_1` in a chain, a `nor2_1` on 105 fF and an `inv_1` on 184 fF, about 4.1 ns); SIGNOFF FAIL, 27 passed (frozen, clocks, electrical, gatesim, lvs, rtl, drc among them), slack failed, size open; hold +0.041 ns, power 106.62 mW; eco-views pass; own checks: frozen base, scan shift and four-state pass, clock tree fails on skew (0.717 ns) |
 
 The ECO scripts now edit two dominance tests in the decision cycle. The
 versions that edited the two lanes of the earlier solver run at 869fcfd
