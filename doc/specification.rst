@@ -152,8 +152,8 @@ surfaces. The candidates are
 * R, the raw right neighbor (x+1, r),
 * AR, the resolved value of the pixel above and to the right (x+1, r-1).
 
-The parameter ``NUM_CANDIDATES`` (2 to 4, default 3) selects {L, A},
-{L, A, R} or {L, A, R, AR}. A resolved value carries a discard flag (see
+In the RTL, ``NUM_CANDIDATES`` is 3 (L, A and R). The reference model also
+takes 2 ({L, A}) and 4 ({L, A, R, AR}). A resolved value carries a discard flag (see
 Decision). A candidate is absent when
 
 * L: x = 0, or the resolved value of (x-1, r) is flagged discarded,
@@ -219,9 +219,6 @@ stops there. When no pair qualifies there is no partner. The test asks only
 whether the larger share of z reaches T, and it does not depend on the
 dominance rule. Under the base revision's rule the larger numerator is the
 dominant one, so a qualifying pair is always resolved.
-
-The RTL is built for ``NUM_CANDIDATES`` = 3, so it judges at most the pairs
-(L, A) and (L, R). The model keeps 2 to 4.
 
 As an example, take a vertical edge between F = (1000, 0, 1000, 0) and
 B = (0, 1000, 0, 1000) whose mixed column holds z = 0.6 F + 0.4 B
