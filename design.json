@@ -43,7 +43,8 @@
       "+test=settings",
       "+test=solver_corners",
       "+test=scenes",
-      "+test=mixed_edges"
+      "+test=mixed_edges",
+      "+test=horizontal_edges"
     ]
   },
   "spec": "doc/specification.rst",

@@ -183,13 +183,23 @@ which is why a negative value can reach -2048.
 Partner choice
 ~~~~~~~~~~~~~~
 
-The partner P is the first non-left candidate whose pair with L can resolve
-the pixel. Without L (column 0, or the left neighbor discarded) there is no
-partner. Otherwise the present non-left candidates are visited in an order
-led by the largest projection of z, and each visited pair (L, c) is judged
-on its own.
+An edge pixel is judged over pairs of its present candidates and, where no
+pair explains its return, over single candidates. The first pair or single
+candidate that qualifies decides the pixel, in this order:
 
-The visit starts with the candidate P0 that the projection picks:
+1. the pairs (L, c) of L with each present non-left candidate c, in the
+   visit order below;
+2. L alone;
+3. the pairs (K, c), where K is the first present non-left candidate in the
+   order A, R, AR and c each later present one in that order;
+4. each present non-left candidate alone, in the order A, R, AR.
+
+Steps 1 and 2 need L. Steps 3 and 4 judge the pixel as if it had no L: a
+pixel without L (column 0, or the left neighbor discarded) starts there, and
+a pixel with L goes on to them when nothing in steps 1 and 2 qualifies. In
+the RTL, step 1 judges (L, A) and (L, R), and step 3 the pair (A, R).
+
+The visit of step 1 starts with the candidate P0 that the projection picks:
 
 1. Let m_p be the largest of dot(z, z) and dot(c, c) over the present
    non-left candidates c. Let s_p = max(0, msb(m_p) - 10).
@@ -206,19 +216,31 @@ multiplication, with ties going to the earlier candidate. P0 is visited
 first, if it exists, and the other present non-left candidates follow in the
 order A, R, AR. A candidate with b_c <= 0 is visited too, just never first.
 
-For each visited candidate c, the terms of the pair (L, c) are formed as
-section Normal equations gives them, with c in place of P. The pair
-qualifies when
+For a pair (K, c), with K = L in step 1, the terms are formed as section
+Normal equations gives them, with K in place of L and c in place of P. The
+pair qualifies when
 
 * det > 0,
-* n_L + n_c > 0, and
-* 256 max(n_L, n_c) >= T (n_L + n_c), with T the 8-bit ``THRESHOLD``.
+* n_K + n_c > 0, and
+* 256 max(n_K, n_c) >= T (n_K + n_c), with T the 8-bit ``THRESHOLD``.
 
-The first candidate whose pair qualifies becomes the partner P, and the visit
-stops there. When no pair qualifies there is no partner. The test asks only
-whether the larger share of z reaches T, and it does not depend on the
-dominance rule. Under the base revision's rule the larger numerator is the
-dominant one, so a qualifying pair is always resolved.
+The test asks only whether the larger share of z reaches T, and it does not
+depend on the dominance rule. Under the base revision's rule the larger
+numerator is the dominant one, so a qualifying pair is always resolved.
+
+A single candidate c (L in step 2) qualifies when it alone explains z, that
+is when z is a positive multiple of c at the solver's precision. With
+s = max(0, msb(max(dot(c, c), dot(z, z))) - 10), G_cc = dot(c, c) >> s,
+G_zz = dot(z, z) >> s and b_c = dot(c, z) >>> s, it qualifies when
+
+* dot(c, z) > 0, and
+* G_cc G_zz < (b_c + 1)^2 (23-bit unsigned products).
+
+The floors of the scaling can leave an exact multiple with
+G_cc G_zz - b_c b_c as large as 2 b_c, which the second test allows. Its
+weight share is then 100%, which reaches every T. A pure pixel beside an
+edge, whose candidates are all its own surface, has only singular pairs and
+is decided here.
 
 As an example, take a vertical edge between F = (1000, 0, 1000, 0) and
 B = (0, 1000, 0, 1000) whose mixed column holds z = 0.6 F + 0.4 B
@@ -241,11 +263,21 @@ pixel is resolved to F. Had the partner been chosen by projection alone, this
 pixel would be discarded, and the column would alternate between discarded
 and resolved rows.
 
+As a second example, take a horizontal edge with F in rows 0 to 2 and B in
+rows 3 to 5, every pixel of rows 2 and 3 an edge pixel, T = 128. Pixel
+(0, 2) has no L, A = F and R = F, so the pair (A, R) is singular (step 3),
+and A alone explains z = F (step 4): the pixel is resolved to A. Every later
+pixel of row 2 has L = A = R = F, and L alone explains z (step 2). Pixel
+(0, 3) has A = F and R = B, so the pair (A, R) gives R a share of 100%
+(step 3). Its right neighbor is then the L of pixel (1, 3) and equals z, so
+the pair (L, A) gives L a share of 100% (step 1), and so on along the row.
+
 Normal equations
 ~~~~~~~~~~~~~~~~
 
-The terms are formed for each visited pair (L, c) of the partner choice,
-with c in place of P, and the decision uses those of the partner P. Let
+The terms are formed for each visited pair of the partner choice, with its
+first member in place of L and its second in place of P, and the decision
+uses those of the qualifying pair. Let
 m = max(dot(L, L), dot(P, P), dot(z, z)) and s = max(0, msb(m) - 10). The
 scaled terms are
 
@@ -276,21 +308,24 @@ Decision
 For each pixel, in this order:
 
 1. A pixel that is not an edge pixel keeps its raw phasor, class plain.
-2. An edge pixel without L or without a qualifying candidate (section
-   Partner choice) is discarded. The partner's pair therefore has det > 0
-   and n_L + n_P > 0.
-3. The dominant candidate D is L when n_L > n_P and P otherwise.
-4. D is kept when 256 n_D >= T (n_L + n_P), with T the 8-bit ``THRESHOLD``.
-   The pixel is then classed resolved and its resolved value is D's phasor.
+2. An edge pixel for which nothing in section Partner choice qualifies is
+   discarded.
+3. For a qualifying pair (K, c), the dominant candidate D is K when
+   n_K > n_c and c otherwise. D is kept when 256 n_D >= T (n_K + n_c). The
+   pixel is then classed resolved and its resolved value is D's phasor.
    Otherwise it is discarded.
+4. A qualifying single candidate is kept. The pixel is classed resolved and
+   its resolved value is that candidate's phasor.
 
 A discarded pixel keeps its raw phasor as its resolved value, classed
 discarded, and its resolved value is flagged discarded. A plain or resolved
-pixel's flag is clear. When D is L, the pixel copies L's value and flag.
+pixel's flag is clear. When the kept candidate is L, the pixel copies L's
+value and flag.
 
-The resolved value of a pixel is therefore its raw phasor (choice RAW), its
-partner (choice P) or its left neighbor's resolved value (choice L). Pixel 0
-of every row has choice RAW whatever its class, because it has no L.
+The resolved value of a pixel is therefore its raw phasor (choice RAW), a
+non-left candidate (choice P, with A or R) or its left neighbor's resolved
+value (choice L). Pixel 0 of every row never has choice L, because it has no
+L.
 
 The recurrence
 ~~~~~~~~~~~~~~
@@ -304,18 +339,34 @@ The RTL breaks the loop by speculation. For pixel x+1, L is one of four
 sources: z_x (the raw phasor of pixel x, choice RAW), A_x or R_x (its partner,
 choice P with A or R), or L_x (the resolved value of pixel x-1, choice L).
 For every source the solver solves both pairs, (L, A) and (L, R) of pixel
-x+1, and keeps the first pair that qualifies in the projection's order, so
-each source ends in one pair outcome before the decision. An outcome holds
-the pair's qualification, the two threshold tests, n_L - n_P and n_P, and
-which candidate was kept.
+x+1, and L alone. Each source keeps the first pair that qualifies in the
+projection's order, else L alone when it qualifies, else the outcome without
+L, so each source ends in one outcome before the decision. An outcome holds
+the qualification, the two threshold tests, n_L - n_P and n_P, and which
+candidate was kept.
+
+The outcome without L (steps 3 and 4 of the partner choice) does not depend
+on the recurrence. A fourth back end solves the pair (A, R) of pixel x+1 with
+A in the place of L, from the self and z products that the front end has
+already formed. Its G_LP, A with R, is the front lane's product of A with z
+of the next pixel, one cycle after the back end of the A source takes it, so
+the outcome without L is decided in cycle 16. Two small units form
+G_zz G_cc - b_c^2 for c = A and R at their own shift, which tells whether A
+or R alone explains z. The dominance test of the pair (A, R) is taken ahead
+as well, so the outcome reaches the decision as a kept partner A or R with
+n_L - n_P = -1 and n_P = 0, which both revisions' tests leave with the
+partner. L alone is marked the same way, as L kept with n_L - n_P = 1 and
+n_P = 0. A pixel in column 0, and a pixel whose left neighbor was discarded,
+takes the outcome without L.
 
 * z_x and A_x are known many cycles ahead. The front lane multiplies each
   with A, R and z of pixel x+1 (A_x in the first cycle of the slot, z_x in
   the second), and its three dot products serve both passes.
 * R_x is z of pixel x+1 itself. With L = z, b_L = G_LL and G_LP = b_P, so
-  n_P = 0 and n_L = det, and the pair qualifies with L dominant exactly when
-  det(z, c) > 0. Two small units form G_zz G_cc - b_c^2 at each pair's own
-  shift, and no dot product is needed.
+  n_P = 0 and n_L = det, and a pair qualifies with L dominant exactly when
+  det(z, c) > 0. Otherwise L alone explains z, unless z is 0. This source
+  therefore keeps L whenever z is not 0, and takes the outcome without L
+  otherwise. No dot product is needed.
 * L_x sits in the resolved register three cycles before the decision of
   pixel x+1. The branch multiplies each of the register's next values (its
   kept value, A_(x-1) and z_(x-1)) with A of pixel x+1 in the first cycle and
@@ -326,13 +377,16 @@ which candidate was kept.
   there by the same select. The self product G_LL travels with the resolved
   value.
 
-Three back ends solve the pairs. Each takes three cycles: the scale shift
+Four back ends solve the pairs. Each takes three cycles: the scale shift
 with the sums G_PP - G_LP, G_LL - G_LP, G_PP + G_LP and G_LL + G_LP, then
 the products and numerators, then the threshold tests. One back end takes
-the A source, with A in one cycle and R in the next. The other two take A
-and R together, for the raw source in one cycle and for the resolved
-register in the next, which is the latest cycle that the register's terms
-allow. Each pair's outcome is registered as it leaves its back end.
+the A source, with A in one cycle and R in the next. Two take A and R
+together, for the raw source in one cycle and for the resolved register in
+the next, which is the latest cycle that the register's terms allow. The
+fourth takes the pair (A, R). Each pair's outcome is registered as it leaves
+its back end. L alone is judged by two more small units beside the back
+ends, in the same three cycles, one for the A source and one for the raw
+source and the resolved register.
 
 The dot products of L with the candidates, and the scale shift after them,
 do not fit one cycle together, so the lanes form the dot products one cycle
@@ -349,32 +403,40 @@ The cycles of pixel x+1 are counted by its stage valids, so the decision is
 in cycle 17 and pixel x is two cycles ahead.
 
 =====  ==============================  ==================================  ==============================
-Cycle  Front lane and A source         Raw source and resolved register    R source and choice
+Cycle  Front lane and A source         Raw source and resolved register    Without L and choice
 =====  ==============================  ==================================  ==============================
 11     dot products of A_x
 12     dot products of z_x; shift of   branch dot products with A
-       (A_x, A)
-13     shift of (A_x, R); products     shift of both raw pairs; branch     det units scale
-       of (A_x, A)                     dot products with R
-14     products of (A_x, R); tests     products of both raw pairs; shift   det products
-       of (A_x, A)                     of both register pairs (choice of
+       (A_x, A) and of A_x alone
+13     shift of (A_x, R); products     shift of both raw pairs and of      det units scale
+       of (A_x, A) and of A_x alone    z_x alone; branch dot products
+                                       with R
+14     products of (A_x, R); tests     products of both raw pairs and of   shift of (A, R); det
+       of (A_x, A) and of A_x alone    z_x alone; shift of both register   products
+                                       pairs and of L_x alone (choice of
                                        x-1 selects)
-15     tests of (A_x, R)               tests of both raw pairs; products   det compare; choice of x
-                                       of both register pairs              registered
-16                                     tests of both register pairs        pair and source select of
-                                                                           the raw, A and R sources
+15     tests of (A_x, R)               tests of both raw pairs and of z_x  products of (A, R); det
+                                       alone; products of both register    compare; choice of x
+                                       pairs and of L_x alone              registered
+16                                     tests of both register pairs and    tests of (A, R); outcome
+                                       of L_x alone; fallback of the       without L decided; outcome
+                                       register's source                   select of the raw, A and R
+                                                                           sources, and without L
 17     decision                        decision                            decision
 =====  ==============================  ==================================  ==============================
 
 The choice of pixel x is registered one cycle before the decision of pixel
-x+1, and every source except the resolved register has its pairs by then.
-So in cycle 16 the pair choice of the raw and A sources and the select among
-raw, A and R by the choice of pixel x are taken into one register. The
-decision cycle keeps only what must stay in the loop: the pair choice of the
-resolved register's source, the sign and zero test of n_L - n_P on that
-pair and on the early register, the select of the two by choice L, the
-threshold bit of the selected side, and the fan-out of the choice to the
-resolved register. That register holds its value for choice L through its
+x+1, and every source except the resolved register has its outcome by then.
+So in cycle 16 the outcome choice of the raw and A sources and the select
+among raw, A, R and the outcome without L by the choice of pixel x are taken
+into one register. Where the resolved register's first pair does not
+qualify, its register holds that source's fallback instead, which the pair
+choice keeps unless the second pair qualifies. The decision cycle keeps only
+what must stay in the loop: the pair choice of the resolved register's
+source, the sign and zero test of n_L - n_P on that pair and on the early
+register, the select of the two by choice L (registered as choice L outside
+column 0), the threshold bit of the selected side, and the fan-out of the
+choice to the resolved register. That register holds its value for choice L through its
 own clock gate, and otherwise loads z, A or R of the pixel. The branch gets
 its own copy of the choice for one cycle. A decision in the cycle before a
 raw pass could only come from a previous row at odd spacing, and it is not
@@ -384,10 +446,11 @@ restructured and the straight form match the model cycle for cycle.
 Dominance rule change
 ~~~~~~~~~~~~~~~~~~~~~
 
-A functional change to step 3 is prepared as an engineering change order on
-the routed base revision, which ships without it. In the changed rule, L
-wins ties (n_L >= n_P), and when ``CTRL.LEFT_BIAS`` is set, L also wins when
-n_L + (n_P >>> 3) >= n_P. The partner is chosen as in the base revision,
+A functional change to step 3 of the decision is prepared as an engineering
+change order on the routed base revision, which ships without it. In the
+changed rule, for a pair with L (step 1 of the partner choice), L wins ties
+(n_L >= n_P), and when ``CTRL.LEFT_BIAS`` is set, L also wins when
+n_L + (n_P >>> 3) >= n_P. A pair without L keeps the base revision's rule. The partner is chosen as in the base revision,
 since its qualification does not look at the dominance rule, and the change
 only decides which candidate of the chosen pair dominates. When L dominates
 by the bias with its own share below T, the pixel is discarded, and no
@@ -497,8 +560,11 @@ slot, and writes the resolved value of row r in the second cycle, after the
 decision. The word passes the capture flops at the macro pins and then the
 half select into an output register beside the solver, four cycles after the
 read, where it serves as AR of pixel x and one slot later as A of pixel x+1.
-Column 0 is never read, because pixel 0 has no left neighbor and is never
-resolved. An address is written only after both its reads. The next row reads
+Column 0 is not read. Pixel 0's A would need a read in the slot ahead of it,
+which is the slot of pixel W-1 of the row above, and in a row of fewer than 9
+pixels that slot comes before the row's own pixel 0 is written. The resolved
+value of pixel 0 is therefore also held in a register, which loads the output
+register two cycles after the read of pixel 0 of the next row. An address is written only after both its reads. The next row reads
 it again P - 17 cycles after it was written, which the 32 cycles of minimum
 blanking keep at 2W + 15 or more.
 

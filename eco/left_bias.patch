@@ -79,7 +79,7 @@ Dominance rule change: left wins ties, and with CTRL.LEFT_BIAS also within an ei
      .sol_eol       (sol_eol),
 --- a/rtl/unmix_solver.sv
 +++ b/rtl/unmix_solver.sv
-@@ -25,6 +25,7 @@
+@@ -26,6 +26,7 @@
    input  logic          edge_valid,
    input  logic          edge_flag,
    input  logic [7:0]    frm_threshold,
@@ -87,7 +87,7 @@ Dominance rule change: left wins ties, and with CTRL.LEFT_BIAS also within an ei
  
    output logic          sol_valid,
    output logic          sol_sof,
-@@ -912,6 +913,8 @@
+@@ -1022,6 +1023,8 @@
    (* keep *) logic signed [20:0] kept_partner;
    (* keep *) logic           kept_dominant;
    (* keep *) logic           early_dominant;
@@ -96,8 +96,8 @@ Dominance rule change: left wins ties, and with CTRL.LEFT_BIAS also within an ei
    logic [OUTCOME_WIDTH:0]    selected;
    logic                      left_dominant;
    logic                      qualified;
-@@ -924,8 +927,12 @@
-   assign kept_pair = kept_right17 ? {1'b1, kept17[1]} : {1'b0, kept17[0]};
+@@ -1034,8 +1037,12 @@
+   assign kept_pair = kept_right17 ? {1'b1, kept_second17} : kept_first17;
    assign kept_difference = kept_pair[45:21];
    assign kept_partner = kept_pair[20:0];
 -  assign kept_dominant = kept_difference > 0;
@@ -109,5 +109,5 @@ Dominance rule change: left wins ties, and with CTRL.LEFT_BIAS also within an ei
 +  assign kept_dominant = ~kept_difference[24] | (frm_left_bias & ~kept_biased[25]);
 +  assign early_dominant = ~early17[45] | (frm_left_bias & ~early_biased[25]);
  
-   assign selected = choice_left ? kept_pair : early17;
-   assign left_dominant = choice_left ? kept_dominant : early_dominant;
+   assign selected = kept_select17 ? kept_pair : early17;
+   assign left_dominant = kept_select17 ? kept_dominant : early_dominant;

@@ -13,7 +13,6 @@ DIFFERENCE_WIDTH = 25
 PARTNER_WIDTH = 21
 
 # Outcome of a pair: qualified, L kept, partner kept, n_L - n_P, n_P >>> 3
-OUTCOME_WIDTH = 49
 DIFFERENCE_LOW = PARTNER_WIDTH
 
 # Sides of the decision, each with its own dominance test: the operand nets by their names
@@ -22,14 +21,12 @@ SIDES = {
     "kept": {
         "difference": [f"u_solver.kept_difference[{bit}]" for bit in range(DIFFERENCE_WIDTH)],
         "partner_eighth": [f"u_solver.kept_partner[{bit}]" for bit in range(PARTNER_WIDTH)],
-        "register": "u_solver.kept17",
-        "pairs": 2,
+        "registers": ["u_solver.kept_first17", "u_solver.kept_second17"],
     },
     "early": {
         "difference": [f"u_solver.early17[{DIFFERENCE_LOW + bit}]" for bit in range(DIFFERENCE_WIDTH)],
         "partner_eighth": [f"u_solver.early17[{bit}]" for bit in range(PARTNER_WIDTH)],
-        "register": "u_solver.early17",
-        "pairs": 1,
+        "registers": ["u_solver.early17"],
     },
 }
 READ_FLOP = "u_regs.core_rdata[2]$_SDFF_PN0_"
@@ -312,13 +309,12 @@ def main():
     stimulus = Stimulus(args.seed)
     operand_flops = []
     for side, spec in SIDES.items():
-        for pair in range(spec["pairs"]):
+        for register in spec["registers"]:
             differences, partners = operand_words()
-            low = pair * OUTCOME_WIDTH
-            fields = list(zip(range(low + DIFFERENCE_LOW, low + DIFFERENCE_LOW + DIFFERENCE_WIDTH), pack(differences, DIFFERENCE_WIDTH)))
-            fields += list(zip(range(low, low + PARTNER_WIDTH), pack(partners, PARTNER_WIDTH)))
+            fields = list(zip(range(DIFFERENCE_LOW, DIFFERENCE_LOW + DIFFERENCE_WIDTH), pack(differences, DIFFERENCE_WIDTH)))
+            fields += list(zip(range(PARTNER_WIDTH), pack(partners, PARTNER_WIDTH)))
             for bit, bits in fields:
-                name = f"{spec['register']}[{bit}]$_DFF_P_"
+                name = f"{register}[{bit}]$_DFF_P_"
                 stimulus.flops[name] = bits
                 operand_flops.append(name)
     stimulus.flops[BIAS_FLOP] = random.getrandbits(WIDTH)

@@ -29,10 +29,11 @@ proc registers {prefix names} {
 }
 set units {u_solver.g_unit[1] u_solver.g_unit[2]}
 set choice [registers u_solver {choice_left$_DFF_P_ choice_above$_DFF_P_ choice_right$_DFF_P_ choice_raw$_DFF_P_}]
-set sides [registers u_solver {kept17[*]$_DFF_P_ early17[*]$_DFF_P_ kept_right17$_DFF_P_}]
+set sides [registers u_solver {kept_first17[*]$_DFF_P_ kept_second17[*]$_DFF_P_ early17[*]$_DFF_P_
+    kept_right17$_DFF_P_ kept_select17$_DFF_P_}]
 set early_sources [registers u_solver {raw16[*]$_DFF_P_ above_first15[*]$_DFF_P_ above_second16[*]$_DFF_P_
-    right_wins16$_DFF_P_ right_first15$_DFF_P_}]
-set kept_side [registers u_solver {kept17[*]$_DFF_P_}]
+    raw_alone16$_DFF_P_ above_alone15$_DFF_P_ above_alone16$_DFF_P_ right_alone16$_DFF_P_
+    right_first15$_DFF_P_}]
 set early_side [registers u_solver {early17[*]$_DFF_P_}]
 set resolved [registers u_solver {sol_data[*]$_DFF_P_}]
 set resolved_self [registers u_solver {res_self[*]$_DFF_P_}]
@@ -43,6 +44,8 @@ set stage1_names {g_lp1[*]$_DFF_P_ b_l1[*]$_DFF_P_ g_ll1[*]$_DFF_P_ g_pp1[*]$_DF
 set stage2_names {gll_gpp2[*]$_DFF_P_ glp_glp2[*]$_DFF_P_ n_p2[*]$_DFF_P_ n_sum2[*]$_DFF_P_ n_difference2[*]$_DFF_P_}
 set stage1 [concat {*}[lmap unit $units {registers $unit $stage1_names}]]
 set stage2 [concat {*}[lmap unit $units {registers $unit $stage2_names}]]
+set early_sources [concat $early_sources [registers {u_solver.g_unit[3]} $stage2_names]]
+set kept_side [registers u_solver {kept_first17[*]$_DFF_P_ kept_second17[*]$_DFF_P_}]
 
 # Loop stages: name, start registers (empty for any) and end registers
 # The resolved register is named after the output it drives (sol_data). Choice L stops

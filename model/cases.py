@@ -976,13 +976,22 @@ def scenes(rule=BASE):
     return case
 
 
+# Edge scenes: reset edge and range settings, T = 128 and every depth confident
+EDGE_SCENE = (5000, 0xFFFF, 0)
+
+
+def edge_scene_settings(width, height, period):
+    range_scale, unwrap_tol, conf_min = EDGE_SCENE
+    return {"width": width, "height": height, "period": period, "ctrl": 1, "threshold": 128,
+            "edge": edge_setting(96, 512), "range_scale": range_scale,
+            "confidence": confidence_setting(unwrap_tol, conf_min)}
+
+
 def mixed_edges(rule=BASE):
     case = Case("mixed_edges", rule=rule)
     width, height, period = 16, 6, 64
-    range_scale, unwrap_tol, conf_min = 5000, 0xFFFF, 0
-    settings = {"width": width, "height": height, "period": period, "ctrl": 1, "threshold": 128,
-                "edge": edge_setting(96, 512), "range_scale": range_scale,
-                "confidence": confidence_setting(unwrap_tol, conf_min)}
+    range_scale, unwrap_tol, conf_min = EDGE_SCENE
+    settings = edge_scene_settings(width, height, period)
 
     # Foreground, background and the mixed column between them
     # The first pair is a vertical edge of orthogonal surfaces, z = 0.6 F + 0.4 B. Below row 0 the
@@ -1004,6 +1013,34 @@ def mixed_edges(rule=BASE):
         outcome = depth(front, RESOLVED, range_scale, conf_min, unwrap_tol)
         for r in range(height):
             case.require(placement, mixed, r, outcome)
+    return case
+
+
+def horizontal_edges(rule=BASE):
+    case = Case("horizontal_edges", rule=rule)
+    width, height, period = 16, 6, 64
+    range_scale, unwrap_tol, conf_min = EDGE_SCENE
+    settings = edge_scene_settings(width, height, period)
+
+    # Horizontal edge, then a step
+    # Every pixel of rows 2 and 3 of the edge is an edge pixel, and in the step columns 7 to 15
+    # of those rows are. Pixel 0 of each row has no L and every pair of row 2 is singular, so
+    # these pixels need the pair (A, R) or a single candidate.
+    front, back = (1000, 0, 1000, 0), (0, 1000, 0, 1000)
+    edge = [[front] * width for _ in range(3)] + [[back] * width for _ in range(3)]
+    step = [[front] * width for _ in range(3)] + [[front] * 8 + [back] * 8 for _ in range(3)]
+    scenes = ((edge, 0), (step, 7))
+    placements = sequence(case, 0, [(image, period, settings) for image, _ in scenes])
+
+    # Required outcome of rows 2 and 3
+    # Every edge pixel of both rows must be resolved to its own surface. In the step, columns 0 to
+    # 6 are clear of the edge and stay plain. The outcome is fixed here, so a partner rule that
+    # discards these pixels stops the generation.
+    for placement, (image, first_edge) in zip(placements, scenes):
+        for r in (2, 3):
+            for x in range(width):
+                cls = RESOLVED if x >= first_edge else PLAIN
+                case.require(placement, x, r, depth(image[r][x], cls, range_scale, conf_min, unwrap_tol))
     return case
 
 
@@ -1077,7 +1114,7 @@ def left_bias(case, start, anchor=FIRST_ACCESS):
 
 
 BUILDERS = (workload, core_reset, apb_reset, borders, short_frames, contract, settings,
-            solver_corners, scenes, mixed_edges)
+            solver_corners, scenes, mixed_edges, horizontal_edges)
 
 
 def generate(directory=CASE_DIR, report=True, rule=BASE):
@@ -1087,10 +1124,10 @@ def generate(directory=CASE_DIR, report=True, rule=BASE):
         edges, stats = case.save(directory)
         total += edges
         if report:
-            print(f"{case.name:15s} {edges:7d} edges  plain {stats[PLAIN]:6d}  resolved {stats[RESOLVED]:5d}"
+            print(f"{case.name:16s} {edges:7d} edges  plain {stats[PLAIN]:6d}  resolved {stats[RESOLVED]:5d}"
                   f"  discarded {stats[DISCARDED]:5d}  invalid {stats['invalid']:4d}")
     if report:
-        print(f"{'total':15s} {total:7d} edges")
+        print(f"{'total':16s} {total:7d} edges")
     return total
 
 

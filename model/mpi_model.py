@@ -105,7 +105,8 @@ def choose_partner(z, present):
 
 # Partner rules
 # FALLBACK is the engine's rule. PROJECTION (the projection's choice alone), RESIDUAL and
-# FIRST_KEPT stay selectable for the partner study, per call or through PARTNER_RULE.
+# FIRST_KEPT stay selectable for the partner study, per call or through PARTNER_RULE. They judge
+# only pairs with L and discard a pixel without L.
 PROJECTION = "projection"
 RESIDUAL = "residual"
 FIRST_KEPT = "first_kept"
@@ -114,12 +115,30 @@ PARTNER_RULES = (PROJECTION, RESIDUAL, FIRST_KEPT, FALLBACK)
 PARTNER_RULE = FALLBACK
 
 
-def pair_qualifies(z, left, c, threshold):
-    """True when the pair (L, c) is regular and its larger Cramer numerator holds a share of at least T."""
-    terms = normal_equations(z, left, c)
-    n_l, n_c, det = terms["n_L"], terms["n_P"], terms["det"]
-    total = n_l + n_c
-    return det > 0 and total > 0 and 256 * max(n_l, n_c) >= threshold * total
+def pair_qualifies(z, first, second, threshold):
+    """True when the pair is regular and its larger Cramer numerator holds a share of at least T."""
+    terms = normal_equations(z, first, second)
+    n_first, n_second, det = terms["n_L"], terms["n_P"], terms["det"]
+    total = n_first + n_second
+    return det > 0 and total > 0 and 256 * max(n_first, n_second) >= threshold * total
+
+
+def single_qualifies(z, c):
+    """True when z is a positive multiple of c at the solver's precision.
+
+    The floors of the scaling can leave an exact multiple with det up to 2 b_c, so the test
+    G_cc G_zz < (b_c + 1)^2 allows that much.
+    """
+    b = dot(c, z)
+    s = scale_shift(max(dot(c, c), dot(z, z)))
+    g_cc, g_zz, b_c = dot(c, c) >> s, dot(z, z) >> s, b >> s
+    return b > 0 and g_cc * g_zz < (b_c + 1) * (b_c + 1)
+
+
+def pairs_without_left(present):
+    """Pairs of the first present non-left candidate with each later one."""
+    others = [name for name in PARTNER_ORDER if name in present]
+    return [(others[0], name) for name in others[1:]]
 
 
 def qualified_partner(z, present, threshold, rule=FALLBACK):
@@ -227,29 +246,75 @@ def solve_pixel(z, cands, threshold, num_candidates=3, rule=BASE, left_bias=Fals
         if entry is not None and not entry[1]:
             present[name] = tuple(entry[0])
 
-    # Partner
-    # Without L the pixel is discarded under every rule, and the projection's choice is reported.
     partner_rule = partner_rule or PARTNER_RULE
     if partner_rule not in PARTNER_RULES:
         raise ValueError(f"unknown partner rule {partner_rule!r}")
+
+    # "step" is the step of the partner choice that decided the pixel and "members" the
+    # candidates it judged. The terms are those of the deciding pair, first member as L.
+    result = {
+        "class": DISCARDED, "value": tuple(z), "flag": True, "choice": "RAW",
+        "partner": None, "s_p": None, "step": None, "members": None,
+        "s": None, "G_LL": None, "G_PP": None, "G_LP": None,
+        "b_L": None, "b_P": None, "n_L": None, "n_P": None, "det": None,
+    }
+    if partner_rule != FALLBACK:
+        return study_solve(result, z, present, threshold, rule, left_bias, partner_rule)
+
+    def keep(step, members, name):
+        result.update(step=step, members=members, flag=False, value=present[name])
+        result["class"] = RESOLVED
+        result["choice"] = "L" if name == "L" else "P"
+        if name != "L":
+            result["partner"] = name
+        return result
+
+    def pair(step, first, second, dominance, bias):
+        terms = normal_equations(z, present[first], present[second])
+        result.update(terms)
+        winner = decide(terms["n_L"], terms["n_P"], terms["det"], threshold, dominance, bias)
+        if winner is None:
+            result.update(step=step, members=(first, second))
+            return result
+        return keep(step, (first, second), first if winner == "L" else second)
+
+    # Pairs with L, then L alone
+    # A pair with L that qualifies decides the pixel even when the changed dominance rule
+    # discards it.
+    result["s_p"] = choose_partner(z, present)[1]
+    if "L" in present:
+        partner, _ = qualified_partner(z, present, threshold)
+        if partner is not None:
+            result["partner"] = partner
+            return pair(1, "L", partner, rule, left_bias)
+        if single_qualifies(z, present["L"]):
+            return keep(2, ("L",), "L")
+
+    # Without L
+    for first, second in pairs_without_left(present):
+        if pair_qualifies(z, present[first], present[second], threshold):
+            return pair(3, first, second, BASE, False)
+    for name in PARTNER_ORDER:
+        if name in present and single_qualifies(z, present[name]):
+            return keep(4, (name,), name)
+    return result
+
+
+def study_solve(result, z, present, threshold, rule, left_bias, partner_rule):
+    """Partner rules of the study. Only the partner's pair with L is judged, and a pixel without L
+    is discarded with the projection's choice reported."""
     if "L" not in present or partner_rule == PROJECTION:
         partner, s_p = choose_partner(z, present)
     elif partner_rule == RESIDUAL:
         partner, s_p = residual_partner(z, present)
     else:
         partner, s_p = qualified_partner(z, present, threshold, partner_rule)
-
-    result = {
-        "class": DISCARDED, "value": tuple(z), "flag": True, "choice": "RAW",
-        "partner": partner, "s_p": s_p,
-        "s": None, "G_LL": None, "G_PP": None, "G_LP": None,
-        "b_L": None, "b_P": None, "n_L": None, "n_P": None, "det": None,
-    }
+    result.update(partner=partner, s_p=s_p)
     if "L" not in present or partner is None:
         return result
 
     terms = normal_equations(z, present["L"], present[partner])
-    result.update(terms)
+    result.update(terms, step=1, members=("L", partner))
     winner = decide(terms["n_L"], terms["n_P"], terms["det"], threshold, rule, left_bias)
     if winner is not None:
         result["class"] = RESOLVED

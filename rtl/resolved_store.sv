@@ -19,8 +19,8 @@ module resolved_store (
 
   localparam logic [8:0] LAST_ADDRESS = 9'd319;
 
-  // Read column counter. A row starts its reads at column 1. Pixel 0 has no
-  // left neighbor and is never resolved, so its A is not needed.
+  // Read column counter. A row starts its reads at column 1, since the word of
+  // column 0 comes from the column 0 register below.
   logic [8:0] read_address;
   logic       read_half;
   logic [8:0] next_address;
@@ -64,17 +64,46 @@ module resolved_store (
     end
   end
 
+  // Column 0 register
+  // A read for pixel 0 would fall in the slot of the last pixel of the row
+  // above, which in a short row comes before that row's pixel 0 is written.
+  // The resolved value of pixel 0 is therefore also kept here, and goes to the
+  // output two cycles after the next row's first read, where a read one slot
+  // earlier would have landed.
+  logic [52:0] first_word;
+  logic        first_load;
+  logic        first_clk;
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (write_valid & write_first),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_word <= write_data;
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      first_load <= 1'b0;
+    end else begin
+      first_load <= read_valid & read_first;
+    end
+  end
+
   // Load in the second cycle after capture. The solver still uses the previous
   // word in the first, and the wrapper holds the new one for both.
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (read_delay[3]),
+    .enable      (read_delay[3] | first_load),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    read_data <= data_half ? rdata1 : rdata0;
+    read_data <= !read_delay[3] ? first_word : data_half ? rdata1 : rdata0;
   end
 
   // Write stage

@@ -2,8 +2,9 @@
 // ranks the two by projection, which sets the order in which the pairs (L, A)
 // and (L, R) are tried. For every source that L of the next pixel can come from
 // (the raw left neighbor, its partner A or R, or the resolved register) both
-// pairs are solved ahead of the decision, and the source keeps the first pair
-// that qualifies. The decision selects one source by the left neighbor's choice
+// pairs and L alone are solved ahead of the decision, and the source keeps the
+// first that qualifies, or else the outcome without L: the pair (A, R), then A
+// or R alone. The decision selects one source by the left neighbor's choice
 // and applies the dominance test to that pair.
 module unmix_solver #(
   parameter int NUM_CANDIDATES = 3
@@ -313,8 +314,7 @@ module unmix_solver #(
 
   // Resolved-row store. Pixel x reads column x+1 as it enters, and the word is
   // on the store's output from stage 8 as AR of pixel x, then A of pixel x+1.
-  // Column 0 is not read. Pixel 0 has no left neighbor and is never resolved,
-  // so its partner order may rest on a stale A.
+  // The store puts the word of column 0 there for pixel 0.
   logic [52:0] above_data;
   logic        res_first_col;
   logic [51:0] res_value;
@@ -649,12 +649,13 @@ module unmix_solver #(
   // its second, one cycle ahead of the others. Units 1 and 2 solve A and R
   // for the raw source in the first cycle and for the resolved register in the
   // second. The choice of pixel x-1 picks the register's terms among completed
-  // sums.
-  logic [2:0][27:0] unit_ll, unit_cc, unit_lc, unit_bl, unit_bc, unit_zz;
-  logic [2:0]       unit_present;
-  logic [2:0]       unit_stage1_clk;
-  logic [2:0]       unit_stage2_clk;
-  logic [2:0][OUTCOME_WIDTH-1:0] unit_outcome;
+  // sums. Unit 3 solves the pair (A, R) one cycle after unit 0's A pair, with
+  // A in the place of L. Its A R is the next pixel's b_L of the A source.
+  logic [3:0][27:0] unit_ll, unit_cc, unit_lc, unit_bl, unit_bc, unit_zz;
+  logic [3:0]       unit_present;
+  logic [3:0]       unit_stage1_clk;
+  logic [3:0]       unit_stage2_clk;
+  logic [3:0][OUTCOME_WIDTH-1:0] unit_outcome;
   logic             above_stage1_clk;
   logic             lane_stage1_clk;
   logic             lane_stage2_clk;
@@ -680,8 +681,8 @@ module unmix_solver #(
     .gated_clk   (lane_stage2_clk)
   );
 
-  assign unit_stage1_clk = {lane_stage1_clk, lane_stage1_clk, above_stage1_clk};
-  assign unit_stage2_clk = {lane_stage2_clk, lane_stage2_clk, lane_stage1_clk};
+  assign unit_stage1_clk = {stage15_clk, lane_stage1_clk, lane_stage1_clk, above_stage1_clk};
+  assign unit_stage2_clk = {stage16_clk, lane_stage2_clk, lane_stage2_clk, lane_stage1_clk};
 
   assign unit_ll[0] = valid[12] ? aa13 : above_self13;
   assign unit_cc[0] = valid[12] ? aa12 : rr13;
@@ -701,6 +702,14 @@ module unmix_solver #(
   assign unit_zz[2] = zz13;
   assign unit_present[1] = present_a13;
   assign unit_present[2] = present_r13;
+
+  assign unit_ll[3] = aa13;
+  assign unit_cc[3] = rr13;
+  assign unit_lc[3] = front_lz;
+  assign unit_bl[3] = az13;
+  assign unit_bc[3] = rz13;
+  assign unit_zz[3] = zz13;
+  assign unit_present[3] = present_a13 & present_r13;
 
   assign unit_lc[1] = ({28{valid[13]}} & front_la)
                       | ({28{after_left}} & kept_la14)
@@ -725,7 +734,7 @@ module unmix_solver #(
   end
 
   generate
-    for (genvar unit = 0; unit < 3; unit++) begin : g_unit
+    for (genvar unit = 0; unit < 4; unit++) begin : g_unit
       logic [4:0]         shift;
       logic signed [27:0] lc_dot, bl_dot, bc_dot;
       logic signed [11:0] lp_scaled, pp_scaled, ll_scaled;
@@ -801,37 +810,101 @@ module unmix_solver #(
     end
   endgenerate
 
+  // L alone. Unit 0 takes the A source in the first cycle of unit 0, unit 1
+  // the raw source and the resolved register in the cycles of units 1 and 2.
+  // L explains z alone when dot(L, z) > 0 and G_LL G_zz < (b_L + 1)^2 at their
+  // own shift. The floors of the shift leave an exact multiple up to 2 b_L of
+  // det, which the + 1 allows.
+  logic [1:0] single_stage1_clk;
+  logic [1:0] single_stage2_clk;
+  logic [1:0] left_alone;
+
+  assign single_stage1_clk = {lane_stage1_clk, stage13_clk};
+  assign single_stage2_clk = {lane_stage2_clk, stage14_clk};
+
+  generate
+    for (genvar unit = 0; unit < 2; unit++) begin : g_single
+      logic [4:0]         shift;
+      logic signed [27:0] bl_dot;
+      logic [10:0]        g_ll1, g_zz1;
+      logic signed [12:0] b_l1;
+      logic               positive1, positive2;
+      logic [21:0]        ll_zz2;
+      logic [22:0]        bl_bl2;
+
+      assign bl_dot = unit_bl[unit];
+      assign shift = scale_shift(unit_ll[unit] | unit_zz[unit]);
+
+      always_ff @(posedge single_stage1_clk[unit]) begin
+        g_ll1 <= 11'(unit_ll[unit] >> shift);
+        g_zz1 <= 11'(unit_zz[unit] >> shift);
+        b_l1 <= 13'($signed(12'(bl_dot >>> shift))) + 13'sd1;
+        positive1 <= bl_dot > 0;
+      end
+
+      always_ff @(posedge single_stage2_clk[unit]) begin
+        ll_zz2 <= g_ll1 * g_zz1;
+        bl_bl2 <= 23'(b_l1 * b_l1);
+        positive2 <= positive1;
+      end
+
+      assign left_alone[unit] = positive2 & (23'(ll_zz2) < bl_bl2);
+    end
+  endgenerate
+
   // Pair outcomes of each source, registered as they come out of the back ends
+  // Outcomes that need no dominance test in the decision. L alone keeps L.
+  // The outcome without L is decided ahead, and reaches the decision as a
+  // partner A or R with n_L - n_P = -1 and n_P = 0, which every revision's
+  // test leaves with the partner.
+  localparam logic [OUTCOME_WIDTH:0] LEFT_KEPT = {3'b011, 1'b0, 25'sd1, 21'd0};
+
   logic [OUTCOME_WIDTH-1:0]      above_first15;
   logic [OUTCOME_WIDTH-1:0]      above_second16;
+  logic                          above_alone15;
   logic [1:0][OUTCOME_WIDTH-1:0] raw16;
-  logic [1:0][OUTCOME_WIDTH-1:0] kept17;
+  logic                          raw_alone16;
+  logic [OUTCOME_WIDTH:0]        kept_first17;
+  logic [OUTCOME_WIDTH-1:0]      kept_second17;
   logic [OUTCOME_WIDTH:0]        lane_choice;
   logic                          kept_right17;
+  logic                          without_above, without_right;
+  logic [OUTCOME_WIDTH:0]        without_left;
+  logic [OUTCOME_WIDTH:0]        lane_fallback;
 
   assign lane_choice = first_qualified(unit_outcome[1], unit_outcome[2], right_first15);
 
   always_ff @(posedge stage15_clk) begin
     above_first15 <= unit_outcome[0];
+    above_alone15 <= left_alone[0];
   end
 
   always_ff @(posedge stage16_clk) begin
     above_second16 <= unit_outcome[0];
     raw16 <= {unit_outcome[2], unit_outcome[1]};
+    raw_alone16 <= left_alone[1];
   end
 
+  assign without_left = {without_right, without_above | without_right, 1'b0,
+                         without_above | without_right,
+                         {25{without_above | without_right}}, 21'd0};
+  assign lane_fallback = left_alone[1] ? LEFT_KEPT : without_left;
+
   // The resolved register's pair choice is registered beside its outcomes, so
-  // the decision cycle starts its pair select from a flop.
+  // the decision cycle starts its pair select from a flop. Where the first
+  // pair does not qualify, its place holds the source's fallback, which the
+  // choice keeps unless the second pair qualifies.
   always_ff @(posedge stage17_clk) begin
-    kept17 <= {unit_outcome[2], unit_outcome[1]};
+    kept_first17 <= unit_outcome[1][OUTCOME_WIDTH-1] ? {1'b0, unit_outcome[1]} : lane_fallback;
+    kept_second17 <= unit_outcome[2];
     kept_right17 <= lane_choice[OUTCOME_WIDTH];
   end
 
-  // R source. L is z itself, so n_P is 0, n_L is det, and the pair qualifies
-  // with L dominant exactly when det(z, c) > 0 at the pair's own shift.
-  logic       right_wins16;
-  logic [1:0] det_positive15;
-  logic [1:0] det_present15;
+  // A and R alone, each at the shift of the candidate and z, with the same
+  // allowance as L alone
+  logic [1:0] not_multiple15;
+  logic [1:0] dot_positive15;
+  logic       above_alone16, right_alone16;
 
   generate
     for (genvar unit = 0; unit < 2; unit++) begin : g_det
@@ -839,7 +912,8 @@ module unmix_solver #(
       logic [27:0]        det_bc;
       logic [4:0]         det_shift;
       logic [10:0]        g_zz14, g_cc14;
-      logic signed [11:0] b_c14;
+      logic signed [12:0] b_c14;
+      logic               positive14;
       logic [21:0]        zz_cc15;
       logic [22:0]        bc_bc15;
 
@@ -850,40 +924,67 @@ module unmix_solver #(
       always_ff @(posedge stage14_clk) begin
         g_zz14 <= 11'(zz13 >> det_shift);
         g_cc14 <= 11'(det_cc >> det_shift);
-        b_c14 <= 12'($signed(det_bc) >>> det_shift);
+        b_c14 <= 13'($signed(12'($signed(det_bc) >>> det_shift))) + 13'sd1;
+        positive14 <= $signed(det_bc) > 0;
       end
 
       always_ff @(posedge stage15_clk) begin
         zz_cc15 <= g_zz14 * g_cc14;
         bc_bc15 <= 23'(b_c14 * b_c14);
+        dot_positive15[unit] <= positive14;
       end
 
-      assign det_positive15[unit] = 23'(zz_cc15) > bc_bc15;
+      assign not_multiple15[unit] = 23'(zz_cc15) >= bc_bc15;
     end
   endgenerate
 
-  assign det_present15 = {present_r15, present_a15};
-
   always_ff @(posedge stage16_clk) begin
-    right_wins16 <= |(det_positive15 & det_present15);
+    above_alone16 <= present_a15 & dot_positive15[0] & ~not_multiple15[0];
+    right_alone16 <= present_r15 & dot_positive15[1] & ~not_multiple15[1];
   end
+
+  // Outcome without L. The pair (A, R) keeps the base revision's dominance
+  // rule in every revision, with A in the place of L.
+  logic       pair_qualified;
+  logic       pair_above_dominant;
+  logic       pair_above, pair_right;
+
+  assign pair_qualified = unit_outcome[3][OUTCOME_WIDTH-1];
+  assign pair_above_dominant = $signed(unit_outcome[3][45:21]) > 0;
+  assign pair_above = pair_above_dominant & unit_outcome[3][47];
+  assign pair_right = ~pair_above_dominant & unit_outcome[3][46];
+
+  assign without_above = pair_qualified ? pair_above : above_alone16;
+  assign without_right = pair_qualified ? pair_right : ~above_alone16 & right_alone16;
 
   // Pair and source ahead of the decision. The choice of pixel x is known one
   // cycle before the decision of pixel x+1, and every source but the resolved
-  // register has its pairs by then, so those three are selected into early17.
+  // register has its outcome by then, so those three and the outcome without L
+  // are selected into early17. With R as L, L is z itself and explains z alone
+  // unless z is 0.
   logic                   choice_left, choice_above, choice_right, choice_raw;
-  logic [OUTCOME_WIDTH:0] raw_choice, above_choice;
+  logic                   choice_none;
+  logic [OUTCOME_WIDTH:0] raw_choice, above_choice, right_choice;
+  logic [OUTCOME_WIDTH:0] raw_pairs, above_pairs;
   logic [OUTCOME_WIDTH:0] early_next;
   (* keep *) logic [OUTCOME_WIDTH:0] early17;
+  logic                   kept_select17;
 
-  assign raw_choice = first_qualified(raw16[0], raw16[1], right_first15);
-  assign above_choice = first_qualified(above_first15, above_second16, right_first15);
-  assign early_next = ({(OUTCOME_WIDTH+1){choice_raw}} & raw_choice)
-                      | ({(OUTCOME_WIDTH+1){choice_above}} & above_choice)
-                      | {1'b0, choice_right & right_wins16, choice_right, 1'b0, 24'd0, choice_right, 21'd0};
+  assign raw_pairs = first_qualified(raw16[0], raw16[1], right_first15);
+  assign raw_choice = raw_pairs[OUTCOME_WIDTH-1] ? raw_pairs : raw_alone16 ? LEFT_KEPT : without_left;
+  assign above_pairs = first_qualified(above_first15, above_second16, right_first15);
+  assign above_choice = above_pairs[OUTCOME_WIDTH-1] ? above_pairs : above_alone15 ? LEFT_KEPT : without_left;
+  assign right_choice = |zz15 ? LEFT_KEPT : without_left;
+  assign choice_none = first_col16 | ~(choice_left | choice_above | choice_right | choice_raw);
+
+  assign early_next = ({(OUTCOME_WIDTH+1){choice_raw & ~first_col16}} & raw_choice)
+                      | ({(OUTCOME_WIDTH+1){choice_above & ~first_col16}} & above_choice)
+                      | ({(OUTCOME_WIDTH+1){choice_right & ~first_col16}} & right_choice)
+                      | ({(OUTCOME_WIDTH+1){choice_none}} & without_left);
 
   always_ff @(posedge stage17_clk) begin
     early17 <= early_next;
+    kept_select17 <= choice_left & ~first_col16;
   end
 
   // Edge flag
@@ -904,9 +1005,9 @@ module unmix_solver #(
   end
 
   // Decision by the choice of the left neighbor. A discarded neighbor sets none
-  // of the four choice bits, which leaves this pixel without L. Each side tests
-  // dominance on its selected pair, and n_P stands beside n_L - n_P for the
-  // dominance rule change.
+  // of the four choice bits, which leaves this pixel without L, as in column 0.
+  // Each side tests dominance on its selected pair, and n_P stands beside
+  // n_L - n_P for the dominance rule change.
   logic [OUTCOME_WIDTH:0]    kept_pair;
   (* keep *) logic signed [24:0] kept_difference;
   (* keep *) logic signed [20:0] kept_partner;
@@ -921,16 +1022,16 @@ module unmix_solver #(
   logic                      kept;
   logic                      resolved_clk;
 
-  assign kept_pair = kept_right17 ? {1'b1, kept17[1]} : {1'b0, kept17[0]};
+  assign kept_pair = kept_right17 ? {1'b1, kept_second17} : kept_first17;
   assign kept_difference = kept_pair[45:21];
   assign kept_partner = kept_pair[20:0];
   assign kept_dominant = kept_difference > 0;
   assign early_dominant = $signed(early17[45:21]) > 0;
 
-  assign selected = choice_left ? kept_pair : early17;
-  assign left_dominant = choice_left ? kept_dominant : early_dominant;
+  assign selected = kept_select17 ? kept_pair : early17;
+  assign left_dominant = kept_select17 ? kept_dominant : early_dominant;
 
-  assign qualified = selected[48] & edge17 & ~first_col16;
+  assign qualified = selected[48] & edge17;
   assign choose_left = qualified & left_dominant & selected[47];
   assign choose_partner = qualified & ~left_dominant & selected[46];
   assign partner_is_right = selected[49];

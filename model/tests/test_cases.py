@@ -76,11 +76,12 @@ def test_timing_rules_are_enforced():
         case.run()
 
 
-def test_required_outcomes_are_checked(monkeypatch):
-    cases.mixed_edges().run()
+@pytest.mark.parametrize("builder", [cases.mixed_edges, cases.horizontal_edges])
+def test_required_outcomes_are_checked(monkeypatch, builder):
+    builder().run()
     monkeypatch.setattr(mpi_model, "PARTNER_RULE", mpi_model.PROJECTION)
     with pytest.raises(ValueError, match="required"):
-        cases.mixed_edges().run()
+        builder().run()
 
 
 def test_reset_guard_bands_are_enforced():
@@ -156,27 +157,34 @@ def shifted_bits(lead=0, floor=0):
 
 
 def judge(z, cands, threshold, num_candidates=3, bits=pair_bits):
-    """(partner, kept candidate or None, terms of every visited pair) of an edge pixel."""
+    """(partner, kept candidate or None, terms of every visited pair with L) of an edge pixel.
+
+    Only the pairs with L are judged by bits. When none of them qualifies, the model's own later
+    steps decide.
+    """
     present = {name: tuple(cands[name][0]) for name in mpi_model.CANDIDATE_SETS[num_candidates]
                if cands.get(name) is not None and not cands[name][1]}
-    if "L" not in present:
-        return None, None, []
-
-    projected, _ = mpi_model.choose_partner(z, present)
-    order = [name for name in mpi_model.PARTNER_ORDER if name in present]
-    if projected is not None:
-        order.remove(projected)
-        order.insert(0, projected)
-
     visited = []
-    for name in order:
-        terms = mpi_model.normal_equations(z, present["L"], present[name])
-        visited.append(terms)
-        found = bits(terms, threshold)
-        if found["det"] and found["sum"] and (found["left"] or found["partner"]):
-            winner = "L" if found["lead"] else "P"
-            return name, winner if found["left" if winner == "L" else "partner"] else None, visited
-    return None, None, visited
+    if "L" in present:
+        projected, _ = mpi_model.choose_partner(z, present)
+        order = [name for name in mpi_model.PARTNER_ORDER if name in present]
+        if projected is not None:
+            order.remove(projected)
+            order.insert(0, projected)
+
+        for name in order:
+            terms = mpi_model.normal_equations(z, present["L"], present[name])
+            visited.append(terms)
+            found = bits(terms, threshold)
+            if found["det"] and found["sum"] and (found["left"] or found["partner"]):
+                winner = "L" if found["lead"] else "P"
+                return name, winner if found["left" if winner == "L" else "partner"] else None, visited
+        if mpi_model.single_qualifies(z, present["L"]):
+            return None, "L", visited
+
+    # Steps without L
+    rest = SOLVE_PIXEL(z, dict(cands, L=None), threshold, num_candidates, partner_rule=mpi_model.FALLBACK)
+    return rest["partner"], "P" if rest["class"] == RESOLVED else None, visited
 
 
 def solve_judged(bits):
@@ -198,10 +206,7 @@ def test_solver_corners_reach_decision_boundaries(monkeypatch):
     seen = set()
     for arguments, result in calls:
         partner, kept, visited = judge(*arguments)
-        if result["det"] is None:
-            assert (partner, kept) == (None, None)
-        else:
-            assert (partner, kept) == (result["partner"], result["choice"] if result["class"] == RESOLVED else None)
+        assert (partner, kept) == (result["partner"], result["choice"] if result["class"] == RESOLVED else None)
         for terms in visited:
             n_L, n_P = terms["n_L"], terms["n_P"]
             for label, value, change in (("lead", n_L - n_P, {"lead": 1}), ("tie", n_L - n_P, {"lead": -1}),
@@ -600,7 +605,8 @@ def test_solver_corners_kill_positive_digit_5_of_b_L(numerator):
 # Cases of the ECO revision
 
 def sources_of(builder, after=0):
-    """(source of L, n_L, n_P, CTRL.LEFT_BIAS, outcome, outcome without the bias) of every solved pixel.
+    """(source of L, n_L, n_P, CTRL.LEFT_BIAS, outcome, outcome without the bias) of every pixel
+    decided by a pair with L.
 
     The source is the left neighbor's choice: RAW for a plain neighbor, L or P for a resolved one.
     Only frames starting at edge after or later are looked at.
@@ -611,7 +617,7 @@ def sources_of(builder, after=0):
 
     def solving(*arguments, **options):
         result = SOLVE_PIXEL(*arguments, **options)
-        if result["det"] is not None and state["start"] >= after:
+        if result["step"] == 1 and state["start"] >= after:
             plain = SOLVE_PIXEL(*arguments, **dict(options, left_bias=False))
             found.append((state["left"], result["n_L"], result["n_P"], options["left_bias"],
                           (result["class"], result["choice"]), (plain["class"], plain["choice"])))

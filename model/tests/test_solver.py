@@ -4,7 +4,7 @@ import pytest
 
 from bench import StreamBench, classes, column_image
 from mpi_model import (
-    DISCARDED, FALLBACK, FIRST_KEPT, LEFT_BIAS, RESOLVED, THRESHOLD, choose_partner, decide, depth, dot,
+    DISCARDED, FALLBACK, FIRST_KEPT, LEFT_BIAS, PLAIN, RESOLVED, THRESHOLD, choose_partner, decide, depth, dot,
     normal_equations, pair_qualifies, solve_pixel,
 )
 
@@ -16,14 +16,18 @@ def blend(first, second, weight):
     return tuple(round(weight * a + (1 - weight) * b) for a, b in zip(first, second))
 
 
-def run_columns(columns, height, threshold):
-    width = len(columns)
+def run_image(image, threshold):
+    height, width = len(image), len(image[0])
     period = 2 * width + 32
     bench = StreamBench()
     bench.configure(width, height, period, registers=[(THRESHOLD, threshold)])
     bench.idle(64)
-    start = bench.frame(column_image(height, columns), period)
+    start = bench.frame(image, period)
     return bench.results(start, width, height, period)
+
+
+def run_columns(columns, height, threshold):
+    return run_image(column_image(height, columns), threshold)
 
 
 def shown(phasor, cls):
@@ -211,7 +215,8 @@ def test_threshold_zero_keeps_and_full_threshold_discards():
 
 
 def test_collinear_and_zero_candidates_never_qualify():
-    """Singular pairs do not qualify even at T = 0, so the pixel has no partner."""
+    """Singular pairs do not qualify even at T = 0, and no candidate alone explains z, so the pixel
+    has no partner."""
     z = (800, 600, 800, 600)
     assert normal_equations(z, F, F)["det"] == 0
     same = solve_pixel(z, {"L": (F, False), "A": None, "R": (F, False)}, 0)
@@ -289,13 +294,16 @@ def test_projection_largest_wins():
 
 
 def test_projection_ignores_left_but_qualification_does_not():
-    """With L = B the projection's R is collinear with L and A follows. A zero L qualifies no pair."""
+    """With L = B the projection's R is collinear with L and A follows. A zero L qualifies no pair
+    with L, so the pair (A, R) decides and gives R the larger share."""
     z = (100, 900, 100, 900)
     base = {"A": ((700, 700, 700, 700), False), "R": (B, False)}
     lefts = {"F": F, "B": B, "zero": (0, 0, 0, 0), "corner": (-4096, 4095, 17, 3)}
     assert {choose_partner(z, present(dict(base, L=(left, False))))[0] for left in lefts.values()} == {"R"}
-    partners = {name: solve_pixel(z, dict(base, L=(left, False)), 154)["partner"] for name, left in lefts.items()}
-    assert partners == {"F": "R", "B": "A", "zero": None, "corner": "R"}
+    results = {name: solve_pixel(z, dict(base, L=(left, False)), 154) for name, left in lefts.items()}
+    assert {name: result["partner"] for name, result in results.items()} == {
+        "F": "R", "B": "A", "zero": "R", "corner": "R"}
+    assert {name: result["step"] for name, result in results.items()} == {"F": 1, "B": 1, "zero": 3, "corner": 1}
 
 
 def test_collinear_first_candidate_passed_over_for_the_next():
@@ -339,7 +347,7 @@ def test_projection_choice_visited_first_when_both_qualify():
 
 
 def test_no_qualifying_candidate_discards():
-    """A is collinear with L and R splits z evenly, below T."""
+    """A is collinear with L, and R splits z evenly with L and with A, below T."""
     z = blend(F, B, 0.5)
     result = solve_pixel(z, {"L": (F, False), "A": (F, False), "R": (B, False)}, 154)
     assert result["partner"] is None and result["n_L"] is None
@@ -384,7 +392,103 @@ def test_candidate_sets_follow_num_candidates():
 
 
 def test_row0_and_column0_edges():
+    """Column 0 has no L and no pair, and B alone does not explain the mix. Column 1 loses L to the
+    discard, but R (and below row 0 also A) is B like z, so B alone resolves it."""
     height = 4
     results = run_columns([blend(F, B, 0.8), B, B, B, B, B], height, 154)
     assert [results[(0, r)][5] for r in range(height)] == [DISCARDED] * height
-    assert classes(results, 6, height)[0][1] == DISCARDED
+    assert [results[(1, r)][3:] for r in range(height)] == [shown(B, RESOLVED)] * height
+
+
+# Pixels without a qualifying pair with L
+
+def test_horizontal_edge_resolves_both_rows():
+    width, height = 16, 6
+    results = run_image([[F] * width for _ in range(3)] + [[B] * width for _ in range(3)], 128)
+    assert [results[(x, 2)][3:] for x in range(width)] == [shown(F, RESOLVED)] * width
+    assert [results[(x, 3)][3:] for x in range(width)] == [shown(B, RESOLVED)] * width
+    rows = classes(results, width, height)
+    assert {cls for r in (0, 1, 4, 5) for cls in rows[r]} == {PLAIN}
+
+
+def test_column0_resolved_by_pair_of_above_and_right():
+    for weight, partner, value in ((0.7, "A", F), (0.3, "R", B)):
+        result = solve_pixel(blend(F, B, weight), {"L": None, "A": (F, False), "R": (B, False)}, 128)
+        assert (result["step"], result["members"]) == (3, ("A", "R"))
+        assert result["class"] == RESOLVED and result["choice"] == "P"
+        assert result["partner"] == partner and result["value"] == value and not result["flag"]
+
+
+def test_column0_resolved_by_above_alone():
+    """The pair (A, R) is singular, so A, which equals z, is taken alone."""
+    for right in (F, (-1000, 0, -1000, 0)):
+        result = solve_pixel(F, {"L": None, "A": (F, False), "R": (right, False)}, 128)
+        assert (result["step"], result["partner"], result["choice"]) == (4, "A", "P")
+        assert result["class"] == RESOLVED and result["value"] == F
+
+
+def test_left_alone_explains_z():
+    result = solve_pixel(F, {"L": (F, False), "A": (F, False), "R": (F, False)}, 128)
+    assert normal_equations(F, F, F)["det"] == 0
+    assert (result["step"], result["members"], result["partner"]) == (2, ("L",), None)
+    assert result["class"] == RESOLVED and result["choice"] == "L" and result["value"] == F
+
+
+def test_left_without_qualifying_pair_falls_back():
+    """L opposes A, so (L, A) has det < 0, (L, R) has n_L + n_R < 0 and L alone has dot(L, z) < 0."""
+    opposite = (-1000, 0, -1000, 0)
+    z = blend(F, B, 0.7)
+    cands = {"L": (opposite, False), "A": (F, False), "R": (B, False)}
+    assert normal_equations(z, opposite, F)["det"] < 0
+    terms = normal_equations(z, opposite, B)
+    assert terms["det"] > 0 and terms["n_L"] + terms["n_P"] < 0
+    result = solve_pixel(z, cands, 128)
+    assert (result["step"], result["partner"], result["value"]) == (3, "A", F)
+
+    result = solve_pixel(F, dict(cands, R=(F, False)), 128)
+    assert (result["step"], result["partner"], result["value"]) == (4, "A", F)
+    assert result["class"] == RESOLVED and result["choice"] == "P"
+
+
+def test_single_candidate_needs_positive_dot():
+    """A opposes z. Its scaled b_A rounds down to -1172, so G_AA G_zz - b_A^2 = -625 and only the sign
+    of dot(A, z) keeps A from qualifying. R equals z and is taken."""
+    z = (-600, 0, -600, 0)
+    terms = normal_equations(z, F, F)
+    assert terms["s"] == 10 and terms["b_L"] == -1172
+    assert terms["G_LL"] * (dot(z, z) >> 10) - terms["b_L"] ** 2 == -625
+    result = solve_pixel(z, {"L": None, "A": (F, False), "R": (z, False)}, 128)
+    assert (result["step"], result["partner"], result["value"]) == (4, "R", z)
+
+    alone = solve_pixel(z, {"L": None, "A": (F, False), "R": None}, 0)
+    assert alone["class"] == DISCARDED and alone["partner"] is None
+    zero = solve_pixel((0, 0, 0, 0), {"L": None, "A": (F, False), "R": (B, False)}, 0)
+    assert zero["class"] == DISCARDED and zero["step"] is None
+
+
+def test_pairs_without_left_follow_num_candidates():
+    z = blend(F, B, 0.7)
+    cands = {"L": None, "A": (F, True), "R": (B, False), "AR": (F, False)}
+    result = solve_pixel(z, cands, 128, 4)
+    assert (result["members"], result["partner"], result["value"]) == (("R", "AR"), "AR", F)
+    assert solve_pixel(z, cands, 128, 3)["class"] == DISCARDED
+
+    cands = {"L": None, "A": (F, False), "R": (B, False), "AR": (B, False)}
+    assert solve_pixel(z, cands, 128, 4)["members"] == ("A", "R")
+    assert solve_pixel(z, cands, 128, 2)["class"] == DISCARDED
+    assert solve_pixel(F, cands, 128, 2)["members"] == ("A",)
+
+
+def test_changed_rule_keeps_base_dominance_without_left():
+    """(A, R) splits z evenly and R takes the tie in both revisions. The same tie with L goes to L
+    under the changed rule."""
+    z = blend(F, B, 0.5)
+    without_left = {"L": None, "A": (F, False), "R": (B, False)}
+    for options in ({}, {"rule": LEFT_BIAS}, {"rule": LEFT_BIAS, "left_bias": True}):
+        result = solve_pixel(z, without_left, 128, **options)
+        assert result["n_L"] == result["n_P"]
+        assert (result["step"], result["partner"], result["value"]) == (3, "R", B)
+
+    with_left = {"L": (F, False), "A": None, "R": (B, False)}
+    assert solve_pixel(z, with_left, 128)["choice"] == "P"
+    assert solve_pixel(z, with_left, 128, rule=LEFT_BIAS)["choice"] == "L"
