@@ -22,7 +22,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 BENCH_BUILD := build/bench
 BENCH_SOURCES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-RUN ?= mixed_edges
+RUN ?= depth_edges
 bench-run:
 	mkdir -p $(BENCH_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \

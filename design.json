@@ -43,8 +43,7 @@
       "+test=settings",
       "+test=solver_corners",
       "+test=scenes",
-      "+test=mixed_edges",
-      "+test=horizontal_edges"
+      "+test=depth_edges"
     ]
   },
   "spec": "doc/specification.rst",

@@ -26,9 +26,9 @@ Findings
        the previous row, and the error runs along the row. Row 0 reads a
        resolved store that was never written, so X reaches ``out_class``.
      - serious
-     - Resolved candidates outside the frame are absent, an edge pixel
-       without L or a partner is discarded, pixel 0 always has choice RAW,
-       and row 0 never reads the resolved store.
+     - Resolved candidates outside the frame are absent, L is absent in
+       column 0, so pixel 0 never has choice L and pixel 1 never selects
+       the resolved register, and row 0 never reads the resolved store.
      - bench run ``borders`` (passes); four-state simulation of the routed
        netlist after reset (first, second and third full passes, pass)
    * - DR2
@@ -161,10 +161,10 @@ Findings
        every row, a singular first pair passed over, an obtuse partner with
        dot(c, z) < 0, the visiting order, no qualifying pair, and a discard
        under the bias that ends the visit (all pass); bench run
-       ``mixed_edges``, which holds the mixed column to the required outcome
+       ``depth_edges``, which holds the mixed column to the required outcome
        in every row, also for a second surface at an obtuse angle, and bench
        run ``solver_corners``, which holds the same scene to the model (both
-       pass on the RTL, bench 16 of 16)
+       pass on the RTL)
    * - R2
      - A discarded pixel's mixed phasor is stored as resolved, becomes A of
        the pixel below, fits z exactly, and is accepted as a surface in
@@ -379,8 +379,9 @@ Review of the partner choice with L
 The partner choice with L changes the recurrence, so the changed plan
 (specification, sections Partner choice to Dominance rule change) was
 reviewed again by a reviewer who had only the requirements and the plan.
-Findings PC2 to PC4 are fixed in the plan and the RTL. PC1 comes from the
-rules that the change kept, and it is open.
+Findings PC2 to PC4 are fixed in the plan and the RTL. PC1 came from the
+rules that the change kept, and the later rules for a pixel without L or
+with one surface fix it (section Review of the rules without L).
 
 .. list-table::
    :header-rows: 1
@@ -399,12 +400,13 @@ rules that the change kept, and it is open.
        because L, A and R all equal z and both pairs are singular, although
        one surface explains z entirely.
      - serious
-     - Open. The rules discard a pixel without L and a singular pair, and
-       this change kept both. A fix (a pair judged as one surface when its
-       candidates are the same surface, and the pair (A, R) for a pixel
-       without L) is a change of the rules that needs its own review.
-     - model probe: F over B, W 16, H 6, T 128 gives class 2 in every pixel
-       of rows 2 and 3
+     - After the pairs with L, the pixel is judged by L alone, then as if it
+       had no L, by the pair (A, R) and by A or R alone (specification,
+       section Partner choice). A single candidate qualifies when z is its
+       positive multiple at the solver's precision.
+     - bench run ``depth_edges`` (rows 2 and 3 of a horizontal edge and of
+       a step, W 16, H 6, T 128; fails on the RTL before the change,
+       passes); model test of the horizontal edge
    * - PC2
      - The base reads n_P only through the threshold bits, so synthesis
        removes the selected n_P that the dominance rule change needs, and

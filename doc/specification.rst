@@ -15,7 +15,7 @@ contract, the pipeline, clocking and resets, and the floorplan.
 
 The RTL is frozen at commit e2a947a, the source of the second full pass. A
 later RTL change must cite the report, review finding or failing test that
-calls for it. Five changes came since. The resolved store's output register
+calls for it. Six changes came since. The resolved store's output register
 cites the second pass's setup report (1.773 ns short on the store's read data).
 The registered lane-1 operands cite the placed setup report of that change
 (0.482 ns short, where the stage select of the lane-1 dot products passed a
@@ -24,9 +24,11 @@ cite the third pass's sign-off slack report (0.542 ns short on 94 endpoints,
 where the choice selected a carry-save pair ahead of a 28-bit completion adder).
 The read bypass ahead of each SRAM capture register cites the review of
 release 1.0 (design review, finding P1), which found the capture flops
-outside the chains. The partner choice with L cites the bench case
-``mixed_edges`` and the model test of a vertical edge, which discarded every
-other row of the mixed column under the projection's choice.
+outside the chains. The partner choice with L cites the model test of a vertical edge, which
+discarded every other row of the mixed column under the projection's choice,
+and the bench case ``depth_edges`` holds that column now. The rules without L
+cite the design review's finding PC1, a horizontal edge discarded in both of
+its rows, which ``depth_edges`` also holds to the required outcome.
 
 Stream and framing
 ------------------

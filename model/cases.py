@@ -987,13 +987,13 @@ def edge_scene_settings(width, height, period):
             "confidence": confidence_setting(unwrap_tol, conf_min)}
 
 
-def mixed_edges(rule=BASE):
-    case = Case("mixed_edges", rule=rule)
+def depth_edges(rule=BASE):
+    case = Case("depth_edges", rule=rule)
     width, height, period = 16, 6, 64
     range_scale, unwrap_tol, conf_min = EDGE_SCENE
     settings = edge_scene_settings(width, height, period)
 
-    # Foreground, background and the mixed column between them
+    # Vertical edges with a mixed column
     # The first pair is a vertical edge of orthogonal surfaces, z = 0.6 F + 0.4 B. Below row 0 the
     # mixed pixel's A is F like L, so R is found only after that singular pair. In the second,
     # z = 0.754 F + 0.246 B and dot(B, z) < 0, so the projection never offers R, and columns 7
@@ -1003,40 +1003,28 @@ def mixed_edges(rule=BASE):
     mixed = 8
     frames = [(column_image(height, [front] * mixed + [middle] + [back] * (width - mixed - 1)), period, settings)
               for front, back, middle in surfaces]
-    placements = sequence(case, 0, frames)
-
-    # Required outcome of the mixed column
-    # The mixed column must keep F in every row, because F's share of z (60% and 75%) reaches T.
-    # The outcome is fixed here rather than taken from the model, so a change of the partner
-    # rule that loses it stops the generation.
-    for placement, (front, back, middle) in zip(placements, surfaces):
-        outcome = depth(front, RESOLVED, range_scale, conf_min, unwrap_tol)
-        for r in range(height):
-            case.require(placement, mixed, r, outcome)
-    return case
-
-
-def horizontal_edges(rule=BASE):
-    case = Case("horizontal_edges", rule=rule)
-    width, height, period = 16, 6, 64
-    range_scale, unwrap_tol, conf_min = EDGE_SCENE
-    settings = edge_scene_settings(width, height, period)
 
     # Horizontal edge, then a step
     # Every pixel of rows 2 and 3 of the edge is an edge pixel, and in the step columns 7 to 15
     # of those rows are. Pixel 0 of each row has no L and every pair of row 2 is singular, so
     # these pixels need the pair (A, R) or a single candidate.
-    front, back = (1000, 0, 1000, 0), (0, 1000, 0, 1000)
+    front, back = surfaces[0][:2]
     edge = [[front] * width for _ in range(3)] + [[back] * width for _ in range(3)]
     step = [[front] * width for _ in range(3)] + [[front] * 8 + [back] * 8 for _ in range(3)]
     scenes = ((edge, 0), (step, 7))
-    placements = sequence(case, 0, [(image, period, settings) for image, _ in scenes])
+    frames += [(image, period, settings) for image, _ in scenes]
+    placements = sequence(case, 0, frames)
 
-    # Required outcome of rows 2 and 3
-    # Every edge pixel of both rows must be resolved to its own surface. In the step, columns 0 to
-    # 6 are clear of the edge and stay plain. The outcome is fixed here, so a partner rule that
-    # discards these pixels stops the generation.
-    for placement, (image, first_edge) in zip(placements, scenes):
+    # Required outcomes
+    # The outcomes are fixed here rather than taken from the model, so a partner rule that loses
+    # them stops the generation. The mixed column must keep F in every row, because F's share of
+    # z (60% and 75%) reaches T. Every edge pixel of rows 2 and 3 of the edge and the step must be
+    # resolved to its own surface, and columns 0 to 6 of the step are clear of the edge.
+    for placement, (front, back, middle) in zip(placements, surfaces):
+        outcome = depth(front, RESOLVED, range_scale, conf_min, unwrap_tol)
+        for r in range(height):
+            case.require(placement, mixed, r, outcome)
+    for placement, (image, first_edge) in zip(placements[len(surfaces):], scenes):
         for r in (2, 3):
             for x in range(width):
                 cls = RESOLVED if x >= first_edge else PLAIN
@@ -1114,7 +1102,7 @@ def left_bias(case, start, anchor=FIRST_ACCESS):
 
 
 BUILDERS = (workload, core_reset, apb_reset, borders, short_frames, contract, settings,
-            solver_corners, scenes, mixed_edges, horizontal_edges)
+            solver_corners, scenes, depth_edges)
 
 
 def generate(directory=CASE_DIR, report=True, rule=BASE):

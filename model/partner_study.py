@@ -55,13 +55,13 @@ def pair_residual(z, left, c):
 # Mixed edges
 
 def mixed_edges(rules):
-    print("Mixed column of mixed_edges (rows meeting the required outcome, of 6)")
+    print("Mixed column of depth_edges (rows meeting the required outcome, of 6)")
     print(f"{'rule':16s} {'edge (a)':>9s} {'edge (b)':>9s}  classes of the column")
     for rule in rules:
-        expected, required, _ = run_case(cases.mixed_edges, rule)
+        expected, required, _ = run_case(cases.depth_edges, rule)
         met = [0, 0]
         column = [[], []]
-        for index, (edge, outcome) in enumerate(sorted(required.items())):
+        for index, (edge, outcome) in enumerate(sorted(required.items())[:12]):
             frame = index // 6
             met[frame] += int(tuple(expected[edge][3:]) == outcome)
             column[frame].append(expected[edge][5])

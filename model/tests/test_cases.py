@@ -76,7 +76,7 @@ def test_timing_rules_are_enforced():
         case.run()
 
 
-@pytest.mark.parametrize("builder", [cases.mixed_edges, cases.horizontal_edges])
+@pytest.mark.parametrize("builder", [cases.depth_edges])
 def test_required_outcomes_are_checked(monkeypatch, builder):
     builder().run()
     monkeypatch.setattr(mpi_model, "PARTNER_RULE", mpi_model.PROJECTION)
