@@ -82,8 +82,10 @@ eco-layout:
 # Each stage runs when the content of its inputs changed: build/stamps/STAGE.inputs holds
 # the stage before it and the hashes of its own files, and is rewritten only when that
 # differs, so a checkout laid anew over a kept build/ redoes nothing. The make recipes
-# themselves (this file and flow/flow.mk) are not hashed.
-STAGE_FILES_synth := design.json $(wildcard rtl/*.sv) constraints/func.sdc flow/flow.sdc flow/config.mk
+# themselves (this file and flow/flow.mk) are not hashed. Synthesis reads only the source
+# list of design.json, so the bench's entries there redo no stage.
+STAGE_FILES_synth := $(wildcard rtl/*.sv) constraints/func.sdc flow/flow.sdc flow/config.mk
+STAGE_TEXT_synth = sources $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 STAGE_FILES_floorplan := flow/floorplan.py flow/pre_floorplan.tcl flow/post_floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/post_pdn.tcl flow/tracks.tcl flow/fastroute.tcl
 STAGE_FILES_place := flow/post_global_place.tcl flow/post_resize.tcl flow/gap.tcl flow/capture_flops.tcl flow/spares.tcl flow/layer_rc.tcl flow/check_constraints.tcl
 STAGE_FILES_cts := flow/pre_cts.tcl flow/post_cts.tcl
@@ -101,7 +103,7 @@ FORCE:
 
 $(STAMPS)/%.inputs: FORCE
 	@mkdir -p $(STAMPS)
-	@{ $(if $(PREVIOUS_$*),cat $(STAMPS)/$(PREVIOUS_$*).done;) $(if $(STAGE_FILES_$*),sha256sum $(STAGE_FILES_$*);) true; } > $@.new
+	@{ $(if $(PREVIOUS_$*),cat $(STAMPS)/$(PREVIOUS_$*).done;) $(if $(STAGE_FILES_$*),sha256sum $(STAGE_FILES_$*);) $(if $(STAGE_TEXT_$*),echo '$(STAGE_TEXT_$*)';) true; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
 $(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done
