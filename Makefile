@@ -84,7 +84,7 @@ eco-layout:
 # differs, so a checkout laid anew over a kept build/ redoes nothing. The make recipes
 # themselves (this file and flow/flow.mk) are not hashed. Synthesis reads only the source
 # list of design.json, so the bench's entries there redo no stage.
-STAGE_FILES_synth := $(wildcard rtl/*.sv) constraints/func.sdc flow/flow.sdc flow/config.mk
+STAGE_FILES_synth := $(wildcard rtl/*.sv) constraints/func.sdc flow/flow.sdc flow/decision.sdc flow/config.mk
 STAGE_TEXT_synth = sources $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 STAGE_FILES_floorplan := flow/floorplan.py flow/pre_floorplan.tcl flow/post_floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/post_pdn.tcl flow/tracks.tcl flow/fastroute.tcl
 STAGE_FILES_place := flow/post_global_place.tcl flow/post_resize.tcl flow/gap.tcl flow/capture_flops.tcl flow/spares.tcl flow/layer_rc.tcl flow/check_constraints.tcl

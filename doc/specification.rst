@@ -231,16 +231,21 @@ depend on the dominance rule. Under the base revision's rule the larger
 numerator is the dominant one, so a qualifying pair is always resolved.
 
 A single candidate c (L in step 2) qualifies when it alone explains z, that
-is when z is a positive multiple of c at the solver's precision. With
-s = max(0, msb(max(dot(c, c), dot(z, z))) - 10), G_cc = dot(c, c) >> s,
-G_zz = dot(z, z) >> s and b_c = dot(c, z) >>> s, it qualifies when
+is when z is a positive multiple of c at the solver's precision. Each self
+product gets its own shift, rounded up to an even number, so that a dim z
+keeps its bits beside a bright c: s_c and s_z are max(0, msb(m) - 10) of
+m = dot(c, c) and m = dot(z, z), each plus 1 where odd. With
+G_cc = dot(c, c) >> s_c, G_zz = dot(z, z) >> s_z and
+b_c = dot(c, z) >>> (s_c + s_z) / 2, it qualifies when
 
 * dot(c, z) > 0, and
 * G_cc G_zz < (b_c + 1)^2 (23-bit unsigned products).
 
 The floors of the scaling can leave an exact multiple with
-G_cc G_zz - b_c b_c as large as 2 b_c, which the second test allows. Its
-weight share is then 100%, which reaches every T. A pure pixel beside an
+G_cc G_zz - b_c b_c as large as 2 b_c, which the second test allows. That
+allowance is a few degrees of angle between z and c in the four-dimensional
+space, whatever their brightness. The weight share is then 100%, which
+reaches every T. A pure pixel beside an
 edge, whose candidates are all its own surface, has only singular pairs and
 is decided here.
 
@@ -351,8 +356,8 @@ The outcome without L (steps 3 and 4 of the partner choice) does not depend
 on the recurrence. A fourth back end solves the pair (A, R) of pixel x+1 with
 A in the place of L, from the self and z products that the front end has
 already formed. Its G_LP, A with R, is the front lane's product of A with z
-of the next pixel, one cycle after the back end of the A source takes it, so
-the outcome without L is decided in cycle 16. Two small units form
+of the next pixel, which the back end of the next pixel's A source takes in
+the same cycle, so the outcome without L is decided in cycle 16. Two small units form
 G_zz G_cc - b_c^2 for c = A and R at their own shift, which tells whether A
 or R alone explains z. The dominance test of the pair (A, R) is taken ahead
 as well, so the outcome reaches the decision as a kept partner A or R with
@@ -376,7 +381,8 @@ takes the outcome without L.
   lane's raw pass. The choice of pixel x-1 selects among completed sums in the
   shift stage. The product of L_x with z of pixel x+1 is the product of L_x
   with R_x, which pixel x formed for its own source, so it is taken from
-  there by the same select. The self product G_LL travels with the resolved
+  there by the same select. Where pixel x-1 chose R, L_x is z_x, and the
+  product is the self unit's z_x R_x. The self product G_LL travels with the resolved
   value.
 
 Four back ends solve the pairs. Each takes three cycles: the scale shift

@@ -306,6 +306,13 @@ def main():
     reference = Netlist(cells, reference_instances, args.reference)
 
     # Operand words in the pair registers, then the bias, the address and the other registers
+    # A register bit's flop name ends in the flop's type, which differs where synthesis folded
+    # a constant into a reset. Its tie cell carries the same name followed by a number.
+    flop_names = {}
+    for name in base.by_name:
+        match = re.match(r"(.*\[\d+\])\$_\w*_$", name)
+        if match:
+            flop_names[match.group(1)] = name
     stimulus = Stimulus(args.seed)
     operand_flops = []
     for side, spec in SIDES.items():
@@ -314,7 +321,7 @@ def main():
             fields = list(zip(range(DIFFERENCE_LOW, DIFFERENCE_LOW + DIFFERENCE_WIDTH), pack(differences, DIFFERENCE_WIDTH)))
             fields += list(zip(range(PARTNER_WIDTH), pack(partners, PARTNER_WIDTH)))
             for bit, bits in fields:
-                name = f"{register}[{bit}]$_DFF_P_"
+                name = flop_names.get(f"{register}[{bit}]", f"{register}[{bit}]$_DFF_P_")
                 stimulus.flops[name] = bits
                 operand_flops.append(name)
     stimulus.flops[BIAS_FLOP] = random.getrandbits(WIDTH)

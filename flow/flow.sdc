@@ -40,12 +40,5 @@ set_output_delay {*}$bus_edge -min 0.0 [get_ports {scan_out[8]}]
 # spent its last 340 iterations there (run record "Partner choice with L: layout").
 set_max_delay 16.0 -ignore_clock_latency -from [get_ports {scan_en scan_mode}] -to [get_clocks pclk]
 
-# Decision cycle
-# The dominance rule change adds a 26-bit addition to both dominance tests of the decision,
-# and the base must leave it 3 ns of setup slack (specification, Dominance rule change).
-# Sign-off times the cycle at the full period. The flow bounds every path out of the
-# decision's registers 3 ns tighter, so that repair sizes their drivers for the change.
-set decision_registers [get_cells {u_solver.kept_first17[*]$_DFF_P_ u_solver.kept_second17[*]$_DFF_P_
-    u_solver.kept_right17$_DFF_P_ u_solver.kept_select17$_DFF_P_ u_solver.early17[*]$_DFF_P_
-    u_solver.edge17$_DFF_P_}]
-set_max_delay [expr {[get_property [get_clocks clk] period] - 3.0}] -from $decision_registers
+# Decision cycle, again after the floorplan's scan flops replace its registers
+source [file join [file dirname [info script]] decision.sdc]

@@ -29,7 +29,7 @@ proc registers {prefix names} {
 }
 set units {u_solver.g_unit[1] u_solver.g_unit[2]}
 set choice [registers u_solver {choice_left$_DFF_P_ choice_above$_DFF_P_ choice_right$_DFF_P_ choice_raw$_DFF_P_}]
-set sides [registers u_solver {kept_first17[*]$_DFF_P_ kept_second17[*]$_DFF_P_ early17[*]$_DFF_P_
+set sides [registers u_solver {kept_first17[*]$*_ kept_second17[*]$_DFF_P_ early17[*]$_DFF_P_
     kept_right17$_DFF_P_ kept_select17$_DFF_P_}]
 set early_sources [registers u_solver {raw16[*]$_DFF_P_ above_first15[*]$_DFF_P_ above_second16[*]$_DFF_P_
     raw_alone16$_DFF_P_ above_alone15$_DFF_P_ above_alone16$_DFF_P_ right_alone16$_DFF_P_
@@ -45,7 +45,7 @@ set stage2_names {gll_gpp2[*]$_DFF_P_ glp_glp2[*]$_DFF_P_ n_p2[*]$_DFF_P_ n_sum2
 set stage1 [concat {*}[lmap unit $units {registers $unit $stage1_names}]]
 set stage2 [concat {*}[lmap unit $units {registers $unit $stage2_names}]]
 set early_sources [concat $early_sources [registers {u_solver.g_unit[3]} $stage2_names]]
-set kept_side [registers u_solver {kept_first17[*]$_DFF_P_ kept_second17[*]$_DFF_P_}]
+set kept_side [registers u_solver {kept_first17[*]$*_ kept_second17[*]$_DFF_P_}]
 
 # Loop stages: name, start registers (empty for any) and end registers
 # The resolved register is named after the output it drives (sol_data). Choice L stops

@@ -123,15 +123,21 @@ def pair_qualifies(z, first, second, threshold):
     return det > 0 and total > 0 and 256 * max(n_first, n_second) >= threshold * total
 
 
+def even_shift(m):
+    s = scale_shift(m)
+    return s + (s & 1)
+
+
 def single_qualifies(z, c):
     """True when z is a positive multiple of c at the solver's precision.
 
-    The floors of the scaling can leave an exact multiple with det up to 2 b_c, so the test
-    G_cc G_zz < (b_c + 1)^2 allows that much.
+    Each self product has its own even shift and b_c half their sum, so a dim z keeps its
+    bits beside a bright c. The floors can leave an exact multiple with G_cc G_zz up to
+    b_c (b_c + 2), which the test allows.
     """
     b = dot(c, z)
-    s = scale_shift(max(dot(c, c), dot(z, z)))
-    g_cc, g_zz, b_c = dot(c, c) >> s, dot(z, z) >> s, b >> s
+    s_c, s_z = even_shift(dot(c, c)), even_shift(dot(z, z))
+    g_cc, g_zz, b_c = dot(c, c) >> s_c, dot(z, z) >> s_z, b >> ((s_c + s_z) // 2)
     return b > 0 and g_cc * g_zz < (b_c + 1) * (b_c + 1)
 
 

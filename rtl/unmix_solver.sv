@@ -157,6 +157,14 @@ module unmix_solver #(
     return shift;
   endfunction
 
+  // Scale shift rounded up to even, so that a product of two values with their
+  // own shifts takes half the sum
+  function automatic logic [4:0] even_shift(input logic [27:0] bits);
+    logic [4:0] shift;
+    shift = scale_shift(bits);
+    return shift + {4'b0, shift[0]};
+  endfunction
+
   // Rows of -T v with T in radix-4 digits. An inverted row is one short of its
   // negative, so row 5 carries the +1 of each inverted row at the digit's weight.
   function automatic logic [5:0][34:0] negated_threshold_rows(input logic [7:0] threshold,
@@ -812,9 +820,9 @@ module unmix_solver #(
 
   // L alone. Unit 0 takes the A source in the first cycle of unit 0, unit 1
   // the raw source and the resolved register in the cycles of units 1 and 2.
-  // L explains z alone when dot(L, z) > 0 and G_LL G_zz < (b_L + 1)^2 at their
-  // own shift. The floors of the shift leave an exact multiple up to 2 b_L of
-  // det, which the + 1 allows.
+  // L explains z alone when dot(L, z) > 0 and G_LL G_zz < (b_L + 1)^2, each
+  // self product at its own even shift and b_L at half their sum. The floors
+  // leave an exact multiple up to 2 b_L of det, which the + 1 allows.
   logic [1:0] single_stage1_clk;
   logic [1:0] single_stage2_clk;
   logic [1:0] left_alone;
@@ -824,7 +832,8 @@ module unmix_solver #(
 
   generate
     for (genvar unit = 0; unit < 2; unit++) begin : g_single
-      logic [4:0]         shift;
+      logic [4:0]         ll_shift, zz_shift;
+      logic [5:0]         shift_sum;
       logic signed [27:0] bl_dot;
       logic [10:0]        g_ll1, g_zz1;
       logic signed [12:0] b_l1;
@@ -833,12 +842,14 @@ module unmix_solver #(
       logic [22:0]        bl_bl2;
 
       assign bl_dot = unit_bl[unit];
-      assign shift = scale_shift(unit_ll[unit] | unit_zz[unit]);
+      assign ll_shift = even_shift(unit_ll[unit]);
+      assign zz_shift = even_shift(unit_zz[unit]);
+      assign shift_sum = 6'(ll_shift) + 6'(zz_shift);
 
       always_ff @(posedge single_stage1_clk[unit]) begin
-        g_ll1 <= 11'(unit_ll[unit] >> shift);
-        g_zz1 <= 11'(unit_zz[unit] >> shift);
-        b_l1 <= 13'($signed(12'(bl_dot >>> shift))) + 13'sd1;
+        g_ll1 <= 11'(unit_ll[unit] >> ll_shift);
+        g_zz1 <= 11'(unit_zz[unit] >> zz_shift);
+        b_l1 <= 13'($signed(12'(bl_dot >>> shift_sum[5:1]))) + 13'sd1;
         positive1 <= bl_dot > 0;
       end
 
@@ -900,8 +911,7 @@ module unmix_solver #(
     kept_right17 <= lane_choice[OUTCOME_WIDTH];
   end
 
-  // A and R alone, each at the shift of the candidate and z, with the same
-  // allowance as L alone
+  // A and R alone, with the shifts and allowance of L alone
   logic [1:0] not_multiple15;
   logic [1:0] dot_positive15;
   logic       above_alone16, right_alone16;
@@ -910,7 +920,8 @@ module unmix_solver #(
     for (genvar unit = 0; unit < 2; unit++) begin : g_det
       logic [27:0]        det_cc;
       logic [27:0]        det_bc;
-      logic [4:0]         det_shift;
+      logic [4:0]         cc_shift, zz_shift;
+      logic [5:0]         shift_sum;
       logic [10:0]        g_zz14, g_cc14;
       logic signed [12:0] b_c14;
       logic               positive14;
@@ -919,12 +930,14 @@ module unmix_solver #(
 
       assign det_cc = (unit == 0) ? aa13 : rr13;
       assign det_bc = (unit == 0) ? az13 : rz13;
-      assign det_shift = scale_shift(zz13 | det_cc);
+      assign cc_shift = even_shift(det_cc);
+      assign zz_shift = even_shift(zz13);
+      assign shift_sum = 6'(cc_shift) + 6'(zz_shift);
 
       always_ff @(posedge stage14_clk) begin
-        g_zz14 <= 11'(zz13 >> det_shift);
-        g_cc14 <= 11'(det_cc >> det_shift);
-        b_c14 <= 13'($signed(12'($signed(det_bc) >>> det_shift))) + 13'sd1;
+        g_zz14 <= 11'(zz13 >> zz_shift);
+        g_cc14 <= 11'(det_cc >> cc_shift);
+        b_c14 <= 13'($signed(12'($signed(det_bc) >>> shift_sum[5:1]))) + 13'sd1;
         positive14 <= $signed(det_bc) > 0;
       end
 
@@ -964,23 +977,27 @@ module unmix_solver #(
   // unless z is 0.
   logic                   choice_left, choice_above, choice_right, choice_raw;
   logic                   choice_none;
-  logic [OUTCOME_WIDTH:0] raw_choice, above_choice, right_choice;
+  logic [OUTCOME_WIDTH:0] raw_choice, above_choice;
   logic [OUTCOME_WIDTH:0] raw_pairs, above_pairs;
   logic [OUTCOME_WIDTH:0] early_next;
   (* keep *) logic [OUTCOME_WIDTH:0] early17;
   logic                   kept_select17;
 
+  // The outcome without L comes from unit 3's tests late in the cycle, so it
+  // enters at the last select.
   assign raw_pairs = first_qualified(raw16[0], raw16[1], right_first15);
-  assign raw_choice = raw_pairs[OUTCOME_WIDTH-1] ? raw_pairs : raw_alone16 ? LEFT_KEPT : without_left;
+  assign raw_choice = raw_pairs[OUTCOME_WIDTH-1] ? raw_pairs : LEFT_KEPT;
   assign above_pairs = first_qualified(above_first15, above_second16, right_first15);
-  assign above_choice = above_pairs[OUTCOME_WIDTH-1] ? above_pairs : above_alone15 ? LEFT_KEPT : without_left;
-  assign right_choice = |zz15 ? LEFT_KEPT : without_left;
-  assign choice_none = first_col16 | ~(choice_left | choice_above | choice_right | choice_raw);
+  assign above_choice = above_pairs[OUTCOME_WIDTH-1] ? above_pairs : LEFT_KEPT;
+  assign choice_none = first_col16 | ~(choice_left | choice_above | choice_right | choice_raw)
+                       | (choice_raw & ~raw_pairs[OUTCOME_WIDTH-1] & ~raw_alone16)
+                       | (choice_above & ~above_pairs[OUTCOME_WIDTH-1] & ~above_alone15)
+                       | (choice_right & ~|zz15);
 
-  assign early_next = ({(OUTCOME_WIDTH+1){choice_raw & ~first_col16}} & raw_choice)
-                      | ({(OUTCOME_WIDTH+1){choice_above & ~first_col16}} & above_choice)
-                      | ({(OUTCOME_WIDTH+1){choice_right & ~first_col16}} & right_choice)
-                      | ({(OUTCOME_WIDTH+1){choice_none}} & without_left);
+  assign early_next = choice_none ? without_left
+                      : ({(OUTCOME_WIDTH+1){choice_raw}} & raw_choice)
+                        | ({(OUTCOME_WIDTH+1){choice_above}} & above_choice)
+                        | ({(OUTCOME_WIDTH+1){choice_right}} & LEFT_KEPT);
 
   always_ff @(posedge stage17_clk) begin
     early17 <= early_next;

@@ -5,7 +5,7 @@ import pytest
 from bench import StreamBench, classes, column_image
 from mpi_model import (
     DISCARDED, FALLBACK, FIRST_KEPT, LEFT_BIAS, PLAIN, RESOLVED, THRESHOLD, choose_partner, decide, depth, dot,
-    normal_equations, pair_qualifies, solve_pixel,
+    normal_equations, pair_qualifies, single_qualifies, solve_pixel,
 )
 
 F = (1000, 0, 1000, 0)
@@ -492,3 +492,17 @@ def test_changed_rule_keeps_base_dominance_without_left():
     with_left = {"L": (F, False), "A": None, "R": (B, False)}
     assert solve_pixel(z, with_left, 128)["choice"] == "P"
     assert solve_pixel(z, with_left, 128, rule=LEFT_BIAS)["choice"] == "L"
+
+
+def test_single_candidate_keeps_a_dim_surface_apart():
+    """A dim D beside a bright F: with one shift for both, D's self product would scale to 0 and
+    any positive dot product would pass. Each self product has its own shift, so D is told apart
+    from F, and an exact multiple of either still qualifies."""
+    bright = (-2427, 1763, -2934, -624)
+    dim = (-74, -29, -2, -80)
+    assert dot(bright, dim) > 0
+    assert not single_qualifies(dim, bright) and not single_qualifies(bright, dim)
+    assert single_qualifies(tuple(v // 2 for v in (-2428, 1762, -2934, -624)), (-2428, 1762, -2934, -624))
+    assert single_qualifies(tuple(3 * v for v in dim), dim)
+    result = solve_pixel(dim, {"L": None, "A": (bright, False), "R": (dim, False)}, 128)
+    assert (result["step"], result["partner"], result["value"]) == (4, "R", dim)
