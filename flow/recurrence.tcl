@@ -32,7 +32,7 @@ set choice [registers u_solver {choice_left$_DFF_P_ choice_above$_DFF_P_ choice_
 set sides [registers u_solver {kept_first17[*]$*_ kept_second17[*]$_DFF_P_ early17[*]$_DFF_P_
     kept_right17$_DFF_P_ kept_select17$_DFF_P_}]
 set early_sources [registers u_solver {raw16[*]$_DFF_P_ above_first15[*]$_DFF_P_ above_second16[*]$_DFF_P_
-    raw_alone16$_DFF_P_ above_alone15$_DFF_P_ above_alone16$_DFF_P_ right_alone16$_DFF_P_
+    raw_alone16$*_ above_source_alone16$*_ alone_above16$*_ alone_right16$*_
     right_first15$_DFF_P_}]
 set early_side [registers u_solver {early17[*]$_DFF_P_}]
 set resolved [registers u_solver {sol_data[*]$_DFF_P_}]

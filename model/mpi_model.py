@@ -123,6 +123,10 @@ def pair_qualifies(z, first, second, threshold):
     return det > 0 and total > 0 and 256 * max(n_first, n_second) >= threshold * total
 
 
+def pair_regular(z, first, second):
+    return normal_equations(z, first, second)["det"] > 0
+
+
 def even_shift(m):
     s = scale_shift(m)
     return s + (s & 1)
@@ -286,22 +290,28 @@ def solve_pixel(z, cands, threshold, num_candidates=3, rule=BASE, left_bias=Fals
 
     # Pairs with L, then L alone
     # A pair with L that qualifies decides the pixel even when the changed dominance rule
-    # discards it.
+    # discards it. A single candidate is judged only where every pair before it is
+    # singular, so that T decides wherever the normal equations can be solved.
     result["s_p"] = choose_partner(z, present)[1]
+    others = [name for name in PARTNER_ORDER if name in present]
     if "L" in present:
         partner, _ = qualified_partner(z, present, threshold)
         if partner is not None:
             result["partner"] = partner
             return pair(1, "L", partner, rule, left_bias)
-        if single_qualifies(z, present["L"]):
+        singular = all(not pair_regular(z, present["L"], present[name]) for name in others)
+        if singular and single_qualifies(z, present["L"]):
             return keep(2, ("L",), "L")
 
     # Without L
-    for first, second in pairs_without_left(present):
+    pairs = pairs_without_left(present)
+    for first, second in pairs:
         if pair_qualifies(z, present[first], present[second], threshold):
             return pair(3, first, second, BASE, False)
-    for name in PARTNER_ORDER:
-        if name in present and single_qualifies(z, present[name]):
+    if any(pair_regular(z, present[first], present[second]) for first, second in pairs):
+        return result
+    for name in others:
+        if single_qualifies(z, present[name]):
             return keep(4, (name,), name)
     return result
 

@@ -664,6 +664,7 @@ module unmix_solver #(
   logic [3:0]       unit_stage1_clk;
   logic [3:0]       unit_stage2_clk;
   logic [3:0][OUTCOME_WIDTH-1:0] unit_outcome;
+  logic [3:0]       unit_regular;
   logic             above_stage1_clk;
   logic             lane_stage1_clk;
   logic             lane_stage2_clk;
@@ -815,11 +816,13 @@ module unmix_solver #(
 
       assign unit_outcome[unit] = {present2 & solvable & (left_kept | partner_kept),
                                    left_kept, partner_kept, n_difference2, n_p2[23:3]};
+      assign unit_regular[unit] = present2 & (gll_gpp2 > glp_glp2);
     end
   endgenerate
 
   // L alone. Unit 0 takes the A source in the first cycle of unit 0, unit 1
   // the raw source and the resolved register in the cycles of units 1 and 2.
+  // It counts only where both pairs of its source are singular.
   // L explains z alone when dot(L, z) > 0 and G_LL G_zz < (b_L + 1)^2, each
   // self product at its own even shift and b_L at half their sum. The floors
   // leave an exact multiple up to 2 b_L of det, which the + 1 allows.
@@ -873,6 +876,8 @@ module unmix_solver #(
   logic [OUTCOME_WIDTH-1:0]      above_first15;
   logic [OUTCOME_WIDTH-1:0]      above_second16;
   logic                          above_alone15;
+  logic                          above_singular15;
+  logic                          above_source_alone16;
   logic [1:0][OUTCOME_WIDTH-1:0] raw16;
   logic                          raw_alone16;
   logic [OUTCOME_WIDTH:0]        kept_first17;
@@ -888,18 +893,20 @@ module unmix_solver #(
   always_ff @(posedge stage15_clk) begin
     above_first15 <= unit_outcome[0];
     above_alone15 <= left_alone[0];
+    above_singular15 <= ~unit_regular[0];
   end
 
   always_ff @(posedge stage16_clk) begin
     above_second16 <= unit_outcome[0];
+    above_source_alone16 <= above_alone15 & above_singular15 & ~unit_regular[0];
     raw16 <= {unit_outcome[2], unit_outcome[1]};
-    raw_alone16 <= left_alone[1];
+    raw_alone16 <= left_alone[1] & ~unit_regular[1] & ~unit_regular[2];
   end
 
   assign without_left = {without_right, without_above | without_right, 1'b0,
                          without_above | without_right,
                          {25{without_above | without_right}}, 21'd0};
-  assign lane_fallback = left_alone[1] ? LEFT_KEPT : without_left;
+  assign lane_fallback = left_alone[1] & ~unit_regular[1] & ~unit_regular[2] ? LEFT_KEPT : without_left;
 
   // The resolved register's pair choice is registered beside its outcomes, so
   // the decision cycle starts its pair select from a flop. Where the first
@@ -914,7 +921,7 @@ module unmix_solver #(
   // A and R alone, with the shifts and allowance of L alone
   logic [1:0] not_multiple15;
   logic [1:0] dot_positive15;
-  logic       above_alone16, right_alone16;
+  logic       alone_above16, alone_right16;
 
   generate
     for (genvar unit = 0; unit < 2; unit++) begin : g_det
@@ -952,8 +959,8 @@ module unmix_solver #(
   endgenerate
 
   always_ff @(posedge stage16_clk) begin
-    above_alone16 <= present_a15 & dot_positive15[0] & ~not_multiple15[0];
-    right_alone16 <= present_r15 & dot_positive15[1] & ~not_multiple15[1];
+    alone_above16 <= present_a15 & dot_positive15[0] & ~not_multiple15[0];
+    alone_right16 <= present_r15 & dot_positive15[1] & ~not_multiple15[1];
   end
 
   // Outcome without L. The pair (A, R) keeps the base revision's dominance
@@ -967,8 +974,8 @@ module unmix_solver #(
   assign pair_above = pair_above_dominant & unit_outcome[3][47];
   assign pair_right = ~pair_above_dominant & unit_outcome[3][46];
 
-  assign without_above = pair_qualified ? pair_above : above_alone16;
-  assign without_right = pair_qualified ? pair_right : ~above_alone16 & right_alone16;
+  assign without_above = pair_qualified ? pair_above : ~unit_regular[3] & alone_above16;
+  assign without_right = pair_qualified ? pair_right : ~unit_regular[3] & ~alone_above16 & alone_right16;
 
   // Pair and source ahead of the decision. The choice of pixel x is known one
   // cycle before the decision of pixel x+1, and every source but the resolved
@@ -991,7 +998,7 @@ module unmix_solver #(
   assign above_choice = above_pairs[OUTCOME_WIDTH-1] ? above_pairs : LEFT_KEPT;
   assign choice_none = first_col16 | ~(choice_left | choice_above | choice_right | choice_raw)
                        | (choice_raw & ~raw_pairs[OUTCOME_WIDTH-1] & ~raw_alone16)
-                       | (choice_above & ~above_pairs[OUTCOME_WIDTH-1] & ~above_alone15)
+                       | (choice_above & ~above_pairs[OUTCOME_WIDTH-1] & ~above_source_alone16)
                        | (choice_right & ~|zz15);
 
   assign early_next = choice_none ? without_left

@@ -1,3 +1,4 @@
+import math
 import random
 
 import pytest
@@ -506,3 +507,19 @@ def test_single_candidate_keeps_a_dim_surface_apart():
     assert single_qualifies(tuple(3 * v for v in dim), dim)
     result = solve_pixel(dim, {"L": None, "A": (bright, False), "R": (dim, False)}, 128)
     assert (result["step"], result["partner"], result["value"]) == (4, "R", dim)
+
+
+def test_single_candidate_only_where_every_pair_is_singular():
+    """z = 0.95 F + 0.05 B lies within the single test's allowance of F. The pair (L, R) is
+    regular and gives F 95%, so at T = 250 the pixel is discarded rather than kept by L alone;
+    at T = 240 the pair keeps F."""
+    def phasor(amplitude, depth):
+        angle = 2 * math.pi * depth / 7500
+        return tuple(round(amplitude * f(k * angle)) for k, f in ((3, math.cos), (3, math.sin), (4, math.cos), (4, math.sin)))
+    front, back = phasor(1500, 1000), phasor(1500, 2000)
+    z = tuple(round(0.95 * f + 0.05 * b) for f, b in zip(front, back))
+    assert single_qualifies(z, front)
+    cands = {"L": (front, False), "A": (front, False), "R": (back, False)}
+    assert solve_pixel(z, cands, 250)["class"] == DISCARDED
+    result = solve_pixel(z, cands, 240)
+    assert (result["class"], result["step"], result["choice"]) == (RESOLVED, 1, "L")
