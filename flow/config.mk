@@ -12,6 +12,7 @@ export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import 
 # needs (flow/flow.sdc).
 export SDC_FILE = $(FLOW_DIR)/flow.sdc
 export MPI_FUNC_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+export MPI_DECISION_SDC = $(FLOW_DIR)/decision.sdc
 
 # The SRAM views are run-time copies from flow.mk with the output load limit in pF.
 SRAM = $(WORK_HOME)/views/RM_IHPSG13_1P_512x64_c2_bm_bist

@@ -11,7 +11,7 @@ CHECK_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(WORK_HOME)
 # The flow's SDC on a stage's database: names that match nothing and check_setup.
 # Sign-off judges its own modes.
 define check_constraints
-	MPI_FUNC_SDC=$(PROJECT_ROOT)/constraints/func.sdc CHECK_LIBS="$(CHECK_LIBS)" CHECK_ODB=$(RESULTS)/$(1) CHECK_SDC=$(FLOW_DIR)/flow.sdc \
+	MPI_FUNC_SDC=$(PROJECT_ROOT)/constraints/func.sdc MPI_DECISION_SDC=$(FLOW_DIR)/decision.sdc CHECK_LIBS="$(CHECK_LIBS)" CHECK_ODB=$(RESULTS)/$(1) CHECK_SDC=$(FLOW_DIR)/flow.sdc \
 	  openroad -no_splash -exit $(FLOW_DIR)/check_constraints.tcl > $(LOGS)/$(basename $(1))_flow.sdc.log 2>&1 \
 	  || { tail -40 $(LOGS)/$(basename $(1))_flow.sdc.log; exit 1; }
 endef

@@ -41,4 +41,4 @@ set_output_delay {*}$bus_edge -min 0.0 [get_ports {scan_out[8]}]
 set_max_delay 16.0 -ignore_clock_latency -from [get_ports {scan_en scan_mode}] -to [get_clocks pclk]
 
 # Decision cycle, again after the floorplan's scan flops replace its registers
-source [file join [file dirname [info script]] decision.sdc]
+source $::env(MPI_DECISION_SDC)

@@ -7,4 +7,4 @@ unset_dont_touch $::partner_nets
 # The swap creates the flops anew, which drops the SDC's exceptions on them, so the
 # decision cycle's bound is set again.
 replace_scan_flops
-source [file join [file dirname [info script]] decision.sdc]
+source $::env(MPI_DECISION_SDC)
