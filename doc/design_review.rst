@@ -433,3 +433,117 @@ with one surface fix it (section Review of the rules without L).
      - minor
      - The sentence now gives both figures.
      - none needed
+
+Review of the rules without L
+-----------------------------
+
+The rules for a pixel without L or with one surface (specification, sections
+Partner choice to Dominance rule change) change the recurrence, so the
+changed plan was reviewed from the requirements and the plan alone, with
+probes run through the reference model. HE2, HE4 and HE8 are fixed in the
+plan, the model and the RTL. HE6 and HE7 ask for what the plan already
+holds. The others are open and listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - HE1
+     - The raw right neighbor is taken as a surface even where it is mixed
+       itself. In a row that holds one mixture all along (a horizontal edge
+       inside a row of pixels), pixel 0 takes R = z by the pair (A, R), and
+       every later pixel keeps L = z, so the row is classed resolved with
+       its own mixed phasor where discarded was meant. Where neighbors hold
+       different mixtures (shallow slopes, corners), a pixel can be resolved
+       to its neighbor's mixture.
+     - serious
+     - Open. The statement of work names the raw right neighbor as a
+       candidate surface, and the rules take it as one. A test that R is
+       pure (its raw pixels above or below explain it alone) would change
+       the candidate set and needs a decision.
+     - model probe: W 5, H 6, T 128, rows 0 to 2 F (1000 mm), row 3
+       0.6 F + 0.4 B, rows 4 and 5 B (1300 mm) gives row 3 resolved at
+       1118 mm
+   * - HE2
+     - One shift for c and z let a dim z scale to G_zz = 0, so that any
+       positive dot product passed the single test. A dim surface
+       (amplitude 80, 1400 mm) below a bright one (3000, 1000 mm) was
+       resolved to the bright one's depth.
+     - serious
+     - Each self product has its own shift, rounded up to even, and b_c
+       takes half their sum.
+     - model test of a dim surface beside a bright one (fails on the model
+       before the fix)
+   * - HE3
+     - The first qualifying pair in the visit order decides, with no check
+       of its residual and none on the sign of its weights. At a T-junction
+       whose surface above (1200 mm) lies between the left (1000 mm) and the
+       right one (1400 mm), the mixed pixel z = 0.6 F + 0.4 B qualifies with
+       (L, A) and is resolved to the surface above. With z = 0.4 F + 0.6 B,
+       (L, A) qualifies with a weight of -24% on L.
+     - serious
+     - Open. The pair with the smallest residual among those that qualify
+       would choose (L, R). That is a change of the partner rule in the
+       recurrence. A bound on negative weights alone would also discard pure
+       pixels whose fit carries a small negative weight from noise (by
+       reasoning, not probed).
+     - model probe: W 6, H 5, T 128, rows 0 and 1 at 1200 mm, rows 2 to 4
+       F F M B B B
+   * - HE4
+     - L alone passed z = 0.95 F + 0.05 B (1000 and 2000 mm) at T = 250,
+       although the regular pair (L, R) gives F only 95%.
+     - minor
+     - A single candidate is judged only where every pair before it is
+       singular.
+     - model test (fails on the model before the fix)
+   * - HE5
+     - A pair's common shift loses a candidate over 20 times dimmer than
+       the other: with F at amplitude 3000 and D at 100, z = 0.7 F + 0.3 D
+       is resolved to D.
+     - minor
+     - Open. The pair rule predates this change. Own shifts for the pair's
+       terms would need n_P rescaled before the threshold tests.
+     - model probe: 123 of about 3,300 pairs wrong, all at 22:1 or more
+   * - HE6
+     - The dominance rule change's 26-bit additions must fit its 150 cells
+       and the decision cycle.
+     - serious
+     - Held by the plan: the change maps to 2 x 62 cells, and the flow
+       bounds the base's decision cycle 3 ns under the period, the change's
+       reserve (specification, Dominance rule change).
+     - routed recurrence report of the base (run record "Rules without L:
+       RTL and layout")
+   * - HE7
+     - The base keeps n_P >>> 3 and its selects, which no base logic reads.
+     - serious
+     - Held by the plan: the bits are kept on purpose for the change
+       (finding PC2) and are counted in the base's cells.
+     - flow synthesis keeps all 50 bits of the early register and both of
+       the resolved register's outcomes
+   * - HE8
+     - Two sentences of section The recurrence did not match its table: the
+       cycle in which the pair (A, R) takes A with R, and the product of L
+       with z where the pixel before chose R.
+     - minor
+     - Both sentences are corrected.
+     - none needed
+   * - HE9
+     - A pure pixel in column 0 beside a mixed one has no candidate that
+       explains it in row 0, is discarded, and so is absent as A for every
+       row below.
+     - minor
+     - Open. The statement of work allows the discard.
+     - model probe: W 4, H 4, T 128, columns F, M, B, B
+   * - HE10
+     - L wins by the bias only at shares of 46.7 to 50%, and a pair
+       qualifies only at a share of T/256, so the dominance rule change
+       alters nothing at T of 137 or more, the reset value 154 among them.
+     - minor
+     - Open, a property of the rule change. Its bias scenarios run at
+       T = 100.
+     - ECO revision's bench run ``solver_corners``

@@ -121,3 +121,4 @@ Records:
 * Partner choice with L: rules and cost
 * Partner choice with L: RTL and placed trials
 * Partner choice with L: layout
+* Rules without L: RTL and layout

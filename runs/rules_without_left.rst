@@ -1,0 +1,92 @@
+Rules without L: RTL and layout
+===============================
+
+A horizontal edge was discarded in both of its rows (design review, finding
+PC1). Pixel 0 has no L, so it was discarded, and then pixel 1 had no L either.
+A pure pixel beside the edge has L = A = R = z, so both of its pairs are
+singular, and it was discarded even with L. The rules now go on where the
+pairs with L end: L alone, then, as if the pixel had no L, the pair (A, R),
+then A or R alone (specification, section Partner choice). This record covers
+the RTL, the bench, the review of the changed plan, and the base and ECO
+revision laid out again with the partner choice with L.
+
+RTL and bench
+-------------
+
+The fourth back end solves (A, R) of each pixel. Its A.R is the front lane's
+product of A with z of the next pixel, which the next pixel's A source takes
+in the same cycle, so the outcome without L is decided in cycle 16 and needs
+no dot product of its own. Two units judge L alone, and the det units of the R
+source now tell A or R alone. The R source keeps L whenever z is not 0. The
+resolved store holds pixel 0's resolved value in a register, because a read
+in the slot ahead of pixel 0 would fall before that value is written in rows
+of fewer than 9 pixels.
+
+The locked limits allow 12 bench runs, so the horizontal edge and the step
+share the run ``depth_edges`` with the vertical mixed column. Each required
+outcome is fixed in the case builder.
+
+=========================================  ==============================  ==============================
+Check                                      RTL before (6614bc1)            RTL after (8e0ce8e)
+=========================================  ==============================  ==============================
+``make bench-run RUN=depth_edges``         BENCH FAIL, class 2 where 1 is  BENCH PASS
+                                           required, first at edge 1432
+                                           (pixel (0, 2) of the edge)
+the other 11 bench runs                    pass on their earlier cases     pass on the regenerated cases
+model tests (``make model-test``)          216 pass                        226 pass
+discarded pixels in the generated cases    2,719                           601
+=========================================  ==============================  ==============================
+
+The new model tests (the horizontal edge, column 0 by (A, R) and by A alone,
+L alone, the fallback of a pixel with L, a single candidate with a negative
+dot product, the ECO rule on a pair without L, a dim surface beside a bright
+one, and a single candidate only where every pair is singular) each fail on
+the model before the change that they test. ``make test`` on 8e0ce8e (the RTL
+of 10eb1c9) passed
+lock, design (14 of 14), bench (16 of 16), coverage (100% of 831 lines,
+99.28% of 279 branches, the two odd-spacing selects of the branch's operands
+as before) and mutants (30 of 30 and 20 of 20).
+
+Review of the changed plan
+--------------------------
+
+The changed plan was reviewed from the requirements and the plan alone, with
+model probes (design review, section Review of the rules without L). Two of
+its findings changed the rules before layout:
+
+* HE2. With one shift for c and z, a dim z scaled to G_zz = 0, and any
+  positive dot product passed the single test. A surface of amplitude 80 at
+  1400 mm below one of 3000 at 1000 mm was resolved to 1000 mm. Each self
+  product now has its own even shift. A model probe of z at random angles to
+  c gave the largest accepted angle as 2.4, 3.8, 4.0 and 3.2 degrees at
+  brightness ratios of 1, 4, 15 and 37, and every exact multiple passes.
+* HE4. L alone passed z = 0.95 F + 0.05 B at T = 250, where the regular pair
+  (L, R) gives F 95%. A single candidate is now judged only where every pair
+  before it is singular.
+
+HE1 (a mixed raw R is taken as a surface), HE3 (the first qualifying pair
+decides without a residual or weight-sign check), HE5 (a pair's common shift
+loses a candidate over 20 times dimmer), HE9 and HE10 stay open.
+
+Size
+----
+
+Flow synthesis, cells other than buffers: 106,980 logic cells on the partner
+choice with L (the previous base), 121,452 with the first version of these
+rules, which had a dot product of its own for A.R (a scratch folder), and
+120,442 on 10eb1c9 (the base run below). Its floorplan reads 67% of the core
+(2,534,344 um2 with the macros), against 62% on the previous base.
+
+Flow
+----
+
+* The decision cycle's bound of 3 ns under the period (``flow/decision.sdc``)
+  is sourced by ``flow/flow.sdc`` and again after the floorplan's scan swap,
+  because the swap creates the flops anew and drops the exceptions on them.
+  The first base run of this RTL lost the bound that way (its
+  ``2_1_floorplan.sdc`` held ``set_max_delay -from 5.6950``, STA-0101) and was
+  stopped in the tree stage. The script stops where it finds other than the
+  decision's 152 registers. On the previous base's placement it stopped with
+  52 found.
+* Synthesis hashes design.json's source list rather than the whole file, so
+  that a change of the bench's runs redoes no stage.
