@@ -17,49 +17,52 @@ chip must provide and what it receives is in
 [doc/integration.rst](doc/integration.rst), and the review findings with the
 tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
-**Status: release 1.0 (tag v1.0, commit 869fcfd) is the signed-off release: SIGNOFF PASS mpi_engine and SIGNOFF PASS mpi_engine_eco, 30 checks each with the release bars. Release 1.1, the base made ready for tapeout, has been built from an empty build folder, stage by stage, and its two revisions pass sign-off with the release bars after a record run, with every own check passing (branch `release-1.1`, commit 29aac91). The one clean `make signoff SIGNOFF_FLAGS=--release` from an empty build folder at a single commit has not been run, so release 1.1 is not tagged. Since then the solver chooses its partner with L (section Partner choice with L): that RTL passes its bench and is laid out again, base and ECO revision, with a clock-side ECO stage on the base's last four setup misses. The base passes every sign-off check but size (SIGNOFF OPEN); the ECO revision misses setup by 1.051 ns in the decision cycle, whose reserve the base did not keep; the synthesis exceeds the size check (listed as pending) and the own clock-tree check fails on skew, so the head of `main` is not signed off.**
+**Status: release 1.0 (tag v1.0, commit 869fcfd) is the signed-off release: SIGNOFF PASS mpi_engine and SIGNOFF PASS mpi_engine_eco, 30 checks each with the release bars. Release 1.1, the base made ready for tapeout, has been built from an empty build folder, stage by stage, and its two revisions pass sign-off with the release bars after a record run, with every own check passing (branch `release-1.1`, commit 29aac91). The one clean `make signoff SIGNOFF_FLAGS=--release` from an empty build folder at a single commit has not been run, so release 1.1 is not tagged. Since then the solver chooses its partner with L and judges a pixel without L or with one surface (section Solver rules since release 1.1). That RTL passes its bench, and its base is being laid out from an empty build folder; the synthesis exceeds the size check (listed as pending), so the head of `main` is not signed off.**
 
-## Partner choice with L
+## Solver rules since release 1.1
 
-The partner is now the first candidate whose pair with L qualifies, with the
-projection's pick visited first (specification, section Partner choice). In
-the RTL each of the four sources of L (z, A or R of the left neighbor, or the
-resolved register) solves both pairs, (L, A) and (L, R), ahead of the
-decision, and the decision tests dominance on two registered sides (section
-The recurrence). The run records "Partner choice with L: RTL and placed
-trials" and "Partner choice with L: layout" have the runs.
+An edge pixel is judged over the pairs (L, c) in the projection's visit
+order, then L alone, then, as if it had no L, over the pair (A, R) and A or R
+alone (specification, section Partner choice). A pair qualifies when it is
+regular and its larger share reaches T. A single candidate qualifies only
+where every pair before it is singular, and only when z is its positive
+multiple at the solver's precision. Column 0 and a pixel whose left neighbor
+was discarded start at the pair (A, R). Pairs without L keep the base
+revision's dominance rule in the ECO revision too. In the RTL each of the four
+sources of L solves both pairs and L alone ahead of the decision, a fourth
+back end solves (A, R), and the decision tests dominance on two registered
+sides (section The recurrence).
 
 | Figure | Result |
 |---|---|
-| Bench (`make test`) | 16 of 16 items, `mixed_edges` among them; coverage 100% lines, 99.2% branches; mutants 30 of 30 and 20 of 20 |
-| ECO revision's bench (`make eco-test`) | design 14 of 14, bench 16 of 16 (the bias scenarios run inside `solver_corners`) |
-| Logic cells, flow synthesis | 106,581 against the size check's 93,000 (`signoff/pending`) |
-| Floorplan utilization | 58.05% in the frozen outline, against the 52 to 55% that the floorplan check allows (`signoff/pending`, reported as pending by the check) |
-| Placed, slow corner, ideal clocks | WNS -0.459 ns, TNS -10.5 ns (trial L8); release 1.0 read -0.275 ns |
-| Decision cycle, placed | +1.897 ns to `sol_data` (trial L8), short of the 3 ns reserve for the change |
-| ECO size | 2 x 62 cells for the changed tests, 2 flops and a read-back gate: on the base, 128 cells added, 20 removed, 0 moved (at most 150) |
-| Base layout | A clone of 5c5c131 with an empty build folder (run record "Partner choice with L: layout"): tree stage +0.163 ns on its estimate after the chained rebuffers were removed, global route without overflow, detailed route without violations; sign-off's extraction before the routed repair read setup -0.001 ns. Two routed repair rounds (hold, slope, skew), then the setup-skew stage on four flops of back end 1. The run was stopped in its fourth round, since sizing in the rounds made setup worse (-0.030, -0.248, -1.086 ns); setup repair is out of the rounds again |
-| Base sign-off before the setup-skew stage | 26 passed; slack failed (setup -0.248 ns, four endpoints), record failed (release 1.1's figures), size open (1.0658e+05 logic cells, `signoff/pending`) |
-| Base after the setup-skew stage | `--only parasitics,slack,clocks,electrical,corners`: all five pass, setup +0.064 ns, hold +0.042 ns |
-| Base sign-off (`signoff run signoff/mpi_engine.toml --record`) | SIGNOFF OPEN: 27 passed, size open (pending); setup +0.064 ns slow, hold +0.059 ns fast in func mode (+0.042 ns worst over both modes), clock slew 96.6 ps typical, port skew 0.069 ns, worst capacitance 294.4 fF (limit 300), power 106.57 mW, IR drop 0.127% VDD and 0.112% VSS, drc, lvs and rtl pass (3,147 s, 939 s, 1,782 s); the run wrote the base's figures into `runs/signoff.csv` |
-| Base, own checks | floorplan open (utilization pending); clock tree fails, clk skew 0.718 ns against 0.5, macros within 0.149 ns of their capture flops; power sources, scan shift (9 chains) and four-state pass; hand-off views pass (191 pins, 296 arcs a corner, `out_valid` 3.215/2.038/1.406 ns slow/typ/fast) |
-| ECO revision | made on the base (128 cells added, 20 removed, 0 moved; the edited netlist equals the patched synthesis at all 14,869 endpoints); sign-off: slack fails, setup -1.051 ns on 58 endpoints of the decision cycle (`kept_right17` to `sol_data[48]`), since the base left that path +1.096 ns rather than the 3 ns reserve for the change (weak drivers on it: three `sg13g2_buf_1` in a chain, a `nor2_1` on 105 fF and an `inv_1` on 184 fF, about 4.1 ns); SIGNOFF FAIL, 27 passed (frozen, clocks, electrical, gatesim, lvs, rtl, drc among them), slack failed, size open; hold +0.041 ns, power 106.62 mW; eco-views pass; own checks: frozen base, scan shift and four-state pass, clock tree fails on skew (0.717 ns) |
+| Bench (`make test` on 8e0ce8e) | lock, design 14 of 14, bench 16 of 16 (`depth_edges` among them, which fails on the RTL before the rules without L); coverage 100% lines, 99.28% branches; mutants 30 of 30 and 20 of 20 |
+| ECO revision's bench (`make eco-test` on 8e0ce8e) | design 14 of 14, bench 16 of 16 |
+| Logic cells, flow synthesis | 120,442 against the size check's 93,000 (`signoff/pending`); 106,980 on the previous base |
+| Floorplan | 67% of the core with the macros (62% on the previous base), in the frozen outline |
+
+The run records "Partner choice with L: RTL and placed trials", "Partner
+choice with L: layout" and "Rules without L: RTL and layout" have the runs.
+The previous base with the partner choice with L alone (a clone of 5c5c131,
+routed repair of 2525fa4 and the setup-skew stage) passed every sign-off
+check but size (SIGNOFF OPEN, 27 passed, setup +0.064 ns, hold +0.042 ns),
+and its ECO revision missed setup by 1.051 ns in the decision cycle, because
+that base left the cycle +1.096 ns rather than the 3 ns reserve for the
+change. The flow now bounds the decision cycle 3 ns under the period
+(`flow/decision.sdc`).
 
 The ECO scripts now edit two dominance tests in the decision cycle. The
 versions that edited the two lanes of the earlier solver run at 869fcfd
 (release 1.0) and 29aac91 (release 1.1's build), with the RTL of those
 commits.
 
-Open: the ECO revision's setup (-1.051 ns in the decision cycle: the base
-must hold that cycle to its 3 ns reserve, then both revisions are laid out
-again); the size check (1.0658e+05 logic cells against 93,000) and the
-floorplan utilization (58.05%; the outline is the locked die area), both in
-`signoff/pending`; the own clock-tree check (clk skew 0.718 ns against 0.5
-ns on the base); the base's route stage as committed has no setup repair in
-the rounds and a setup-skew step, so a rebuild from an empty folder is not
-the database judged here, whose rounds sized cells and were stopped after the
-second (run record "Partner choice with L: layout"); and a horizontal edge, which the rules discard in two whole rows
-(design review, finding PC1).
+Open: the base and ECO layout of these rules and their sign-off; the size
+check (120,442 logic cells against 93,000) and the floorplan utilization (the
+outline is the locked die area), both in `signoff/pending`; the own
+clock-tree check (clk skew 0.718 ns against 0.5 ns on the previous base); and
+the findings of the review of the rules without L that stay open (design
+review, HE1, HE3, HE5, HE9 and HE10), among them a mixed raw right neighbor
+taken as a surface and the first qualifying pair deciding without a residual
+check.
 
 ## Release 1.1 in progress
 
@@ -207,19 +210,16 @@ Not signed off, or open:
   40 ns in shift mode.
 - The design is more than three times the planned cell estimate. Release 1.0
   had 91,647 logic cells, within the size check. With the partner chosen by
-  its pair with L the flow's synthesis has 106,581, over the check's 93,000,
-  because every source of L solves two pairs. The candidates count stays at 3
-  (run record "Sizing: NUM_CANDIDATES").
-- The partner is chosen by its pair with L (the specification, section
-  Partner choice). The projection's choice is visited first, then A, R and
-  AR, and the first candidate whose pair qualifies (det > 0, n_L + n_P > 0,
-  the larger numerator's share reaching T) becomes the partner. The model, its
-  tests, the bench cases and the RTL follow this rule. The bench run
-  `mixed_edges` requires the mixed column of a vertical edge (60% foreground)
-  and of a second surface at an obtuse angle (75% foreground) to keep the
-  foreground in every row, and passes on the RTL. The RTL with this rule is
-  laid out, and its synthesis exceeds the size check (section Partner choice
-  with L, above).
+  its pair with L and the rules without L the flow's synthesis has 120,442,
+  over the check's 93,000, because every source of L solves two pairs and L
+  alone, and a fourth back end solves the pair (A, R). The candidates count
+  stays at 3 (run record "Sizing: NUM_CANDIDATES").
+- The solver's rules are those of section Solver rules since release 1.1.
+  The bench run `depth_edges` requires the mixed column of a vertical edge
+  (60% foreground) and of a second surface at an obtuse angle (75%
+  foreground) to keep the foreground in every row, and every edge pixel of
+  the two rows of a horizontal edge and of a step to keep its own surface.
+  It passes on the RTL.
 
 ## Layout of the repository
 
