@@ -38,7 +38,8 @@ sides (section The recurrence).
 | Bench (`make test` on 8e0ce8e) | lock, design 14 of 14, bench 16 of 16 (`depth_edges` among them, which fails on the RTL before the rules without L); coverage 100% lines, 99.28% branches; mutants 30 of 30 and 20 of 20 |
 | ECO revision's bench (`make eco-test` on 8e0ce8e) | design 14 of 14, bench 16 of 16 |
 | Logic cells, flow synthesis | 120,442 against the size check's 93,000 (`signoff/pending`); 106,980 on the previous base |
-| Floorplan | 67% of the core with the macros (62% on the previous base), in the frozen outline |
+| Floorplan | floorplan utilization 61.90% (the check's 52 to 55% pending; 58.05% on the previous base), 67% of the core with the macros, in the frozen outline |
+| CI dry run (`.ci/run` on a clean clone of 802736c, empty HOME) | EXIT 0 in 757 s |
 
 The run records "Partner choice with L: RTL and placed trials", "Partner
 choice with L: layout" and "Rules without L: RTL and layout" have the runs.
