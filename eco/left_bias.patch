@@ -87,7 +87,7 @@ Dominance rule change: left wins ties, and with CTRL.LEFT_BIAS also within an ei
  
    output logic          sol_valid,
    output logic          sol_sof,
-@@ -1022,6 +1023,8 @@
+@@ -1037,6 +1038,8 @@
    (* keep *) logic signed [20:0] kept_partner;
    (* keep *) logic           kept_dominant;
    (* keep *) logic           early_dominant;
@@ -96,7 +96,7 @@ Dominance rule change: left wins ties, and with CTRL.LEFT_BIAS also within an ei
    logic [OUTCOME_WIDTH:0]    selected;
    logic                      left_dominant;
    logic                      qualified;
-@@ -1034,8 +1037,12 @@
+@@ -1049,8 +1052,12 @@
    assign kept_pair = kept_right17 ? {1'b1, kept_second17} : kept_first17;
    assign kept_difference = kept_pair[45:21];
    assign kept_partner = kept_pair[20:0];
