@@ -52,6 +52,12 @@ proc legalize_changed_cells {placed_before} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
+    # Decap cells stay free to move aside: with the solver's rules without L the rows
+    # had no room left for 28 of round 1's new cells (DPL-0036), and a decap has no
+    # signal pin to reroute.
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+      continue
+    }
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed_before $name]
         && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
