@@ -50,12 +50,17 @@ proc reroute_changed_nets {touched pins_before name route_extra} {
 # (placed_before maps a name to {master x y}) is locked around detailed placement.
 proc legalize_changed_cells {placed_before} {
   set locked {}
+  set decaps {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    # Decap cells stay free to move aside: with the solver's rules without L the rows
-    # had no room left for 28 of round 1's new cells (DPL-0036), and a decap has no
-    # signal pin to reroute.
+    # Decap cells, locked since their insertion, are set free to move aside: with the
+    # solver's rules without L the rows had no room left for 28 of round 1's new cells
+    # (DPL-0036), and a decap has no signal pin to reroute.
     if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+        lappend decaps $inst
+      }
       continue
     }
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed_before $name]
@@ -67,6 +72,9 @@ proc legalize_changed_cells {placed_before} {
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach inst $decaps {
+    $inst setPlacementStatus LOCKED
   }
   check_placement -verbose
 }
