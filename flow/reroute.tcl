@@ -49,17 +49,56 @@ proc reroute_changed_nets {touched pins_before name route_extra} {
 # Legalizes only new and resized cells: every cell placed before with the same master
 # (placed_before maps a name to {master x y}) is locked around detailed placement.
 proc legalize_changed_cells {placed_before} {
-  set locked {}
-  set decaps {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  set block [ord::get_db_block]
+
+  # Decap cells, locked since their insertion, give way to the round's cells: those
+  # under a new or resized cell are removed, and the others are free to move aside. With
+  # the solver's rules without L the rows had no room left for 28 of a round's new cells
+  # (DPL-0036), and when the decaps could only move, 12 of them found no place. A decap
+  # has no signal pin to reroute.
+  set decap_rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+      dict lappend decap_rows [[$inst getBBox] yMin] $inst
+    }
+  }
+  set removed {}
+  foreach inst [$block getInsts] {
     set name [$inst getName]
-    # Decap cells, locked since their insertion, are set free to move aside: with the
-    # solver's rules without L the rows had no room left for 28 of round 1's new cells
-    # (DPL-0036), and a decap has no signal pin to reroute.
+    if {[dict exists $placed_before $name]
+        && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach row [dict keys $decap_rows] {
+      if {$row < [$box yMin] - 3780 || $row >= [$box yMax]} {
+        continue
+      }
+      foreach decap [dict get $decap_rows $row] {
+        if {[dict exists $removed $decap]} {
+          continue
+        }
+        set decap_box [$decap getBBox]
+        if {[$decap_box xMin] < [$box xMax] && [$decap_box xMax] > [$box xMin]
+            && [$decap_box yMin] < [$box yMax] && [$decap_box yMax] > [$box yMin]} {
+          dict set removed $decap 1
+        }
+      }
+    }
+  }
+  foreach decap [dict keys $removed] {
+    odb::dbInst_destroy $decap
+  }
+  puts "Legalization: [dict size $removed] decap cells under new or resized cells removed"
+
+  set locked {}
+  set freed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
     if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
       if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
-        lappend decaps $inst
+        lappend freed $inst
       }
       continue
     }
@@ -73,7 +112,7 @@ proc legalize_changed_cells {placed_before} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  foreach inst $decaps {
+  foreach inst $freed {
     $inst setPlacementStatus LOCKED
   }
   check_placement -verbose
