@@ -17,12 +17,15 @@ set block [ord::get_db_block]
 read_signoff_parasitics
 
 # A sg13g2_buf_4 with its short net takes about 0.12 ns at the slow corner and less at
-# the fast one, where hold is tightest; the chain aims at target ns over zero.
+# the fast one, where hold is tightest; the chain aims at target ns over zero. The paths
+# out are read on sign-off's extraction, so their margin only has to cover the chain's
+# estimated delay: 0.5 ns after it. At 1.0 ns the base of the rules without L stopped on
+# front_dot_a[18] (setup -0.056 ns, paths out 0.960 ns, two buffers).
 set clock_buffer sg13g2_buf_4
 set buffer_delay 0.12
 set target 0.10
 set hold_margin 0.10
-set out_margin 1.0
+set out_margin 0.5
 set most 5
 
 # Misses at register data pins, read out before any change
