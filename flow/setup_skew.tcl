@@ -27,6 +27,9 @@ set target 0.10
 set hold_margin 0.10
 set out_margin 0.5
 set most 5
+# After the change, the paths out are timed with the chain in place, and only the new
+# nets' placement estimate stands in for their routing, so 0.2 ns is kept there.
+set out_after_margin 0.2
 
 # Misses at register data pins, read out before any change
 # Setup and the paths out are judged with the test controls held low, as sign-off's
@@ -171,7 +174,7 @@ foreach name $delayed {
   }
   puts [format "%s after the change: setup %.3f ns, hold %.3f ns, paths out %.3f ns (placement estimate on the new nets)" \
     $name $setup $hold $out]
-  if {$hold < $hold_margin || $out < $out_margin} {
+  if {$hold < $hold_margin || $out < $out_after_margin} {
     error "$name: the change leaves hold or its paths out under the margin"
   }
 }
