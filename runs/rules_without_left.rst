@@ -90,3 +90,46 @@ Flow
   52 found.
 * Synthesis hashes design.json's source list rather than the whole file, so
   that a change of the bench's runs redoes no stage.
+
+Base layout
+-----------
+
+``make gds`` from an empty build folder at 10eb1c9, with the route stage's
+routed repair and setup-skew stage continued by hand after the changes below
+(``make -f flow/flow.mk route-eco`` at f2ac2fe and ``setup-skew`` at the
+commits named). Figures are at the slow corner.
+
+=====================================  ===========================================================
+Stage                                  Result
+=====================================  ===========================================================
+placed (``make -f flow/flow.mk         WNS -1.006 ns, TNS -95.5 ns on the flow's SDC; the worst
+timing recurrence``)                   path runs from ``frm_threshold[3]`` through a ``nor2_1`` on
+                                       99 fF (0.98 ns) into back end 1's threshold tests;
+                                       decision cycle +3.263 ns to ``sol_data`` on func.sdc
+tree stage                             setup repair's last view +0.161 ns (20 chained rebuffers
+                                       removed, 513 hold buffers)
+global route                           no overflow, 31.46% of the resources; WNS -0.565 ns,
+                                       TNS -40.2 ns on the flow's estimate
+detailed route                         0 violations; antenna repair 163, 11, 3, then 0
+routed repair, round 1                 report on sign-off's extraction before its changes: setup
+                                       -0.348 ns (12 endpoints under zero, ``front_dot_a`` from
+                                       ``candidate_a11[29]``), 191 hold items under 0.05 ns, clk
+                                       skew 0.565 ns; its legalization failed twice (DPL-0036, 28
+                                       new cells), then completed with the decaps free to move
+routed repair, round 2                 report: setup -0.105 ns (8 endpoints), 14 hold items, clk
+                                       skew 0.515 ns; its legalization left 12 decap cells
+                                       unplaced (DPL-0036) and the round stopped, so round 1's
+                                       database stands
+setup-skew stage                       stopped twice on its margins for the paths out (1.0 ns
+                                       before, then the same 0.5 ns after the chain); see below
+=====================================  ===========================================================
+
+The decision cycle's bound held through the floorplan this time: the tree
+stage's SDC bounds the 152 registers at 5.695 ns, and the placed decision
+cycle reads +3.263 ns on sign-off's constraints, where the previous base read
++1.897 ns at placement.
+
+The legalization now removes the decaps under each new or resized cell and
+lets the others move aside (3ab6412). On a copy of round 1's database, 60
+buffers placed over the solver took 74 decaps out and left no failure. That
+version has not run inside a routed repair round.
