@@ -406,6 +406,44 @@ foreach inst $added {
 }
 global_connect
 
+# Room for the new cells
+# The base is full around the decision's drivers, where its new cells start (67% of the
+# core with the macros, decaps in the gaps), and 7 of them found no place (DPL-0036). The
+# decap cells within 10 um of each new cell, in its row and the rows beside it, are
+# removed: a decap has no signal pin, and it neither counts as a moved cell nor needs a
+# route.
+set reach [expr {10 * [$block getDbUnitsPerMicron]}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set decap_rows [dict create]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    dict lappend decap_rows [[$inst getBBox] yMin] $inst
+  }
+}
+set decaps_removed [dict create]
+foreach inst $added {
+  set box [$inst getBBox]
+  set x_min [expr {[$box xMin] - $reach}]
+  set x_max [expr {[$box xMax] + $reach}]
+  set y_min [expr {[$box yMin] - $row_height}]
+  set y_max [expr {[$box yMax] + $row_height}]
+  dict for {row decaps} $decap_rows {
+    if {$row < $y_min || $row >= $y_max} {
+      continue
+    }
+    foreach decap $decaps {
+      set decap_box [$decap getBBox]
+      if {[$decap_box xMin] < $x_max && [$decap_box xMax] > $x_min} {
+        dict set decaps_removed $decap 1
+      }
+    }
+  }
+}
+foreach decap [dict keys $decaps_removed] {
+  odb::dbInst_destroy $decap
+}
+puts "Decap cells removed near the new cells: [dict size $decaps_removed]"
+
 # Legalise only the new cells
 set locked {}
 foreach inst [$block getInsts] {
