@@ -409,11 +409,11 @@ global_connect
 # Room for the new cells
 # The base is full around the decision's drivers, where its new cells start (67% of the
 # core with the macros, decaps in the gaps), and 7 of them found no place (DPL-0036). The
-# decap cells within 10 um of each new cell, in its row and the rows beside it, are
-# removed: a decap has no signal pin, and it neither counts as a moved cell nor needs a
-# route.
-set reach [expr {10 * [$block getDbUnitsPerMicron]}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+# decap cells within 30 um of each new cell, in its row and the two rows on either side,
+# are removed: a decap has no signal pin, and it neither counts as a moved cell nor needs
+# a route. Within 10 um and one row, the new control flop still found no place.
+set reach [expr {30 * [$block getDbUnitsPerMicron]}]
+set row_height [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set decap_rows [dict create]
 foreach inst [$block getInsts] {
   if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
