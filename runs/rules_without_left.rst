@@ -120,9 +120,41 @@ routed repair, round 2                 report: setup -0.105 ns (8 endpoints), 14
                                        skew 0.515 ns; its legalization left 12 decap cells
                                        unplaced (DPL-0036) and the round stopped, so round 1's
                                        database stands
-setup-skew stage                       stopped twice on its margins for the paths out (1.0 ns
-                                       before, then the same 0.5 ns after the chain); see below
+setup-skew stage                       8 setup misses (worst -0.105 ns) on six leaf nets, each
+                                       flop behind two ``sg13g2_buf_4``; two SCD pins got a
+                                       ``dlygate4sd3_1``; after the change setup +0.129 to
+                                       +0.227 ns, hold +0.120 to +0.345 ns, paths out at least
+                                       +0.483 ns on the estimate; 4 decaps removed under the new
+                                       cells, 22 nets rerouted, 0 violations
 =====================================  ===========================================================
+
+The setup-skew stage stopped twice before that, on its margins for a skewed
+flop's paths out. Before the change it asked for 1.0 ns beyond the chain's
+estimated delay, and ``front_dot_a[18]`` had 0.960 ns for two buffers. That
+margin is now 0.5 ns (10f1ae4). After the change it asked for the same 0.5 ns,
+and ``front_dot_a[17]`` read +0.483 ns with the chain in place. After the
+change 0.2 ns is kept (23eb108), since only the new nets' estimate stands in
+for routing.
+
+Routed decision cycle
+---------------------
+
+``make -f flow/flow.mk recurrence`` on the finished database with sign-off's
+slow extraction (func.sdc, propagated clocks):
+
+::
+
+    Worst setup slack of the design 0.023 ns
+    Loop stage                          Slack ns  Start point                            End point
+    Decision to sol_data                   3.446  u_solver.kept_right17$_DFF_P_/Q        u_solver.sol_data[44]$_DFF_P_/D
+    Decision to res_self                   3.507  u_solver.kept_right17$_DFF_P_/Q        u_solver.res_self[3]$_DFF_P_/D
+    Decision to choice, resolved gate      3.617  u_solver.kept_right17$_DFF_P_/Q        u_solver.u_resolved_gate.u_cell/GATE
+    Branch dot products                    0.725  u_solver.sol_data[3]$_DFF_P_/Q         u_solver.kept_dot_pair[6]$_DFF_P_/D
+    Branch stage 1                         0.023  u_solver.valid[13]$_DFF_PN0_/Q         u_solver.g_unit[2].ll_less_lp1[11]$_DFF_P_/D
+    Early select                           1.036  u_solver.g_unit[3].n_sum2[2]$_DFF_P_/Q u_solver.early17[21]$_DFF_P_/D
+
+The decision cycle keeps its 3 ns reserve for the dominance rule change: the
+previous base left it +1.096 ns.
 
 The decision cycle's bound held through the floorplan this time: the tree
 stage's SDC bounds the 152 registers at 5.695 ns, and the placed decision
