@@ -165,3 +165,41 @@ The legalization now removes the decaps under each new or resized cell and
 lets the others move aside (3ab6412). On a copy of round 1's database, 60
 buffers placed over the solver took 74 decaps out and left no failure. That
 version has not run inside a routed repair round.
+
+Base sign-off
+-------------
+
+``signoff run signoff/mpi_engine.toml --record`` on the finished database:
+
+::
+
+    FAIL  slack        33 of 39 items passed
+            fail hold/func/fast_1p32V_m40C: -0.082102 ns (at least 0),
+              u_line_store.in_data_q[25]$_DFF_P_/Q to u_line_store.u_line_mem2.u_macro/A_DIN[25];
+              2 of 15923 endpoints miss
+    OPEN  size         1 of 2 items passed
+            fail cells: 1.2015e+05 cells (at most 93000)
+    PASS  drc          3 of 3 items passed, 3423 s
+    SIGNOFF FAIL mpi_engine (not signed off): 27 passed; failed: slack; open: size
+
+==========================  =================  ==================
+Figure                      Previous base      This base
+==========================  =================  ==================
+setup, slow corner          +0.064 ns          +0.023 ns
+hold, worst corner          +0.042 ns          -0.082 ns (fast)
+decision cycle, routed      +1.096 ns          +3.446 ns
+logic cells                 1.0658e+05         1.2015e+05
+clock slew, typical         96.6 ps            116.6 ps
+port skew                   0.069 ns           0.300 ns
+power                       106.57 mW          111.70 mW
+IR drop                     0.127%             0.165%
+own clock-tree check        0.718 ns           0.534 ns
+==========================  =================  ==================
+
+The hold miss is at an SRAM data input, where the repair's second round,
+which stopped at legalization, had it among its 14 items. One more routed
+repair round with the committed legalizer, then the setup-skew stage and
+sign-off of both revisions, is what this base still needs. The own checks on
+it: floorplan open on the pending utilization, clock tree fails (clk skew
+0.534 ns against 0.5), power sources, scan shift (9 chains) and four-state
+pass.

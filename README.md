@@ -39,17 +39,12 @@ sides (section The recurrence).
 | ECO revision's bench (`make eco-test` on 8e0ce8e) | design 14 of 14, bench 16 of 16 |
 | Logic cells, flow synthesis | 120,442 against the size check's 93,000 (`signoff/pending`); 106,980 on the previous base |
 | Floorplan | floorplan utilization 61.90% (the check's 52 to 55% pending; 58.05% on the previous base), 67% of the core with the macros, in the frozen outline |
+| Base layout | `make gds` from an empty folder at 10eb1c9 (run record "Rules without L: RTL and layout"): placed WNS -1.006 ns with the decision cycle at +3.263 ns, global route without overflow, detailed route without violations. Routed repair round 1 (its legalization fixed twice on the way, f2ac2fe and 3ab6412), round 2 stopped at legalization, so round 1's database stands; then the setup-skew stage on 8 misses (23eb108) |
+| Routed decision cycle (recurrence report on sign-off's slow extraction) | +3.446 ns to `sol_data`, +3.617 ns at the resolved gate, so the 3 ns reserve for the change holds (previous base +1.096 ns); worst setup of the design +0.023 ns |
+| Base sign-off (`signoff run signoff/mpi_engine.toml --record`) | SIGNOFF FAIL, 27 passed; slack failed on hold: `u_line_store.in_data_q[25]` to `u_line_mem2` `A_DIN[25]`, -0.052 ns slow and -0.082 ns fast (1 and 2 endpoints of 15,923), which round 2 of the routed repair would have taken; size open (1.2015e+05 logic cells, pending); setup +0.023 ns slow; clock slew 116.6 ps; port skew 0.300 ns; power 111.70 mW; IR drop 0.165%; drc (3,423 s), lvs, rtl, gatesim, routing and electrical pass; the run wrote the base's figures into `runs/signoff.csv` |
+| Base, own checks | floorplan open (utilization pending); clock tree fails, clk skew 0.534 ns against 0.5 (0.718 ns on the previous base); power sources, scan shift (9 chains) and four-state pass |
+| ECO revision | ECO_RESULT |
 | CI dry run (`.ci/run` on a clean clone of 802736c, empty HOME) | EXIT 0 in 757 s |
-
-The run records "Partner choice with L: RTL and placed trials", "Partner
-choice with L: layout" and "Rules without L: RTL and layout" have the runs.
-The previous base with the partner choice with L alone (a clone of 5c5c131,
-routed repair of 2525fa4 and the setup-skew stage) passed every sign-off
-check but size (SIGNOFF OPEN, 27 passed, setup +0.064 ns, hold +0.042 ns),
-and its ECO revision missed setup by 1.051 ns in the decision cycle, because
-that base left the cycle +1.096 ns rather than the 3 ns reserve for the
-change. The flow now bounds the decision cycle 3 ns under the period
-(`flow/decision.sdc`).
 
 The ECO scripts now edit two dominance tests in the decision cycle. The
 versions that edited the two lanes of the earlier solver run at 869fcfd
