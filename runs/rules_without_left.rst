@@ -203,3 +203,24 @@ sign-off of both revisions, is what this base still needs. The own checks on
 it: floorplan open on the pending utilization, clock tree fails (clk skew
 0.534 ns against 0.5), power sources, scan shift (9 chains) and four-state
 pass.
+
+ECO revision
+------------
+
+``make eco-layout`` on this base. The script's legalization of its new cells
+failed twice (DPL-0036): with all other cells locked, 7 new cells found no
+place, then, with the decaps within 10 um and one row removed (260), the new
+control flop ``u_regs.ctrl_left_bias`` alone. With the decaps within 30 um and
+two rows removed (705), it placed every cell: 130 added, 20 removed, 0 moved.
+Its detailed routing (108 violations after the first pass, four threads) was
+still running when this work stopped, so the ECO revision of this base has no
+finished database, no ``eco_cones.py`` check and no sign-off. ``make eco-test``
+on 8e0ce8e passed design (14 of 14) and bench (16 of 16).
+
+Not run or not finished
+-----------------------
+
+* Routed repair round 2 and later rounds with the legalizer of 3ab6412.
+* The ECO revision's layout, checks, views and sign-off on this base.
+* Hand-off views of this base (``make -f flow/flow.mk views``).
+* A rebuild at the head of ``main`` from an empty folder.

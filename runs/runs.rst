@@ -52,6 +52,8 @@ L base 2  5c5c131    tree (j)      +0.163      0         not read    0         n
 L base 2  2525fa4    routed (k)    -0.248      -0.645    +0.042      0         0     3.899        106,580
 L base 2  6a3d680    routed (l)    +0.064      0         +0.042      0         0     3.899        106,580
 L ECO     4802d7d    routed (m)    -1.051      -34.19    +0.041      none      0     3.899        106,700
+W base    10eb1c9    placed        -1.006      -95.5     not read    not run   none  3.899        120,442
+W base    23eb108    routed (n)    +0.023      0         -0.082      0         0     3.899        120,147
 ========  =========  ============  ==========  ========  ==========  ========  ====  ===========  ===========
 
 \(a) the working tree shortly before ad3dd6e, solver in the straight form.
@@ -92,6 +94,11 @@ on it then gave SIGNOFF OPEN (27 passed, size open).
 again as 4802d7d has it; sign-off's slack check, 58 endpoints of the decision
 cycle; the whole sign-off run gave SIGNOFF FAIL (27 passed, slack failed, size
 open); logic cells are sign-off's count (1.067e+05).
+\(n) the rules without L: ``make gds`` from an empty folder at 10eb1c9, routed repair
+round 1 with the legalizer of f2ac2fe, round 2 stopped at legalization, then the
+setup-skew stage of 23eb108; sign-off's figures, SIGNOFF FAIL (27 passed, slack failed on
+hold at one SRAM data input, size open); logic cells are the synthesis' count placed and
+sign-off's routed.
 
 Records:
 

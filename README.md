@@ -17,7 +17,7 @@ chip must provide and what it receives is in
 [doc/integration.rst](doc/integration.rst), and the review findings with the
 tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
-**Status: release 1.0 (tag v1.0, commit 869fcfd) is the signed-off release: SIGNOFF PASS mpi_engine and SIGNOFF PASS mpi_engine_eco, 30 checks each with the release bars. Release 1.1, the base made ready for tapeout, has been built from an empty build folder, stage by stage, and its two revisions pass sign-off with the release bars after a record run, with every own check passing (branch `release-1.1`, commit 29aac91). The one clean `make signoff SIGNOFF_FLAGS=--release` from an empty build folder at a single commit has not been run, so release 1.1 is not tagged. Since then the solver chooses its partner with L and judges a pixel without L or with one surface (section Solver rules since release 1.1). That RTL passes its bench, and its base is being laid out from an empty build folder; the synthesis exceeds the size check (listed as pending), so the head of `main` is not signed off.**
+**Status: release 1.0 (tag v1.0, commit 869fcfd) is the signed-off release: SIGNOFF PASS mpi_engine and SIGNOFF PASS mpi_engine_eco, 30 checks each with the release bars. Release 1.1, the base made ready for tapeout, has been built from an empty build folder, stage by stage, and its two revisions pass sign-off with the release bars after a record run, with every own check passing (branch `release-1.1`, commit 29aac91). The one clean `make signoff SIGNOFF_FLAGS=--release` from an empty build folder at a single commit has not been run, so release 1.1 is not tagged. Since then the solver chooses its partner with L and judges a pixel without L or with one surface (section Solver rules since release 1.1). That RTL passes its bench, and its base is laid out from an empty build folder and keeps the decision cycle's 3 ns reserve (+3.446 ns routed), but its sign-off fails hold at one SRAM data input by 0.082 ns (SIGNOFF FAIL, 27 passed), the ECO revision on it is not finished, and the synthesis exceeds the size check (listed as pending), so the head of `main` is not signed off.**
 
 ## Solver rules since release 1.1
 
@@ -43,22 +43,26 @@ sides (section The recurrence).
 | Routed decision cycle (recurrence report on sign-off's slow extraction) | +3.446 ns to `sol_data`, +3.617 ns at the resolved gate, so the 3 ns reserve for the change holds (previous base +1.096 ns); worst setup of the design +0.023 ns |
 | Base sign-off (`signoff run signoff/mpi_engine.toml --record`) | SIGNOFF FAIL, 27 passed; slack failed on hold: `u_line_store.in_data_q[25]` to `u_line_mem2` `A_DIN[25]`, -0.052 ns slow and -0.082 ns fast (1 and 2 endpoints of 15,923), which round 2 of the routed repair would have taken; size open (1.2015e+05 logic cells, pending); setup +0.023 ns slow; clock slew 116.6 ps; port skew 0.300 ns; power 111.70 mW; IR drop 0.165%; drc (3,423 s), lvs, rtl, gatesim, routing and electrical pass; the run wrote the base's figures into `runs/signoff.csv` |
 | Base, own checks | floorplan open (utilization pending); clock tree fails, clk skew 0.534 ns against 0.5 (0.718 ns on the previous base); power sources, scan shift (9 chains) and four-state pass |
-| ECO revision | ECO_RESULT |
-| CI dry run (`.ci/run` on a clean clone of 802736c, empty HOME) | EXIT 0 in 757 s |
+| ECO revision | `make eco-layout` on this base: the edit's legalization needed room (44781b3, 302ba08: 705 decap cells within 30 um of the new cells removed), then 130 cells added, 20 removed, 0 moved; its detailed routing was still running when this work stopped, so the ECO revision of this base has no database, check or sign-off yet |
+| CI dry runs (`.ci/run` on a clean clone, empty HOME) | 802736c EXIT 0 in 757 s; 306f96a EXIT 0 in 947 s (under load) |
 
 The ECO scripts now edit two dominance tests in the decision cycle. The
 versions that edited the two lanes of the earlier solver run at 869fcfd
 (release 1.0) and 29aac91 (release 1.1's build), with the RTL of those
 commits.
 
-Open: the base and ECO layout of these rules and their sign-off; the size
-check (120,442 logic cells against 93,000) and the floorplan utilization (the
-outline is the locked die area), both in `signoff/pending`; the own
-clock-tree check (clk skew 0.718 ns against 0.5 ns on the previous base); and
-the findings of the review of the rules without L that stay open (design
-review, HE1, HE3, HE5, HE9 and HE10), among them a mixed raw right neighbor
-taken as a surface and the first qualifying pair deciding without a residual
-check.
+Open: the base's hold at one SRAM data input (-0.082 ns fast; one more
+routed repair round with the committed legalizer, 3ab6412, which has not run
+inside a round yet, then the setup-skew stage); the ECO revision of this base
+(layout, checks and sign-off); the size check (1.2015e+05 logic cells against
+93,000) and the floorplan utilization (61.90%; the outline is the locked die
+area), both in `signoff/pending`; the own clock-tree check (clk skew 0.534 ns
+against 0.5 ns); the base judged is `make gds` at 10eb1c9 with its routed
+repair and setup-skew stage continued by hand at later commits, so a rebuild
+at the head of `main` has not been run; and the findings of the review of
+the rules without L that stay open (design review, HE1, HE3, HE5, HE9 and
+HE10), among them a mixed raw right neighbor taken as a surface and the first
+qualifying pair deciding without a residual check.
 
 ## Release 1.1 in progress
 
