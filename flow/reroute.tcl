@@ -108,7 +108,39 @@ proc legalize_changed_cells {placed_before} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  # A decap that finds no place (DPL-0035) is removed and the legalization runs again:
+  # on the base of the rules without L, the round with the decaps free to move left 4 of
+  # them unplaced. A failure on any other cell stops the stage.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_placement} message]
+    set placement_log [utl::redirectStringEnd]
+    puts $placement_log
+    if {!$failed} {
+      break
+    }
+    set unplaced {}
+    foreach line [split $placement_log "\n"] {
+      if {[regexp {DPL-0035\]\s+(\S+)} $line -> name]} {
+        lappend unplaced $name
+      }
+    }
+    if {$attempt > 3 || [llength $unplaced] == 0} {
+      error "Legalization failed: $message"
+    }
+    foreach name $unplaced {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+        error "Legalization failed on $name, which is not a decap cell: $message"
+      }
+    }
+    foreach name $unplaced {
+      set inst [$block findInst $name]
+      set freed [lsearch -all -inline -not -exact $freed $inst]
+      odb::dbInst_destroy $inst
+    }
+    puts "Legalization: [llength $unplaced] decap cells without a place removed (attempt $attempt)"
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
