@@ -337,16 +337,29 @@ dict for {name new_pins} $read_nets {
     }
   }
   # A single new pin gains nothing from a buffer of its own, so the buffer also
-  # takes over existing loads, scan inputs first, which are off the functional paths.
+  # takes over existing loads, scan inputs first, which are off the functional paths,
+  # and of those the nearest to the new pins. Taken in the net's order, the ECO on the
+  # base of the rules without L gave a scan enable buffer (sg13g2_buf_1) a clock gate's
+  # SCE 1.6 mm away, and sign-off's slow corner read 2.79 ns of slew there (2.51 allowed).
+  set new_x 0
+  set new_y 0
+  foreach iterm $new_pins {
+    lassign [[$iterm getInst] getLocation] x y
+    set new_x [expr {$new_x + $x / [llength $new_pins]}]
+    set new_y [expr {$new_y + $y / [llength $new_pins]}]
+  }
   set excess [expr {[load_count $net] - [llength $new_pins] + 1 - $allowed}]
   if {$excess > 0} {
     set existing {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [lsearch -exact $new_pins $iterm] < 0} {
-        lappend existing [list [expr {[[$iterm getMTerm] getName] eq "SCD" ? 0 : 1}] $iterm]
+        lassign [[$iterm getInst] getLocation] x y
+        lappend existing [list [expr {[[$iterm getMTerm] getName] eq "SCD" ? 0 : 1}] \
+          [expr {abs($x - $new_x) + abs($y - $new_y)}] $iterm]
       }
     }
-    set taken [lmap entry [lrange [lsort -integer -index 0 $existing] 0 [expr {$excess - 1}]] {lindex $entry 1}]
+    set ordered [lsort -integer -index 0 [lsort -real -index 1 $existing]]
+    set taken [lmap entry [lrange $ordered 0 [expr {$excess - 1}]] {lindex $entry 2}]
     if {[llength $taken] < $excess || [llength $new_pins] + $excess > $fanout_limit} {
       error "$name has [load_count $net] loads and no room for a buffer"
     }
@@ -377,6 +390,11 @@ for {set round 0} {$round < 4} {incr round} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      # A fanout buffer goes among its own loads, not among the other loads of the net
+      # that it reads.
+      if {[string match eco_fanout_buffer* [$inst getName]] && [[$iterm getMTerm] getName] ne "X"} {
         continue
       }
       foreach other [$net getITerms] {

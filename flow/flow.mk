@@ -112,7 +112,7 @@ setup-skew:
 ECO_WORK_HOME ?= $(PROJECT_ROOT)/build/eco/flow
 ECO_RESULTS = $(ECO_WORK_HOME)/results/ihp-sg13g2/mpi_engine/eco
 ECO_OBJECTS = $(ECO_WORK_HOME)/objects/ihp-sg13g2/mpi_engine/eco
-ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(ECO_WORK_HOME) FLOW_VARIANT=eco NUM_CORES=4
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(ECO_WORK_HOME) FLOW_VARIANT=eco NUM_CORES=8
 
 eco: $(SRAM_VIEWS)
 	mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS) $(ECO_WORK_HOME)/views
