@@ -87,7 +87,7 @@ route-eco-round:
 	test -s $(RESULTS)/5_4_route_eco.state
 	if grep -q '^clean' $(RESULTS)/5_4_route_eco.state; then exit 0; fi; \
 	  test -f $(RESULTS)/5_4_route_eco.odb && cp $(RESULTS)/5_4_route_eco.odb $(RESULTS)/5_route.odb && \
-	  $(ORFS) do-5_route.sdc do-finish
+	  $(ORFS) do-5_route.sdc do-finish do-gds
 
 # Useful skew at the setup misses that the routed repair leaves (flow/setup_skew.tcl), on
 # sign-off's extraction of the finished database: a flop whose data pin misses setup,
@@ -102,7 +102,7 @@ setup-skew:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/setup_skew.tcl RUN_LOG_NAME_STEM=5_5_setup_skew CORNERS="slow fast typ" \
 	  SIGNOFF_SPEF_DIR=$(ROUTE_ECO_SPEF)/parasitics
 	if test -f $(RESULTS)/5_5_setup_skew.odb; then \
-	  cp $(RESULTS)/5_5_setup_skew.odb $(RESULTS)/5_route.odb && $(ORFS) do-5_route.sdc do-finish; fi
+	  cp $(RESULTS)/5_5_setup_skew.odb $(RESULTS)/5_route.odb && $(ORFS) do-5_route.sdc do-finish do-gds; fi
 
 # ECO revision's layout, the eco variant of ECO_WORK_HOME, edited from this base's
 # routed database. The changed dominance test is mapped on its own. Its operand nets and
