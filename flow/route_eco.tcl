@@ -113,6 +113,38 @@ foreach pin [all_registers -clock_pins] {
     incr round_clock
   }
 }
+# Read capture flops of the macros
+# The own clock-tree check holds each macro's capture flops within 0.15 ns of its A_CLK,
+# and the macro is joined again above against their median, so the late-flop moves
+# below leave them out. On the base of the rules without L three rounds moved
+# u_resolved_mem0's capture flops as late flops (3, 10 and 6 moves), rdata[27] last onto
+# a tree net whose sink arrives at 2.847 ns, and its capture flops then spread from
+# 0.320 to 0.007 ns before its A_CLK. A capture flop more than capture_spread from its macro's median capture
+# flop is listed. Moving such a flop onto a net near the median was tried on a copy of
+# that base: none of the 9 listed flops had a net of its root within 150 um that arrives
+# within 0.05 ns of the median, so they are only listed, and the own check judges them.
+set capture_spread 0.1
+set capture_clock_pins [dict create]
+set off_capture_pins {}
+foreach macro_name $macro_names {
+  lassign [macro_clock_times $macro_name] clock_time earliest median latest
+  foreach output [get_pins $macro_name/A_DOUT*] {
+    foreach data_pin [macro_capture_data_pins $output] {
+      set pin [get_pins -of_objects [get_cells -of_objects $data_pin] -filter "is_clock"]
+      dict set capture_clock_pins [get_full_name $pin] $macro_name
+      set arrival [get_property $pin arrival_max_rise]
+      if {abs($arrival - $median) > $capture_spread} {
+        lappend off_capture_pins [list $pin $arrival $median]
+      }
+    }
+  }
+}
+puts "Capture flops off their macro's median: [llength $off_capture_pins]"
+foreach item $off_capture_pins {
+  lassign $item pin arrival median
+  puts [format "Capture flop: %s at %.3f ns, its macro's median %.3f ns" [get_full_name $pin] $arrival $median]
+}
+
 # Clock skew
 # The own clock-tree check bounds the spread of each clock's flop arrivals at the slow
 # corner by 0.5 ns. On the release 1.1 base it read 0.507 ns on clk from one flop,
@@ -138,6 +170,7 @@ foreach clock {clk pclk} {
     $clock $low $median [lindex $sorted end 1] [expr {[lindex $sorted end 1] - $low}]]
   foreach item $sorted {
     lassign $item pin arrival
+    if {[dict exists $capture_clock_pins [get_full_name $pin]]} continue
     if {$arrival > $low + $skew_target} {
       lappend late_clock_pins [list $pin $arrival $median [expr {$low + $skew_target - 0.05}]]
     }
