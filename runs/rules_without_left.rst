@@ -97,7 +97,9 @@ Base layout
 ``make gds`` from an empty build folder at 10eb1c9, with the route stage's
 routed repair and setup-skew stage continued by hand after the changes below
 (``make -f flow/flow.mk route-eco`` at f2ac2fe and ``setup-skew`` at the
-commits named). Figures are at the slow corner.
+commits named, then ``route-eco ROUTE_ECO_ROUNDS=2``, ``setup-skew`` and
+``finish`` with the route scripts of aa18942, which f522d50 keeps). Figures
+are at the slow corner.
 
 =====================================  ===========================================================
 Stage                                  Result
@@ -116,16 +118,33 @@ routed repair, round 1                 report on sign-off's extraction before it
                                        ``candidate_a11[29]``), 191 hold items under 0.05 ns, clk
                                        skew 0.565 ns; its legalization failed twice (DPL-0036, 28
                                        new cells), then completed with the decaps free to move
-routed repair, round 2                 report: setup -0.105 ns (8 endpoints), 14 hold items, clk
+routed repair, round 2 (first try)     report: setup -0.105 ns (8 endpoints), 14 hold items, clk
                                        skew 0.515 ns; its legalization left 12 decap cells
                                        unplaced (DPL-0036) and the round stopped, so round 1's
-                                       database stands
-setup-skew stage                       8 setup misses (worst -0.105 ns) on six leaf nets, each
+                                       database stood
+setup-skew stage (first)               8 setup misses (worst -0.105 ns) on six leaf nets, each
                                        flop behind two ``sg13g2_buf_4``; two SCD pins got a
                                        ``dlygate4sd3_1``; after the change setup +0.129 to
                                        +0.227 ns, hold +0.120 to +0.345 ns, paths out at least
                                        +0.483 ns on the estimate; 4 decaps removed under the new
-                                       cells, 22 nets rerouted, 0 violations
+                                       cells, 22 nets rerouted, 0 violations; this database was
+                                       signed off first (see Base sign-off)
+routed repair, round 2                 on the first setup-skew stage's database: report 14 hold
+                                       items under 0.06 ns, no setup under zero, clk skew
+                                       0.539 ns, 60 late flops (55 movable); 1 hold buffer;
+                                       legalization left 4 decaps unplaced with the decaps free
+                                       to move, which were then removed and the legalization run
+                                       again (aa18942); 56 nets rerouted, 0 violations
+routed repair, round 3                 report 3 hold items, 4 setup endpoints under zero, clk
+                                       skew 0.493 ns, 52 late flops (47 movable), one macro off
+                                       its capture flops (``u_resolved_mem0``, joined again
+                                       through 5 buffers); 12 decaps without a place removed;
+                                       17 nets rerouted, 0 violations
+setup-skew stage (second)              4 setup misses (worst -0.100 ns,
+                                       ``g_unit[2].n_sum2[23]``), two buffers each; after the
+                                       change setup +0.133 to +0.206 ns, hold +0.148 to
+                                       +0.206 ns on the estimate; 6 decaps removed, 12 nets
+                                       rerouted, 0 violations
 =====================================  ===========================================================
 
 The setup-skew stage stopped twice before that, on its margins for a skewed
@@ -139,8 +158,9 @@ for routing.
 Routed decision cycle
 ---------------------
 
-``make -f flow/flow.mk recurrence`` on the finished database with sign-off's
-slow extraction (func.sdc, propagated clocks):
+``make -f flow/flow.mk recurrence`` on the finished database of the second
+setup-skew stage with sign-off's slow extraction from the base sign-off below
+(func.sdc, propagated clocks):
 
 ::
 
@@ -148,79 +168,153 @@ slow extraction (func.sdc, propagated clocks):
     Loop stage                          Slack ns  Start point                            End point
     Decision to sol_data                   3.446  u_solver.kept_right17$_DFF_P_/Q        u_solver.sol_data[44]$_DFF_P_/D
     Decision to res_self                   3.507  u_solver.kept_right17$_DFF_P_/Q        u_solver.res_self[3]$_DFF_P_/D
-    Decision to choice, resolved gate      3.617  u_solver.kept_right17$_DFF_P_/Q        u_solver.u_resolved_gate.u_cell/GATE
+    Decision to choice, resolved gate      3.619  u_solver.kept_right17$_DFF_P_/Q        u_solver.u_resolved_gate.u_cell/GATE
     Branch dot products                    0.725  u_solver.sol_data[3]$_DFF_P_/Q         u_solver.kept_dot_pair[6]$_DFF_P_/D
+    Branch A sum                           2.919  u_solver.kept_dot_pair[32]$_DFF_P_/Q   u_solver.kept_la14[27]$_DFF_P_/D
     Branch stage 1                         0.023  u_solver.valid[13]$_DFF_PN0_/Q         u_solver.g_unit[2].ll_less_lp1[11]$_DFF_P_/D
+    Branch stage 2                         0.066  u_solver.g_unit[2].b_l1[5]$_DFF_P_/Q   u_solver.g_unit[2].n_sum2[22]$_DFF_P_/D
+    Branch pair outcomes                   1.040  u_solver.g_unit[1].n_sum2[4]$_DFF_P_/Q u_solver.kept_first17[23]$_DFF_P_/D
     Early select                           1.036  u_solver.g_unit[3].n_sum2[2]$_DFF_P_/Q u_solver.early17[21]$_DFF_P_/D
 
 The decision cycle keeps its 3 ns reserve for the dominance rule change: the
-previous base left it +1.096 ns.
+previous base left it +1.096 ns. The first setup-skew stage's database read
+the same +3.446 ns.
 
 The decision cycle's bound held through the floorplan this time: the tree
 stage's SDC bounds the 152 registers at 5.695 ns, and the placed decision
 cycle reads +3.263 ns on sign-off's constraints, where the previous base read
 +1.897 ns at placement.
 
-The legalization now removes the decaps under each new or resized cell and
-lets the others move aside (3ab6412). On a copy of round 1's database, 60
-buffers placed over the solver took 74 decaps out and left no failure. That
-version has not run inside a routed repair round.
+The legalization of the routed repair and the setup-skew stage removes the
+decaps under each new or resized cell and lets the others move aside
+(3ab6412); a decap that then finds no place is removed and the legalization
+runs again (aa18942). Rounds 2 and 3 and the second setup-skew stage each
+completed on the second attempt (4, 12 and 5 decaps removed so).
 
 Base sign-off
 -------------
 
-``signoff run signoff/mpi_engine.toml --record`` on the finished database:
+The first sign-off, on the database of the first setup-skew stage
+(a9d7bf6), failed hold at ``u_line_store.in_data_q[25]`` to
+``u_line_mem2`` ``A_DIN[25]`` (-0.082 ns fast, 2 endpoints). After rounds 2
+and 3 and the second setup-skew stage, ``signoff run
+signoff/mpi_engine.toml --record`` on the finished database (14eaee3 records
+it):
 
 ::
 
-    FAIL  slack        33 of 39 items passed
-            fail hold/func/fast_1p32V_m40C: -0.082102 ns (at least 0),
-              u_line_store.in_data_q[25]$_DFF_P_/Q to u_line_store.u_line_mem2.u_macro/A_DIN[25];
-              2 of 15923 endpoints miss
     OPEN  size         1 of 2 items passed
-            fail cells: 1.2015e+05 cells (at most 93000)
-    PASS  drc          3 of 3 items passed, 3423 s
-    SIGNOFF FAIL mpi_engine (not signed off): 27 passed; failed: slack; open: size
+            fail cells: 1.2015e+05 cells (at most 93000), buffers and ties aside; 62000 planned [open: ...]
+    PASS  slack        39 of 39 items passed
+    PASS  lvs          10 of 10 items passed, 1049 s
+    PASS  drc          3 of 3 items passed, 3629 s
+    SIGNOFF OPEN mpi_engine (not signed off): 28 passed; open: size
 
-==========================  =================  ==================
-Figure                      Previous base      This base
-==========================  =================  ==================
-setup, slow corner          +0.064 ns          +0.023 ns
-hold, worst corner          +0.042 ns          -0.082 ns (fast)
-decision cycle, routed      +1.096 ns          +3.446 ns
-logic cells                 1.0658e+05         1.2015e+05
-clock slew, typical         96.6 ps            116.6 ps
-port skew                   0.069 ns           0.300 ns
-power                       106.57 mW          111.70 mW
-IR drop                     0.127%             0.165%
-own clock-tree check        0.718 ns           0.534 ns
-==========================  =================  ==================
+A run before it, started before the GDS of the second setup-skew stage was
+written, was stopped in drc: its lvs read the earlier GDS (1,270 shapes
+missing). The rounds and the setup-skew stage now write the GDS with the
+database (9fbc508).
 
-The hold miss is at an SRAM data input, where the repair's second round,
-which stopped at legalization, had it among its 14 items. One more routed
-repair round with the committed legalizer, then the setup-skew stage and
-sign-off of both revisions, is what this base still needs. The own checks on
-it: floorplan open on the pending utilization, clock tree fails (clk skew
-0.534 ns against 0.5), power sources, scan shift (9 chains) and four-state
-pass.
+==========================  =================  ==================  ==================
+Figure                      Previous base      First sign-off      This base
+==========================  =================  ==================  ==================
+setup, slow corner          +0.064 ns          +0.023 ns           +0.023 ns
+hold, worst corner          +0.042 ns          -0.082 ns (fast)    +0.015 ns (fast)
+decision cycle, routed      +1.096 ns          +3.446 ns           +3.446 ns
+logic cells                 1.0658e+05         1.2015e+05          1.2015e+05
+clock slew, typical         96.6 ps            116.6 ps            116.6 ps
+port skew                   0.069 ns           0.300 ns            0.078 ns
+power                       106.57 mW          111.70 mW           111.75 mW
+IR drop                     0.127%             0.165%              0.165% (VDD)
+own clock-tree check        0.718 ns           0.534 ns            0.497 ns, one macro
+                                                                   off (below)
+==========================  =================  ==================  ==================
+
+The worst hold is at ``u_resolved.write_address[0]`` to ``u_resolved_mem0``
+``A_ADDR[0]`` (+0.015 ns fast, +0.122 ns typical, +0.204 ns slow at another
+endpoint).
+
+Own checks on this base: power sources, scan shift (9 chains) and four-state
+pass; floorplan open on the pending utilization (61.90%). The clock-tree
+check fails: clk skew 0.497 ns passes its 0.5 ns, but ``u_resolved_mem0``'s
+capture flops lie from 0.320 to 0.007 ns before its A_CLK (3.284 ns), against
+0.15 ns. The routed repair's late-flop moves took its capture flops (3, 10 and
+6 moves in the three rounds), one of them, ``rdata[27]``, onto a tree net
+arriving at 2.847 ns, and round 3 joined the macro again at their median.
+The routed repair now leaves capture flops out of those moves and lists the
+ones off their macro's median (77da5c1). On a copy of this base a round that
+also moved them back found no net of their root within 150 um within 0.05 ns
+of the median for any of the 9, so that move was not kept; 77da5c1 has not run
+inside a round. Sign-off's timing of the macro's paths passes (setup +0.023 ns
+over the design, hold +0.015 ns at this macro's address).
 
 ECO revision
 ------------
 
-``make eco-layout`` on this base. The script's legalization of its new cells
-failed twice (DPL-0036): with all other cells locked, 7 new cells found no
-place, then, with the decaps within 10 um and one row removed (260), the new
-control flop ``u_regs.ctrl_left_bias`` alone. With the decaps within 30 um and
-two rows removed (705), it placed every cell: 130 added, 20 removed, 0 moved.
-Its detailed routing (108 violations after the first pass, four threads) was
-still running when this work stopped, so the ECO revision of this base has no
-finished database, no ``eco_cones.py`` check and no sign-off. ``make eco-test``
-on 8e0ce8e passed design (14 of 14) and bench (16 of 16).
+A first ``make eco-layout`` on the first setup-skew stage's database stopped
+twice in the script's legalization (DPL-0036): with all other cells locked, 7
+new cells found no place, then, with the decaps within 10 um and one row
+removed (260), the new control flop ``u_regs.ctrl_left_bias`` alone. With the
+decaps within 30 um and two rows removed (705) it placed every cell, and its
+detailed routing was stopped unfinished. A trial of the same ECO on a copy of
+that database, in a scratch folder, then routed with 0 violations and passed
+``eco_cones.py``, but sign-off's electrical check (``--only timing`` in a
+scratch copy of the patched sources) read 2.79 ns of slew at the slow corner,
+against 2.51 ns, on 5 pins of one net: the script's scan enable fanout buffer,
+an ``sg13g2_buf_1``, had taken the SCE pin of a clock gate 1.6 mm away,
+because the existing loads it takes over were taken in the net's order. It
+now takes the nearest and is placed among its own loads (f522d50).
+
+``make eco-copy`` and ``make eco-layout`` at f522d50 on this base, with 8
+threads: 699 decaps within reach of the new cells removed; 130 cells added,
+20 removed, 0 moved; the scan enable buffers now 240 um or less from their
+new flop; 233 nets rerouted, detailed routing 951, 653, 620, 16, then 0
+violations; 2 antenna violations repaired, then 90, 7, 1, 0 violations;
+``eco_cones.py``: "6_final.v equals the patched netlist at every endpoint".
+The layout took 40 minutes.
+
+``cd build/eco/src && signoff run signoff/mpi_engine_eco.toml --record``,
+its rows copied into ``runs/signoff.csv``:
+
+::
+
+    OPEN  size         1 of 2 items passed
+            fail cells: 1.2042e+05 cells (at most 93000), buffers and ties aside; 62000 planned [open: ...]
+    PASS  slack        39 of 39 items passed
+    PASS  frozen       8 of 8 items passed
+    PASS  goals        6 of 6 items passed
+    PASS  drc          3 of 3 items passed, 3356 s
+    SIGNOFF OPEN mpi_engine_eco (not signed off): 28 passed; open: size
+
+Setup +0.022 ns slow (the base's endpoint in back end 2), hold +0.016 ns
+fast (the base's endpoint at ``u_resolved_mem0`` ``A_ADDR[0]``), clock slew
+116.6 ps typical, port skew 0.079 ns, power 111.80 mW, IR drop 0.165% on VDD;
+ports, pins, pin order, outline, clock tree and TopMetal1 unchanged; 130
+cells added (at most 150) and 0 moved.
+
+Own checks on the ECO revision: ``make -f flow/flow.mk frozen-base`` passes
+(6 macros and 2 supply nets, 65,604 special shapes, match the base);
+floorplan open on the pending utilization (chain 7 961 flops); clock tree
+fails as the base's does (clk skew 0.497 ns, ``u_resolved_mem0``'s capture
+flops 0.320 ns before its clock); scan shift (9 chains) and four-state pass.
+Hand-off views of both revisions pass (``make -f flow/flow.mk views`` and
+``eco-views``): 191 pins, 296 arcs a corner, ``out_valid`` 3.408/2.152/1.479
+ns slow/typical/fast on the base and 3.409/2.153/1.480 ns on the ECO
+revision, at the smallest load.
+
+Two ECO sign-off runs were killed for memory (OOM) while a base sign-off and
+a routed repair round or the base's views ran beside them; the sign-off
+process alone held 10 to 11.5 GB. The run above ran with nothing else beside
+it.
 
 Not run or not finished
 -----------------------
 
-* Routed repair round 2 and later rounds with the legalizer of 3ab6412.
-* The ECO revision's layout, checks, views and sign-off on this base.
-* Hand-off views of this base (``make -f flow/flow.mk views``).
-* A rebuild at the head of ``main`` from an empty folder.
+* The routed repair with capture flops left out of the late-flop moves
+  (77da5c1) has not run inside a round. It would keep them where the tree put
+  them in a new build; on this base the moved ones stay where they are, so
+  the own clock-tree check's miss at ``u_resolved_mem0`` stays open.
+* A rebuild at the head of ``main`` from an empty folder: the base judged is
+  ``make gds`` at 10eb1c9 with the routed repair and setup-skew stages
+  continued by hand at the commits named above.
+* ``make signoff SIGNOFF_FLAGS=--release`` from an empty folder.

@@ -54,6 +54,8 @@ L base 2  6a3d680    routed (l)    +0.064      0         +0.042      0         0
 L ECO     4802d7d    routed (m)    -1.051      -34.19    +0.041      none      0     3.899        106,700
 W base    10eb1c9    placed        -1.006      -95.5     not read    not run   none  3.899        120,442
 W base    23eb108    routed (n)    +0.023      0         -0.082      0         0     3.899        120,147
+W base 2  f522d50    routed (o)    +0.023      0         +0.015      0         0     3.899        120,147
+W ECO     f522d50    routed (p)    +0.022      0         +0.016      none      0     3.899        120,418
 ========  =========  ============  ==========  ========  ==========  ========  ====  ===========  ===========
 
 \(a) the working tree shortly before ad3dd6e, solver in the straight form.
@@ -99,6 +101,10 @@ round 1 with the legalizer of f2ac2fe, round 2 stopped at legalization, then the
 setup-skew stage of 23eb108; sign-off's figures, SIGNOFF FAIL (27 passed, slack failed on
 hold at one SRAM data input, size open); logic cells are the synthesis' count placed and
 sign-off's routed.
+\(o) (n) after routed repair rounds 2 and 3 and a second setup-skew stage, at f522d50;
+sign-off's figures, SIGNOFF OPEN (28 passed, size open).
+\(p) the ECO revision made on (o) by ``make eco-layout`` at f522d50; sign-off's figures,
+SIGNOFF OPEN (28 passed, size open); logic cells are sign-off's count (120,418).
 
 Records:
 

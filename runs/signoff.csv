@@ -18,16 +18,16 @@ mpi_engine,wire_length_um,5.62648e+06
 mpi_engine_eco,bench_cycles_per_pixel,2
 mpi_engine_eco,bench_latency_over_line,31
 mpi_engine_eco,bench_latency_spread,0
-mpi_engine_eco,cell_area_um2,1.4375e+06
+mpi_engine_eco,cell_area_um2,1.85956e+06
 mpi_engine_eco,core_area_um2,3.80797e+06
 mpi_engine_eco,die_area_um2,3.89884e+06
-mpi_engine_eco,excepted_endpoints,1689
+mpi_engine_eco,excepted_endpoints,1684
 mpi_engine_eco,exceptions,18
-mpi_engine_eco,hold_slack_ns,0.060155
+mpi_engine_eco,hold_slack_ns,0.016223
 mpi_engine_eco,max_delays_ns,8
 mpi_engine_eco,period_ns,8.695
-mpi_engine_eco,power_mw,87.7455
-mpi_engine_eco,setup_slack_ns,0.088483
-mpi_engine_eco,synth_cells,185494
-mpi_engine_eco,timed_endpoints,26586
-mpi_engine_eco,wire_length_um,4.31204e+06
+mpi_engine_eco,power_mw,111.803
+mpi_engine_eco,setup_slack_ns,0.0223
+mpi_engine_eco,synth_cells,244392
+mpi_engine_eco,timed_endpoints,32983
+mpi_engine_eco,wire_length_um,5.64249e+06

@@ -17,7 +17,7 @@ chip must provide and what it receives is in
 [doc/integration.rst](doc/integration.rst), and the review findings with the
 tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
-**Status: release 1.0 (tag v1.0, commit 869fcfd) is the signed-off release: SIGNOFF PASS mpi_engine and SIGNOFF PASS mpi_engine_eco, 30 checks each with the release bars. Release 1.1, the base made ready for tapeout, has been built from an empty build folder, stage by stage, and its two revisions pass sign-off with the release bars after a record run, with every own check passing (branch `release-1.1`, commit 29aac91). The one clean `make signoff SIGNOFF_FLAGS=--release` from an empty build folder at a single commit has not been run, so release 1.1 is not tagged. Since then the solver chooses its partner with L and judges a pixel without L or with one surface (section Solver rules since release 1.1). That RTL passes its bench, and its base is laid out from an empty build folder and keeps the decision cycle's 3 ns reserve (+3.446 ns routed), but its sign-off fails hold at one SRAM data input by 0.082 ns (SIGNOFF FAIL, 27 passed), the ECO revision on it is not finished, and the synthesis exceeds the size check (listed as pending), so the head of `main` is not signed off.**
+**Status: release 1.0 (tag v1.0, commit 869fcfd) is the signed-off release: SIGNOFF PASS mpi_engine and SIGNOFF PASS mpi_engine_eco, 30 checks each with the release bars. Release 1.1, the base made ready for tapeout, has been built from an empty build folder, stage by stage, and its two revisions pass sign-off with the release bars after a record run, with every own check passing (branch `release-1.1`, commit 29aac91). The one clean `make signoff SIGNOFF_FLAGS=--release` from an empty build folder at a single commit has not been run, so release 1.1 is not tagged. Since then the solver chooses its partner with L and judges a pixel without L or with one surface (section Solver rules since release 1.1). That RTL passes its bench; its base, laid out from an empty build folder with its routed repair continued by hand, gives SIGNOFF OPEN with only the size check open (listed as pending: the synthesis exceeds it), and its ECO revision, made again on that base, gives the same SIGNOFF OPEN. The own clock-tree check fails on both at one SRAM's capture flops, so the head of `main` is not signed off.**
 
 ## Solver rules since release 1.1
 
@@ -39,30 +39,33 @@ sides (section The recurrence).
 | ECO revision's bench (`make eco-test` on 8e0ce8e) | design 14 of 14, bench 16 of 16 |
 | Logic cells, flow synthesis | 120,442 against the size check's 93,000 (`signoff/pending`); 106,980 on the previous base |
 | Floorplan | floorplan utilization 61.90% (the check's 52 to 55% pending; 58.05% on the previous base), 67% of the core with the macros, in the frozen outline |
-| Base layout | `make gds` from an empty folder at 10eb1c9 (run record "Rules without L: RTL and layout"): placed WNS -1.006 ns with the decision cycle at +3.263 ns, global route without overflow, detailed route without violations. Routed repair round 1 (its legalization fixed twice on the way, f2ac2fe and 3ab6412), round 2 stopped at legalization, so round 1's database stands; then the setup-skew stage on 8 misses (23eb108) |
-| Routed decision cycle (recurrence report on sign-off's slow extraction) | +3.446 ns to `sol_data`, +3.617 ns at the resolved gate, so the 3 ns reserve for the change holds (previous base +1.096 ns); worst setup of the design +0.023 ns |
-| Base sign-off (`signoff run signoff/mpi_engine.toml --record`) | SIGNOFF FAIL, 27 passed; slack failed on hold: `u_line_store.in_data_q[25]` to `u_line_mem2` `A_DIN[25]`, -0.052 ns slow and -0.082 ns fast (1 and 2 endpoints of 15,923), which round 2 of the routed repair would have taken; size open (1.2015e+05 logic cells, pending); setup +0.023 ns slow; clock slew 116.6 ps; port skew 0.300 ns; power 111.70 mW; IR drop 0.165%; drc (3,423 s), lvs, rtl, gatesim, routing and electrical pass; the run wrote the base's figures into `runs/signoff.csv` |
-| Base, own checks | floorplan open (utilization pending); clock tree fails, clk skew 0.534 ns against 0.5 (0.718 ns on the previous base); power sources, scan shift (9 chains) and four-state pass |
-| ECO revision | `make eco-layout` on this base: the edit's legalization needed room (44781b3, 302ba08: 705 decap cells within 30 um of the new cells removed), then 130 cells added, 20 removed, 0 moved; its detailed routing was still running when this work stopped, so the ECO revision of this base has no database, check or sign-off yet |
-| CI dry runs (`.ci/run` on a clean clone, empty HOME) | 802736c EXIT 0 in 757 s; 306f96a EXIT 0 in 947 s (under load) |
+| Base layout | `make gds` from an empty folder at 10eb1c9 (run record "Rules without L: RTL and layout"): placed WNS -1.006 ns with the decision cycle at +3.263 ns, global route without overflow, detailed route without violations. Routed repair round 1 and a setup-skew stage on 8 misses; then, with the route scripts of aa18942, rounds 2 and 3 (hold items 14, then 3) and a second setup-skew stage on 4 misses, each legalization completing once the decaps left without a place were removed (aa18942); 0 routing violations after each |
+| Routed decision cycle (recurrence report on sign-off's slow extraction) | +3.446 ns to `sol_data`, +3.619 ns at the resolved gate, so the 3 ns reserve for the change holds (previous base +1.096 ns); worst setup of the design +0.023 ns |
+| Base sign-off (`signoff run signoff/mpi_engine.toml --record`, recorded by 14eaee3) | SIGNOFF OPEN, 28 passed, only size open (1.2015e+05 logic cells, pending); setup +0.023 ns slow; hold +0.015 ns fast (`u_resolved.write_address[0]` to `u_resolved_mem0` `A_ADDR[0]`); clock slew 116.6 ps; port skew 0.078 ns; power 111.75 mW; IR drop 0.165%; drc (3,629 s), lvs, rtl, gatesim, routing and electrical pass. The first sign-off of this base, before rounds 2 and 3, failed hold at `u_line_mem2` `A_DIN[25]` by 0.082 ns |
+| Base, own checks | floorplan open (utilization pending); clock tree fails: clk skew 0.497 ns passes its 0.5 ns, but `u_resolved_mem0`'s capture flops lie 0.320 to 0.007 ns before its clock, against 0.15 ns, after the routed repair's late-flop moves took them; power sources, scan shift (9 chains) and four-state pass |
+| Base hand-off views (`make -f flow/flow.mk views`) | pass: 191 pins, 296 arcs a corner, `out_valid` 3.408/2.152/1.479 ns slow/typical/fast at the smallest load |
+| ECO revision (`make eco-copy eco-layout` at f522d50 on this base) | 130 cells added, 20 removed, 0 moved, after clearing 699 decaps near the new cells; 0 routing violations; `flow/eco_cones.py`: the final netlist equals the patched synthesis at every endpoint; hand-off views pass (`out_valid` 3.409/2.153/1.480 ns) |
+| ECO sign-off (`signoff run signoff/mpi_engine_eco.toml --record` in the patched copy; its rows copied into `runs/signoff.csv`) | SIGNOFF OPEN, 28 passed, only size open (1.2042e+05, pending); setup +0.022 ns slow; hold +0.016 ns fast (the base's endpoint); clock slew 116.6 ps; port skew 0.079 ns; power 111.80 mW; IR drop 0.165%; frozen (ports, pins, pin order, outline, clock tree, TopMetal1) 0 changes; 130 cells added (at most 150), 0 moved; drc (3,356 s), lvs, rtl, gatesim, routing and electrical pass |
+| ECO, own checks | frozen base (6 macros, 2 supply nets) and floorplan (open on the pending utilization) as the base; clock tree fails as the base (clk skew 0.497 ns, `u_resolved_mem0` 0.320 ns); scan shift (chain 7 961 flops) and four-state pass |
+| CI dry runs (`.ci/run` on a clean clone, empty HOME) | 802736c EXIT 0 in 757 s; 306f96a EXIT 0 in 947 s (under load); 14eaee3 EXIT 0 in 843 s |
 
 The ECO scripts now edit two dominance tests in the decision cycle. The
 versions that edited the two lanes of the earlier solver run at 869fcfd
 (release 1.0) and 29aac91 (release 1.1's build), with the RTL of those
 commits.
 
-Open: the base's hold at one SRAM data input (-0.082 ns fast; one more
-routed repair round with the committed legalizer, 3ab6412, which has not run
-inside a round yet, then the setup-skew stage); the ECO revision of this base
-(layout, checks and sign-off); the size check (1.2015e+05 logic cells against
-93,000) and the floorplan utilization (61.90%; the outline is the locked die
-area), both in `signoff/pending`; the own clock-tree check (clk skew 0.534 ns
-against 0.5 ns); the base judged is `make gds` at 10eb1c9 with its routed
-repair and setup-skew stage continued by hand at later commits, so a rebuild
-at the head of `main` has not been run; and the findings of the review of
-the rules without L that stay open (design review, HE1, HE3, HE5, HE9 and
-HE10), among them a mixed raw right neighbor taken as a surface and the first
-qualifying pair deciding without a residual check.
+Open: the size check (1.2015e+05 logic cells against 93,000) and the
+floorplan utilization (61.90%; the outline is the locked die area), both in
+`signoff/pending`; the own clock-tree check on both revisions
+(`u_resolved_mem0`'s capture flops 0.320 ns before its clock, against
+0.15 ns, after the routed repair's late-flop moves took them; the repair now
+leaves capture flops out, 77da5c1, which has not run inside a round); the
+base judged is `make gds` at 10eb1c9 with its routed repair and setup-skew
+stages continued by hand at later commits, so a rebuild at the head of
+`main` has not been run; and the findings of the review of the rules without
+L that stay open (design review, HE1, HE3, HE5, HE9 and HE10), among them a
+mixed raw right neighbor taken as a surface and the first qualifying pair
+deciding without a residual check.
 
 ## Release 1.1 in progress
 
@@ -184,7 +187,11 @@ Not signed off, or open:
   "Macro clocks and the hold margin on the routed base"). On the release 1.1
   base built from an empty folder every macro is within 0.114 ns and clk
   skew is 0.427 ns, and the check passes on both revisions (run record
-  "Release 1.1 build").
+  "Release 1.1 build"). On the base of the rules without L and its ECO
+  revision it fails at `u_resolved_mem0`, whose capture flops lie 0.320 to
+  0.007 ns before its clock after the routed repair's late-flop moves took
+  them; clk skew is 0.497 ns (run record "Rules without L: RTL and
+  layout").
 - The enable of the resolved register's clock gate has +2.58 ns of routed
   slack in the decision cycle, 0.42 ns short of the 3 ns reserve (run record
   "The solver's recurrence"). `sol_data` and `res_self` keep +3.30 ns.
