@@ -47,7 +47,7 @@ sides (section The recurrence).
 | ECO revision (`make eco-copy eco-layout` at f522d50 on this base) | 130 cells added, 20 removed, 0 moved, after clearing 699 decaps near the new cells; 0 routing violations; `flow/eco_cones.py`: the final netlist equals the patched synthesis at every endpoint; hand-off views pass (`out_valid` 3.409/2.153/1.480 ns) |
 | ECO sign-off (`signoff run signoff/mpi_engine_eco.toml --record` in the patched copy; its rows copied into `runs/signoff.csv`) | SIGNOFF OPEN, 28 passed, only size open (1.2042e+05, pending); setup +0.022 ns slow; hold +0.016 ns fast (the base's endpoint); clock slew 116.6 ps; port skew 0.079 ns; power 111.80 mW; IR drop 0.165%; frozen (ports, pins, pin order, outline, clock tree, TopMetal1) 0 changes; 130 cells added (at most 150), 0 moved; drc (3,356 s), lvs, rtl, gatesim, routing and electrical pass |
 | ECO, own checks | frozen base (6 macros, 2 supply nets) and floorplan (open on the pending utilization) as the base; clock tree fails as the base (clk skew 0.497 ns, `u_resolved_mem0` 0.320 ns); scan shift (chain 7 961 flops) and four-state pass |
-| CI dry runs (`.ci/run` on a clean clone, empty HOME) | 802736c EXIT 0 in 757 s; 306f96a EXIT 0 in 947 s (under load); 14eaee3 EXIT 0 in 843 s |
+| CI dry runs (`.ci/run` on a clean clone, empty HOME) | 802736c EXIT 0 in 757 s; 306f96a EXIT 0 in 947 s (under load); 14eaee3 EXIT 0 in 843 s; bf1655a EXIT 0 in 809 s |
 
 The ECO scripts now edit two dominance tests in the decision cycle. The
 versions that edited the two lanes of the earlier solver run at 869fcfd
